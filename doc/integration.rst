@@ -234,15 +234,19 @@ four-phase handshake.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously
-and released inside through two flip-flops of its own clock. Hold each low for
-at least four cycles of its own clock, which is 38 ns for ``rst_n`` and 160 ns
-for ``cfg_rst_n``. The two need no order, and either can be asserted alone at
-any time, in mid-traffic as well. What each does is in :doc:`interface`.
+``rst_n`` and ``cfg_rst_n`` are active low. ``rst_n`` is asserted
+asynchronously and released inside through two flip-flops of ``clk``.
+``cfg_rst_n`` acts only through two-flip-flop synchronizers, one in
+``cfg_clk`` and one in ``clk``, so both its assertion and its release take
+two cycles of each clock, and both clocks must run while it is low. Hold each
+pin low for at least four cycles of its own clock, which is 38 ns for
+``rst_n`` and 160 ns for ``cfg_rst_n``. The two need no order, and either can
+be asserted alone at any time, in mid-traffic as well. What each does is in
+:doc:`interface`.
 
-Drive both pins without glitches, because any low pulse resets the logic
-behind them at once. While ``test_mode`` is 1 the synchronizers are bypassed,
-so the pins act on the registers directly.
+Drive ``rst_n`` without glitches, because any low pulse resets the core at
+once. While ``test_mode`` is 1 its synchronizer is bypassed, so the pin acts
+on the registers directly.
 
 After ``rst_n`` the stream stays off until one segment has passed through the
 segment delay, which takes at least 77 us (832 symbols at 10.762 Msymbol/s).

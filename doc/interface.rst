@@ -175,8 +175,9 @@ Output stream
 -------------
 
 The stream has two samples a symbol, the symbol sample (``eq_mid`` = 0) and
-the mid-symbol sample (``eq_mid`` = 1), in consecutive cycles. Symbols are
-at least eight cycles apart. ``eq_mid`` and both marks are 0 when
+the mid-symbol sample (``eq_mid`` = 1) exactly four cycles later. Any two
+``eq_valid`` pulses are at least four cycles apart, and symbols are at least
+eight cycles apart. ``eq_mid`` and both marks are 0 when
 ``eq_valid`` is 0. The stream is one segment (832 symbols) behind the
 interpolator, and no sample leaves until the first segment has passed through
 the delay. The segment mark needs ``sts_seg_lock``; the field mark needs a
@@ -324,12 +325,19 @@ Resets
        running: it answers ``ID`` and ``CFG_STATUS``, and a core access waits
        until the core leaves reset. An access that the core performed before
        the reset is acknowledged, and its effect is cleared by the reset.
+       When ``rst_n`` falls less than one ``clk`` period before the edge at
+       which the core would perform an access, the access is either
+       performed, with read data that can hold the reset value in any bit,
+       or it waits until the core leaves reset.
    * - ``cfg_rst_n`` low
-     - The port ignores ``reg_req`` and holds ``reg_ack`` low. The core side
-       of the handshake is reset; the core keeps running with its
-       configuration. The held address, data and write flag keep their
-       values, so a core that samples them during the reset sees the last
-       transfer, never a partial one.
+     - From the second rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls
+       until the second after it rises, the port ignores ``reg_req`` and
+       holds ``reg_ack`` low. From the second rising edge of ``clk`` after
+       ``cfg_rst_n`` falls, the core side of the handshake is cleared and
+       performs no access. An access that the core performs before then is
+       performed once and in full, and its acknowledge is dropped. The core
+       keeps running with its configuration. The held address, data and
+       write flag keep their values.
 
 A reset is held for at least four cycles of its own clock. Each reset leaves
 its domain ready for an access in the first cycle after it ends; an access

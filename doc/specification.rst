@@ -51,10 +51,10 @@ Clocks, resets and modes
      - active low, asynchronous assertion
      - core reset, released through ``reset_sync`` in ``clk``
    * - ``cfg_rst_n``
-     - active low, asynchronous assertion
-     - configuration reset, released through ``reset_sync`` in ``cfg_clk``
-       and through a second ``reset_sync`` in ``clk`` for the core side of the
-       register handshake
+     - active low, synchronized in both directions
+     - configuration reset, through ``sync_2ff`` into ``cfg_clk`` for the
+       port and through a second ``sync_2ff`` into ``clk`` for the core side
+       of the register handshake
    * - ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0
      - functional mode
@@ -62,16 +62,31 @@ Clocks, resets and modes
      - ``scan_en`` = 1, ``test_mode`` = 1
      - scan shift, both clocks at 25 MHz
 
-Each ``reset_sync`` is two flip-flops with asynchronous clear. Its output goes
-low as soon as its input goes low, and high at the second rising edge of its
-clock after the input rises. In ``test_mode`` the output is the reset pin
-itself, so the tester controls every asynchronous reset.
+The core reset uses ``reset_sync``, two flip-flops with asynchronous clear.
+Its output ``core_rst_n`` goes low as soon as ``rst_n`` goes low, and high at
+the second rising edge of ``clk`` after ``rst_n`` rises. In ``test_mode`` the
+output is the reset pin itself, so the tester controls the asynchronous reset.
+
+The configuration reset has no asynchronous path. ``cfg_rst_n`` is sampled by
+two ``sync_2ff`` synchronizers, one in each clock, whose outputs are
+``cfg_rst_n_cfg`` and ``cfg_rst_n_core``. The flip-flops that the
+configuration reset controls are cleared synchronously in every cycle of
+their clock in which that output is low. Assertion and release both take
+effect at the second rising edge of each clock after ``cfg_rst_n`` changes,
+and ``cfg_clk`` and ``clk`` must run during the reset. This keeps the
+register port from clearing a request or acknowledge between clock edges.
+Such a clear could move the write enable of a core register, or the clock
+gate of the held transfer, inside its setup window while that register is
+not in reset, and load a value that nobody wrote.
 
 Every flip-flop in ``clk`` except the core side of the register handshake is
 cleared by the synchronized core reset ``core_rst_n``. The held address, data
-and write flag of the register port have no reset. All other flip-flops have a
-reset, so a gate-level run from a random state matches the model once reset
-has acted. SRAM contents are never cleared (see `First pass`_).
+and write flag of the register port have no reset. The synchronizers of the
+register handshake, of the status mirrors and of ``cfg_rst_n`` have no reset
+and follow their inputs. All other flip-flops are cleared by one of the two
+resets, so a gate-level run from a random state matches the model once both
+resets have acted with the clocks running. SRAM contents are never cleared
+(see `First pass`_).
 
 Clock gating uses ``clock_gate``, a wrapper of the kit's ``sg13g2_slgcp_1``
 with its test enable on ``scan_en``. Enables travel with the data, and each
@@ -411,8 +426,14 @@ flag is set:
 - loaded in cycle ``u+2``: ``eq_valid`` = 1, ``eq_mid`` = 0, ``eq_i`` and
   ``eq_q`` the phase-0 samples, ``eq_seg_mark`` = the word's mark,
   ``eq_field_mark`` = mark and ``field_pending``;
-- loaded in cycle ``u+3``: ``eq_valid`` = 1, ``eq_mid`` = 1, the phase-1
+- loaded in cycle ``u+6``: ``eq_valid`` = 1, ``eq_mid`` = 1, the phase-1
   samples, both marks 0.
+
+The phase-1 sample is held back by four cycles so that no two ``eq_valid``
+pulses are less than four cycles apart. Phase-1 comb samples are at least
+eight cycles apart (see `Timing NCO`_), so the old word and the registered
+first-pass flag still stand in cycle ``u+6``, and the next symbol sample is
+loaded in cycle ``u+10`` at the earliest.
 
 In every other cycle ``eq_valid``, ``eq_mid`` and both marks are loaded with
 0, and ``eq_i`` and ``eq_q`` hold. ``field_pending`` is set by ``field_found``
@@ -452,14 +473,18 @@ states:
   ``core_req`` falls.
 - done: when the registered request is low, ``reg_ack`` falls.
 
+In every ``cfg_clk`` cycle in which ``cfg_rst_n_cfg`` is low, the registered
+request, write flag, address and data, ``core_req``, ``reg_ack`` and
+``reg_rdata`` are loaded with zero, and no transfer starts.
+
 The core side (``core_regs``, in ``clk``) synchronizes ``core_req`` through
 ``sync_2ff``. When the synchronized request is high, its acknowledge is low
-and ``core_rst_n`` is high, it performs the access in one cycle (a write
-updates the register; a read loads the held read data) and raises its
-acknowledge. When the synchronized request is low it drops the acknowledge.
-The request synchronizer, the acknowledge and the held read data are reset by
-``cfg_rst_n`` through a ``reset_sync`` in ``clk``. The acknowledge returns to
-``cfg_clk`` through ``sync_2ff``.
+and both ``core_rst_n`` and ``cfg_rst_n_core`` are high, it performs the
+access in one cycle (a write updates the register; a read loads the held read
+data) and raises its acknowledge. When the synchronized request is low it
+drops the acknowledge. In every cycle in which ``cfg_rst_n_core`` is low the
+acknowledge and the held read data are loaded with zero. The acknowledge
+returns to ``cfg_clk`` through ``sync_2ff``.
 
 The core reset state (``core_rst_n`` low) and ``overrun`` reach ``cfg_clk``
 through ``sync_2ff`` for ``CFG_STATUS``.
