@@ -81,8 +81,15 @@ set_max_delay -ignore_clock_latency 9.4 -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Bound the asynchronous resets
-# Both resets assert asynchronously and are released through their reset
-# synchronizers, so they have no input delay. Bound them like a crossing.
+# rst_n asserts asynchronously and is released through its reset
+# synchronizer, and cfg_rst_n enters a two-stage synchronizer in each clock.
+# The synchronizers' first stages need a clocked start point to be timed at
+# all, so cfg_rst_n gets input delays on both clocks, and the bound below
+# takes the place of their clocked checks.
+set_input_delay {*}$core_edge -max 3.8 [get_ports cfg_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_edge -max 3.8 -add_delay [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_edge -min 0.0 -add_delay [get_ports cfg_rst_n]
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 9.4 -from $reset_inputs
 set_false_path -hold -from $reset_inputs

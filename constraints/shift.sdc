@@ -81,9 +81,14 @@ set_max_delay -ignore_clock_latency 9.4 -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Bound the asynchronous resets
-# With the synchronizers bypassed, both resets reach every clear straight from
-# the tester, which holds them steady while it shifts. They have no input
-# delay, so bound them like a crossing.
+# With its synchronizer bypassed, rst_n reaches every clear straight from the
+# tester, which holds it steady while it shifts. cfg_rst_n only enters its
+# synchronizers, whose first stages need a clocked start point to be timed,
+# so it gets input delays on both clocks. Bound both like a crossing.
+set_input_delay {*}$core_edge -max 3.8 [get_ports cfg_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_edge -max 3.8 -add_delay [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_edge -min 0.0 -add_delay [get_ports cfg_rst_n]
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 9.4 -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -2,7 +2,7 @@
 
 module cfg_port (
   input  logic        cfg_clk,
-  input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -39,8 +39,8 @@ module cfg_port (
   logic        held_clk;
 
   // Register the port inputs
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!clear_n) begin
       port_req   <= 1'b0;
       port_write <= 1'b0;
       port_addr  <= 8'h00;
@@ -54,9 +54,10 @@ module cfg_port (
   end
 
   // Synchronize the core acknowledge
+  // The synchronizers have no reset and follow their inputs.
   sync_2ff u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_ack),
     .q     (ack_synced)
   );
@@ -64,14 +65,14 @@ module cfg_port (
   // Synchronize the status bits
   sync_2ff u_core_reset_sync (
     .clk   (cfg_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_in_reset),
     .q     (core_reset_synced)
   );
 
   sync_2ff u_overrun_sync (
     .clk   (cfg_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (overrun),
     .q     (overrun_synced)
   );
@@ -81,7 +82,7 @@ module cfg_port (
   // is reg_ack high, so no separate state register is kept.
   assign idle        = !core_req && !reg_ack;
   assign local_addr  = port_addr[7:4] == 4'h0;
-  assign start       = idle && port_req && !ack_synced;
+  assign start       = idle && port_req && !ack_synced && clear_n;
   assign start_local = start && local_addr;
   assign start_core  = start && !local_addr;
   assign finish      = core_req && ack_synced;
@@ -96,8 +97,8 @@ module cfg_port (
   end
 
   // Run the handshake
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!clear_n) begin
       core_req <= 1'b0;
     end else if (start_core) begin
       core_req <= 1'b1;
@@ -106,8 +107,8 @@ module cfg_port (
     end
   end
 
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!clear_n) begin
       reg_ack <= 1'b0;
     end else if (start_local || finish) begin
       reg_ack <= 1'b1;
@@ -117,8 +118,8 @@ module cfg_port (
   end
 
   // Load the read data
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!clear_n) begin
       reg_rdata <= 16'h0000;
     end else if (start_local && !port_write) begin
       reg_rdata <= local_rdata;

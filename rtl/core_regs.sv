@@ -3,7 +3,7 @@
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_rst_n,
+  input  logic        handshake_clear_n,
   input  logic        scan_en,
   input  logic        core_req,
   input  logic        held_write,
@@ -69,7 +69,7 @@ module core_regs (
   // Synchronize the port request
   sync_2ff u_req_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (1'b1),
     .d     (core_req),
     .q     (request_synced)
   );
@@ -77,13 +77,13 @@ module core_regs (
   // Perform one access per request
   // An access waits while the core is in reset, so it is neither lost nor
   // cleared by the reset before it is performed.
-  assign access       = request_synced && !core_ack && rst_n;
+  assign access       = request_synced && !core_ack && rst_n && handshake_clear_n;
   assign write_strobe = access && held_write;
   assign read_strobe  = access && !held_write;
 
   // Acknowledge the access
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!handshake_clear_n) begin
       core_ack <= 1'b0;
     end else if (access) begin
       core_ack <= 1'b1;
@@ -214,8 +214,8 @@ module core_regs (
   end
 
   // Hold the read data for the port
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!handshake_clear_n) begin
       core_rdata <= 16'h0000;
     end else if (read_strobe) begin
       core_rdata <= read_value;

@@ -137,18 +137,21 @@ module piave_sync #(
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_cfg_reset_sync (
-    .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_rst_n_cfg)
+  // Synchronize the configuration reset into both clocks
+  // It acts only as a synchronous clear, so no request or acknowledge of the
+  // register handshake changes between clock edges when it is asserted.
+  sync_2ff u_cfg_reset_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_rst_n_cfg)
   );
 
-  reset_sync u_handshake_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_rst_n_core)
+  sync_2ff u_handshake_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_rst_n_core)
   );
 
   // Input stage
@@ -400,7 +403,7 @@ module piave_sync #(
   // Register port and bank
   cfg_port u_cfg_port (
     .cfg_clk       (cfg_clk),
-    .rst_n         (cfg_rst_n_cfg),
+    .clear_n       (cfg_rst_n_cfg),
     .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
@@ -419,39 +422,39 @@ module piave_sync #(
   );
 
   core_regs u_core_regs (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .handshake_rst_n  (cfg_rst_n_core),
-    .scan_en          (scan_en),
-    .core_req         (core_req),
-    .held_write       (held_write),
-    .held_addr        (held_addr),
-    .held_wdata       (held_wdata),
-    .core_ack         (core_ack),
-    .core_rdata       (core_rdata),
-    .carrier_loop_on  (carrier_loop_on),
-    .timing_loop_on   (timing_loop_on),
-    .comb_on          (comb_on),
-    .overrun_clear    (overrun_clear),
-    .carrier_kp       (carrier_kp),
-    .carrier_ki       (carrier_ki),
-    .timing_kp        (timing_kp),
-    .timing_ki        (timing_ki),
-    .lock_threshold   (lock_threshold),
-    .field_threshold  (field_threshold),
-    .carrier_nominal  (carrier_nominal),
-    .timing_nominal   (timing_nominal),
-    .seg_lock         (seg_lock),
-    .field_lock       (field_lock),
-    .overrun          (overrun),
-    .field_odd        (eq_field_odd),
-    .seg_first_pass   (seg_first_pass),
-    .delay_first_pass (delay_first_pass),
-    .seg_peak         (seg_peak),
-    .seg_conf         (seg_conf),
-    .sample_count     (sample_count),
-    .carrier_corr     (carrier_corr),
-    .timing_corr      (timing_corr)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .handshake_clear_n (cfg_rst_n_core),
+    .scan_en           (scan_en),
+    .core_req          (core_req),
+    .held_write        (held_write),
+    .held_addr         (held_addr),
+    .held_wdata        (held_wdata),
+    .core_ack          (core_ack),
+    .core_rdata        (core_rdata),
+    .carrier_loop_on   (carrier_loop_on),
+    .timing_loop_on    (timing_loop_on),
+    .comb_on           (comb_on),
+    .overrun_clear     (overrun_clear),
+    .carrier_kp        (carrier_kp),
+    .carrier_ki        (carrier_ki),
+    .timing_kp         (timing_kp),
+    .timing_ki         (timing_ki),
+    .lock_threshold    (lock_threshold),
+    .field_threshold   (field_threshold),
+    .carrier_nominal   (carrier_nominal),
+    .timing_nominal    (timing_nominal),
+    .seg_lock          (seg_lock),
+    .field_lock        (field_lock),
+    .overrun           (overrun),
+    .field_odd         (eq_field_odd),
+    .seg_first_pass    (seg_first_pass),
+    .delay_first_pass  (delay_first_pass),
+    .seg_peak          (seg_peak),
+    .seg_conf          (seg_conf),
+    .sample_count      (sample_count),
+    .carrier_corr      (carrier_corr),
+    .timing_corr       (timing_corr)
   );
 
   // Status outputs come straight from their registers

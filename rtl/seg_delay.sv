@@ -95,19 +95,22 @@ module seg_delay (
   end
 
   // Advance the enable chain
-  logic read_valid;
-  logic write_valid;
-  logic mid_valid;
+  // The mid-symbol sample leaves four cycles after the symbol sample, so no
+  // two output samples are closer than four cycles. The old word and its
+  // flags stand until the next read, at least eight cycles on.
+  logic       read_valid;
+  logic       write_valid;
+  logic [3:0] mid_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
       write_valid <= 1'b0;
-      mid_valid   <= 1'b0;
+      mid_delay   <= 4'b0000;
     end else begin
       read_valid  <= mid_sample;
       write_valid <= read_valid;
-      mid_valid   <= write_valid;
+      mid_delay   <= {mid_delay[2:0], write_valid};
     end
   end
 
@@ -157,7 +160,7 @@ module seg_delay (
   logic output_clk;
 
   assign emit_symbol = write_valid & ~word_first_pass;
-  assign emit_mid    = mid_valid & ~word_first_pass;
+  assign emit_mid    = mid_delay[3] & ~word_first_pass;
   assign field_mark  = emit_symbol & old_word_i[24] & field_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin

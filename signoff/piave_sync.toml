@@ -28,15 +28,20 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a reset_sync in every clock it clears"
+reason = "the core reset asserts asynchronously and is released through a reset_sync in clk"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear and holds it steady while it shifts"
+reason = "test_mode bypasses the core reset synchronizer, so the tester drives every clear and holds it steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+reason = "the configuration reset is sampled by a sync_2ff in each clock and acts only as a synchronous clear"
 
 # Register handshake
 [[crossing]]
