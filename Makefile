@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/netsim.mk
 include flow/stages.mk
 
-.PHONY: all synth synth-sizes layout equiv early signoff signoff-ci ci
+.PHONY: all synth synth-sizes layout equiv early reset_crossings signoff signoff-ci ci
 
 all: synth layout views
 
@@ -23,6 +23,16 @@ synth-sizes: $(SYNTH_DIR)/phases1/piave_sync.v $(SYNTH_DIR)/phases2/piave_sync.v
 
 # Layout to the final views, with the placed design's report and picture
 layout: layout_placed layout_routed
+
+# Reset-domain crossings of the synthesized netlist, then the check's bad case
+reset_crossings: $(SYNTH_DIR)/piave_sync.v | layout_tool
+	@echo "reset crossings: $(SYNTH_DIR)/piave_sync.v"
+	@RESET_NETLIST=$(SYNTH_DIR)/piave_sync.v $(PNR) scripts/reset_crossings.tcl > $(SYNTH_DIR)/reset_crossings.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|crossing .*NOT ALLOWED|[0-9]+ passed)' $(SYNTH_DIR)/reset_crossings.log; \
+	  grep -qE '^[0-9]+ passed' $(SYNTH_DIR)/reset_crossings.log || { echo "reset crossings: stopped early, see $(SYNTH_DIR)/reset_crossings.log"; status=1; }; \
+	  PNR="$(PNR)" SYNTH_DIR=$(SYNTH_DIR) bash tests/cases/reset_crossings_bad.sh > $(SYNTH_DIR)/reset_crossings_bad_case.log 2>&1 || status=1; \
+	  tail -n 1 $(SYNTH_DIR)/reset_crossings_bad_case.log; \
+	  exit $$status
 
 # Equivalence of the netlist after global placement and scan stitching
 EQ_NETLIST ?= $(LAYOUT_DIR)/7_scan_chains.v
@@ -43,6 +53,7 @@ early: $(EARLY_DEF)
 # Every check runs even after one fails, and the target fails at the end.
 signoff: layout
 	@status=0; \
+	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
 	signoff run $(CONFIG) || status=1; \
@@ -56,7 +67,7 @@ signoff-ci:
 
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: unit: synth: layout_scan_chains:synth equiv:layout_scan_chains \
+CI_STEPS := signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains
 
 ci:
