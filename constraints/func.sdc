@@ -40,12 +40,14 @@ set_input_delay {*}$core_edge -min 0.0 $sample_inputs
 # Time the equalizer stream
 set stream_outputs [get_ports {eq_valid eq_i[*] eq_q[*] eq_mid eq_seg_mark eq_field_mark eq_field_odd}]
 set_output_delay {*}$core_edge -max 4.7 $stream_outputs
-set_output_delay {*}$core_edge -min 0.0 $stream_outputs
+# Hold the outputs 0.30 ns past this block's mean arrival, the widest band of
+# mean arrival, because the equalizer's own mean may lie that much later.
+set_output_delay {*}$core_edge -min -0.30 $stream_outputs
 
 # Time lock and status
 set status_outputs [get_ports {sts_seg_lock sts_field_lock sts_overrun}]
 set_output_delay {*}$core_edge -max 5.0 $status_outputs
-set_output_delay {*}$core_edge -min 0.0 $status_outputs
+set_output_delay {*}$core_edge -min -0.30 $status_outputs
 
 # Time the core scan chains
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -15,11 +15,13 @@ set block [ord::get_db_block]
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
+set clock_sinks {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     continue
   }
+  lappend clock_sinks $pin
   set box [$inst getBBox]
   set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
   set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -79,6 +81,72 @@ foreach clock {clk cfg_clk} {
     stop_flow "$clock tree has a net with $fanout loads"
   }
 }
+
+# Average the midpoints of early and late clk arrival over the sinks
+proc mean_arrival {corner} {
+  set sum 0.0
+  foreach pin $::clock_sinks {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      stop_flow "no rising clk arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  expr {$sum / [llength $::clock_sinks]}
+}
+
+# Print each corner's mean, less the estimate's excess, against its band
+proc report_mean_arrivals {} {
+  set means {}
+  foreach corner $::corner_names {
+    lassign [dict get $::mean_arrival_bands $corner] low high
+    set estimate [mean_arrival $corner]
+    set mean [expr {$estimate - [dict get $::mean_arrival_estimate_excess $corner]}]
+    dict set means $corner $mean
+    puts [format "%-4s mean clk arrival %.3f ns (estimate %.3f ns), band %.2f to %.2f ns" \
+      $corner $mean $estimate $low $high]
+  }
+  return $means
+}
+
+# Bring the mean clk arrival into its band at every corner
+# Buffers go in the trunk just ahead of the root, where they delay every sink
+# alike and leave the skew as built.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set means [report_mean_arrivals]
+set trunk_buffers 0
+while {1} {
+  set early_corners {}
+  foreach corner $corner_names {
+    lassign [dict get $mean_arrival_bands $corner] low high
+    set mean [dict get $means $corner]
+    if {$mean > $high} {
+      stop_flow [format "%s mean clk arrival %.3f ns is above its band (%.2f to %.2f ns)" $corner $mean $low $high]
+    }
+    if {$mean < $low} {
+      lappend early_corners $corner
+    }
+  }
+  if {![llength $early_corners]} {
+    break
+  }
+  if {$trunk_buffers == $trunk_buffer_limit} {
+    stop_flow "$trunk_buffer_limit trunk buffers leave the mean clk arrival below its band at $early_corners"
+  }
+
+  # Add one trunk buffer beside the root and measure again
+  lassign [$root getLocation] root_x root_y
+  set location [list [$block dbuToMicrons [expr {$root_x + [$root_master getWidth]}]] [$block dbuToMicrons $root_y]]
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins [$root getName]/A] \
+    -location $location -buffer_name clkbuf_trunk -net_name clknet_trunk]
+  incr trunk_buffers
+  puts "trunk buffer $trunk_buffers ([get_full_name $buffer]) for $early_corners"
+  detailed_placement
+  estimate_parasitics -placement
+  set means [report_mean_arrivals]
+}
+puts "trunk buffers added: $trunk_buffers"
 
 # Read the constraints again, so that port budgets count from the tree
 set ::clock_tree_built 1

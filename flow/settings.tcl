@@ -100,6 +100,20 @@ set clock_fanout_limit 8
 set insertion_delay_limit 2.7
 set clock_skew_limit 0.6
 set port_register_window 0.25
+# The down-converter and the equalizer bring their mean clk arrival into the
+# same band at each corner, so the blocks differ by no more than its width.
+set mean_arrival_bands {
+  slow {1.25 1.55}
+  typ  {0.80 1.00}
+  fast {0.53 0.67}
+}
+# Before routing the mean is estimated from the placement, which read 0.17,
+# 0.14 and 0.12 ns above the extracted routed tree on the first layout with
+# the synchronized configuration reset (0.11, 0.09 and 0.09 ns on the 64c8d51
+# layout). The placed tree is judged on the estimate less this excess.
+set mean_arrival_estimate_excess {slow 0.17 typ 0.14 fast 0.12}
+set trunk_buffer sg13g2_buf_4
+set trunk_buffer_limit 6
 
 # Hold margins
 # Repair keeps hold_margin in hand at every endpoint. Hold into the SRAMs

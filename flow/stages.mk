@@ -186,7 +186,7 @@ layout_measure: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v | layout_tool
 	done; echo "measurements: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Each measurement must fail on its own bad input
-MEASURE_CASES = clock_arrivals_late_register stage_balance_slow_stage latency_extra_stages clone_loads_overloaded
+MEASURE_CASES = clock_arrivals_late_register clock_arrivals_late_trunk stage_balance_slow_stage latency_extra_stages clone_loads_overloaded
 
 layout_measure_test: $(LAYOUT_DIR)/10_clock_tree.odb $(LAYOUT_DIR)/final.odb | layout_tool
 	@passed=0; failed=0; for case in $(MEASURE_CASES); do \

@@ -134,6 +134,17 @@ foreach corner $corner_names {
   judge [expr {$gap <= $port_register_window}] \
     [format "%s: port registers within %.3f ns of the mean %.3f ns, widest at %s (limit %.2f ns)" \
       $corner $gap $mean $gap_pin $port_register_window]
+  lassign [dict get $mean_arrival_bands $corner] low high
+  if {$routed} {
+    set judged $mean
+    set basis extracted
+  } else {
+    set excess [dict get $mean_arrival_estimate_excess $corner]
+    set judged [expr {$mean - $excess}]
+    set basis [format "estimate %.3f ns less %.2f ns" $mean $excess]
+  }
+  judge [expr {$judged >= $low && $judged <= $high}] \
+    [format "%s: mean arrival %.3f ns, %s (band %.2f to %.2f ns)" $corner $judged $basis $low $high]
 }
 
 puts "$passed passed, $failed failed"
