@@ -323,6 +323,12 @@ would let a port register sit 0.53 ns from the mean. The clock check of
 sign-off, over registers only, found the ``clk`` port registers within
 0.051 ns of a mean of 1.363 ns at the slow corner.
 
+The mean arrival must also lie in the band that the down-converter and the
+equalizer share (slow 1.25 to 1.55 ns, typical 0.80 to 1.00 ns, fast 0.53 to
+0.67 ns), as :doc:`integration` states under Common clock arrival target. The
+clock tree stage adds ``sg13g2_buf_4`` trunk buffers ahead of the root while
+a corner's estimate lies below its band, and stops when one lies above.
+
 ``cfg_clk`` has no insertion-delay limit. Its pin is also on the south edge,
 and its tree runs north to ``cfg_port``, whose registers lie around
 (545, 939).
@@ -352,6 +358,11 @@ a port register may differ from the mean.
    * - ``reg_*``
      - 18 ns on ``cfg_clk``
      - 40 - 18 - 1.2 - 0.25 = 20.55 ns
+
+The stream and status outputs also hold their old value until 0.30 ns after
+the mean arrival (a minimum output delay of -0.30 ns), the width of the
+widest arrival band, so that a neighbour whose tree arrives up to that much
+later still meets hold.
 
 In the 9d0997f run all port paths met their budgets in both modes at all
 three corners. The worst output at the slow corner is ``sts_overrun``, with

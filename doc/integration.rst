@@ -142,10 +142,10 @@ Clocks and port budgets
      - no insertion-delay limit
 
 The down-converter and the equalizer are built to the same insertion delay as
-this block. The sample interfaces then close without retiming, provided that
-your tree brings the mean register arrival of all three blocks to the same
-time. The Liberty views will carry the block's clock latency for that
-balance. Until they are built, take the mean arrivals below.
+this block, and to the same band of mean clock arrival, which
+`Common clock arrival target`_ states. The sample interfaces then close
+without retiming. The Liberty views will carry the block's clock latency.
+Until they are built, take the mean arrivals below.
 
 .. list-table:: Clock arrivals on the final layout, 9d0997f run
    :header-rows: 1
@@ -201,12 +201,13 @@ port is timed with an ``sg13g2_buf_4`` driving it and a 20 fF load.
    * - ``eq_*``
      - ``clk``
      - output 4.7 ns
-     - data change no earlier than the mean arrival and are valid by 4.45 ns
-       after it
+     - data change no earlier than 0.30 ns after the mean arrival and are
+       valid by 4.45 ns after it
    * - ``sts_*``
      - ``clk``
      - output 5.0 ns
-     - valid by 4.15 ns after the mean arrival
+     - data change no earlier than 0.30 ns after the mean arrival and are
+       valid by 4.15 ns after it
    * - ``reg_*`` inputs
      - ``cfg_clk``
      - input 18 ns
@@ -230,6 +231,89 @@ corners. The worst output at the slow corner is ``sts_overrun``, with
 accepted one in the next cycle is dropped and sets ``sts_overrun``. The
 register port may be driven from any logic on ``cfg_clk`` that keeps the
 four-phase handshake.
+
+Common clock arrival target
+---------------------------
+
+The insertion-delay limit alone does not make the three blocks agree on
+their clock. Two trees of 0.9 ns and 1.6 ns at the fast corner both meet it,
+and a stream output that changes 0.3 ns after the earlier clock is then taken
+by the later one a cycle early. Every block on the sample path is therefore
+built with its mean ``clk`` arrival inside one band at each corner.
+
+The mean arrival is the average, over every ``clk`` register and SRAM clock
+pin, of the midpoint between the early and the late arrival of the rising
+edge. The port budgets count from the same point.
+
+.. list-table:: Mean ``clk`` arrival bands
+   :header-rows: 1
+
+   * - Corner
+     - Lower bound
+     - Upper bound
+     - Width
+   * - slow
+     - 1.25 ns
+     - 1.55 ns
+     - 0.30 ns
+   * - typical
+     - 0.80 ns
+     - 1.00 ns
+     - 0.20 ns
+   * - fast
+     - 0.53 ns
+     - 0.67 ns
+     - 0.14 ns
+
+The down-converter and the equalizer must be built to the same bands. Any two
+of the blocks then differ by no more than the band width, and the widest band
+sets the rules at the ports:
+
+- Hold. The stream and status outputs (``eq_*``, ``sts_*``) change no earlier
+  than 0.30 ns after the block's mean arrival. The constraints give them a
+  minimum output delay of -0.30 ns. The inputs keep a minimum input delay of
+  0, because the down-converter holds its own outputs by the same rule.
+- Setup. The band width is taken from the slack between the two blocks'
+  budgets, out of the 9.434 ns period. The stream is valid 4.45 ns after this
+  block's mean arrival (output budget 4.7 ns), so the equalizer's input
+  budget for ``eq_*`` must be at least 4.75 ns, wires aside. The sample input
+  expects data 3.8 ns after this block's mean arrival (input budget 3.8 ns),
+  so the down-converter's outputs must be valid 3.5 ns after its own mean.
+
+The project measures the mean twice. The clock tree stage estimates it from
+the placement and adds buffers in the trunk, just ahead of the root buffer,
+until every corner reaches its lower bound. It stops if a corner lies above
+its upper bound. The placement estimate reads 0.1 to 0.17 ns above the
+extracted routed tree, so the stage and the check on the placed tree judge
+the estimate less an excess of 0.17 ns slow, 0.14 ns typical and 0.12 ns
+fast, taken from the layout below. ``scripts/clock_arrivals.tcl`` judges the
+placed tree before routing and the extracted final layout after it.
+
+.. list-table:: Mean ``clk`` arrival, layout of commit eb80e1f
+   :header-rows: 1
+
+   * - Corner
+     - Placement estimate
+     - Judged before routing
+     - Final layout, extracted
+     - Band
+   * - slow
+     - 1.574 ns
+     - 1.404 ns
+     - 1.407 ns
+     - 1.25 to 1.55 ns
+   * - typical
+     - 1.040 ns
+     - 0.900 ns
+     - 0.904 ns
+     - 0.80 to 1.00 ns
+   * - fast
+     - 0.729 ns
+     - 0.609 ns
+     - 0.606 ns
+     - 0.53 to 0.67 ns
+
+The clock tree stage of that layout added no trunk buffer.
 
 Resets
 ------
