@@ -330,12 +330,13 @@ Resets
        performed, with read data that can hold the reset value in any bit,
        or it waits until the core leaves reset.
    * - ``cfg_rst_n`` low
-     - From the second rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls
-       until the second after it rises, the port ignores ``reg_req`` and
-       holds ``reg_ack`` low. From the second rising edge of ``clk`` after
-       ``cfg_rst_n`` falls, the core side of the handshake is cleared and
-       performs no access. An access that the core performs before then is
-       performed once and in full, and its acknowledge is dropped. The core
+     - From the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls
+       to the second after it rises, the port is cleared at every edge. It
+       ignores ``reg_req`` and holds ``reg_ack`` low. From the third rising
+       edge of ``clk`` after ``cfg_rst_n`` falls, the core side of the
+       handshake is cleared and performs no access. An access that the core
+       performs at an earlier edge is performed once and in full, and its
+       acknowledge is dropped. The core
        keeps running with its configuration. The held address, data and
        write flag keep their values.
 

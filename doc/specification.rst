@@ -71,9 +71,10 @@ The configuration reset has no asynchronous path. ``cfg_rst_n`` is sampled by
 two ``sync_2ff`` synchronizers, one in each clock, whose outputs are
 ``cfg_rst_n_cfg`` and ``cfg_rst_n_core``. The flip-flops that the
 configuration reset controls are cleared synchronously in every cycle of
-their clock in which that output is low. Assertion and release both take
-effect at the second rising edge of each clock after ``cfg_rst_n`` changes,
-and ``cfg_clk`` and ``clk`` must run during the reset. This keeps the
+their clock in which that output is low. The output follows ``cfg_rst_n``
+at the second rising edge of its clock, so the registers are first cleared
+at the third rising edge after ``cfg_rst_n`` falls and last cleared at the
+second after it rises. ``cfg_clk`` and ``clk`` must run during the reset. This keeps the
 register port from clearing a request or acknowledge between clock edges.
 Such a clear could move the write enable of a core register, or the clock
 gate of the held transfer, inside its setup window while that register is
