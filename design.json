@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset_write",
       "+test=reset_access",
       "+test=overrun",
       "+test=comb_switch",

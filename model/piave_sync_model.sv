@@ -147,7 +147,7 @@ package piave_sync_model_pkg;
     delay_access_t delay_read;
     delay_access_t delay_pin;
     bit [31:0]     delay_pin_word[2];
-    bit            delay_second;
+    bit [3:0]      delay_second;
     bit            field_pending;
     bit            field_parity;
     bit            eq_valid;
@@ -195,8 +195,8 @@ package piave_sync_model_pkg;
     bit       rst_pin;
     bit       cfg_rst_pin;
     bit [1:0] core_reset_sync;
-    bit [1:0] handshake_reset_sync;
-    bit [1:0] port_reset_sync;
+    bit [1:0] cfg_reset_core_sync;
+    bit [1:0] cfg_reset_port_sync;
 
     // Core side of the register handshake
     bit [1:0]  request_sync;
@@ -220,6 +220,10 @@ package piave_sync_model_pkg;
     // Signals of the current clk edge
     bit accept;
 
+    // clk edge count, and the edge of the last access that the core performed
+    longint clk_edges;
+    longint access_edge;
+
     int         searched_phases;
     int         sine_rom[256];
     bit [510:0] pn511_pattern;
@@ -231,7 +235,14 @@ package piave_sync_model_pkg;
       rst_pin = 0;
       cfg_rst_pin = 0;
       reset_core();
-      reset_port();
+      cfg_reset_port_sync = 2'b00;
+      cfg_reset_core_sync = 2'b00;
+      ack_sync = 0;
+      reset_state_sync = 0;
+      overrun_sync = 0;
+      request_sync = 0;
+      clear_port();
+      clear_handshake();
       drive_outputs();
     endfunction
 
@@ -278,32 +289,29 @@ package piave_sync_model_pkg;
     endfunction
 
     // Held address, data and write flag keep their values
-    function void reset_port();
-      port_reset_sync = 2'b00;
-      handshake_reset_sync = 2'b00;
+    function void clear_port();
       port_state = PORT_IDLE;
       port_request = 0;
       port_write = 0;
       port_address = 0;
       port_wdata = 0;
       core_req = 0;
-      ack_sync = 0;
-      reset_state_sync = 0;
-      overrun_sync = 0;
       reg_ack = 0;
       reg_rdata = 0;
-      request_sync = 0;
+    endfunction
+
+    function void clear_handshake();
       core_ack = 0;
       core_rdata = 0;
     endfunction
 
+    // Only the core reset acts between edges. The configuration reset is
+    // sampled at the edges of each clock.
     function void set_resets(bit rst_n, bit cfg_rst_n);
       rst_pin = rst_n;
       cfg_rst_pin = cfg_rst_n;
       if (!rst_n)
         reset_core();
-      if (!cfg_rst_n)
-        reset_port();
       drive_outputs();
     endfunction
 
@@ -311,7 +319,8 @@ package piave_sync_model_pkg;
       bit core_running;
       bit handshake_running;
       core_running = core_reset_sync[1];
-      handshake_running = handshake_reset_sync[1];
+      handshake_running = cfg_reset_core_sync[1];
+      clk_edges++;
       d = q;
       accept = 0;
       d.overrun_clear = 0;
@@ -335,29 +344,30 @@ package piave_sync_model_pkg;
         q = d;
       end
 
-      // Release resets two edges after their pins rise
+      // Step the synchronizers of rst_n and cfg_rst_n
       core_reset_sync = {core_reset_sync[0], rst_pin};
-      handshake_reset_sync = {handshake_reset_sync[0], cfg_rst_pin};
+      cfg_reset_core_sync = {cfg_reset_core_sync[0], cfg_rst_pin};
       drive_outputs();
     endfunction
 
     function void cfg_edge(bit reg_req, bit reg_write, bit [7:0] reg_addr, bit [15:0] reg_wdata);
-      if (port_reset_sync[1]) begin
+      if (cfg_reset_port_sync[1]) begin
         port_access();
-
-        // Synchronize core state into cfg_clk
-        ack_sync = {ack_sync[0], core_ack};
-        reset_state_sync = {reset_state_sync[0], !core_reset_sync[1]};
-        overrun_sync = {overrun_sync[0], q.overrun};
 
         // Register port pins
         port_request = reg_req;
         port_write = reg_write;
         port_address = reg_addr;
         port_wdata = reg_wdata;
+      end else begin
+        clear_port();
       end
 
-      port_reset_sync = {port_reset_sync[0], cfg_rst_pin};
+      // Synchronize core state and cfg_rst_n into cfg_clk
+      ack_sync = {ack_sync[0], core_ack};
+      reset_state_sync = {reset_state_sync[0], !core_reset_sync[1]};
+      overrun_sync = {overrun_sync[0], q.overrun};
+      cfg_reset_port_sync = {cfg_reset_port_sync[0], cfg_rst_pin};
       drive_outputs();
     endfunction
 
@@ -762,7 +772,7 @@ package piave_sync_model_pkg;
       d.eq_mid = 0;
       d.eq_seg_mark = 0;
       d.eq_field_mark = 0;
-      d.delay_second = q.delay_pin.valid && !q.delay_pin.first_pass;
+      d.delay_second = {q.delay_second[2:0], q.delay_pin.valid && !q.delay_pin.first_pass};
       if (q.delay_pin.valid) begin
         for (int ch = 0; ch < 2; ch++)
           delay_ram[ch][q.delay_pin.address] = q.delay_pin.word[ch];
@@ -781,7 +791,8 @@ package piave_sync_model_pkg;
         if (q.delay_pin.segment_start)
           d.field_pending = 0;
       end
-      if (q.delay_second) begin
+      // Send the mid-symbol sample four cycles after the symbol sample
+      if (q.delay_second[3]) begin
         d.eq_valid = 1;
         d.eq_mid = 1;
         d.eq_i = q.delay_pin_word[0][23:12];
@@ -849,15 +860,15 @@ package piave_sync_model_pkg;
 
     // Core side of the handshake
     function void register_access(bit core_running, bit handshake_running);
-      if (!handshake_running)
-        return;
-
-      if (request_sync[1] && !core_ack && core_running) begin
+      if (!handshake_running) begin
+        clear_handshake();
+      end else if (request_sync[1] && !core_ack && core_running) begin
         if (held_write)
           write_register(held_address, held_wdata);
         else
           core_rdata = read_register(held_address);
         core_ack = 1;
+        access_edge = clk_edges;
       end else if (!request_sync[1]) begin
         core_ack = 0;
       end

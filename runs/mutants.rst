@@ -40,6 +40,32 @@ core-reset run now compares a whole segment of output after its last reset.
      - 28 of 30 (93%)
      - 19 of 20 (95%)
 
+Synchronized configuration reset
+--------------------------------
+
+The RTL of commit e865b86 synchronizes ``cfg_rst_n`` into both clocks and
+sends the mid-symbol sample four cycles after the symbol sample. The bench
+was brought up to both changes and gained the run ``+test=cfg_reset_write``,
+which also runs the former ``+test=cfg_reset`` sequence, so that the list
+stays within the twelve runs that the bench check allows. The run
+``signoff run signoff/piave_sync.toml --only design,bench,coverage,mutants``
+on that RTL with the new bench gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - mutants, all modules
+     - 28 of 30 (93%)
+   * - mutants, control logic
+     - 19 of 20 (95%), one more replaced as equivalent
+   * - lines, branches
+     - 98.9%, 98.8%
+
+The survivors are the three below. The RTL change moved the draw, so the
+segment-sync survivor is now number 91 rather than 90.
+
 Survivors that no input can reach
 ---------------------------------
 
@@ -60,7 +86,7 @@ replaced a test. The design was not changed for any of them.
        first accepted sample fires no strobe and shifts the stale ``w2`` into
        ``w3``; the first strobe comes with the second sample, by which time
        ``w3`` holds zero. The stale value never enters a coefficient.
-   * - 90, first-pass flag of the earlier timing-error capture
+   * - 91 (90 before), first-pass flag of the earlier timing-error capture
      - The peak moves only at the phase-0 write of position 0, before any
        phase-1 write of that pass, so both captures of one timing error are
        written in the same pass and the earlier capture's flag is already

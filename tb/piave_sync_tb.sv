@@ -38,6 +38,7 @@ module piave_sync_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
+  longint cfg_edge_ps = 0;
 
   // Design pins
   logic        in_valid = 1'b0;
@@ -141,6 +142,12 @@ module piave_sync_tb;
   real power_q = 0.0;
   longint power_count = 0;
 
+  // Output spacing
+  longint last_valid_cycle = -1;
+  longint symbol_cycle = -1;
+  int valid_gaps = 0;
+  int mid_pairs = 0;
+
   // Clock generation. clk rises at whole periods, so the first rise waits
   // a full period. Delays are whole picoseconds; the quarter picosecond
   // keeps a simulator that truncates a delay from losing one.
@@ -174,6 +181,7 @@ module piave_sync_tb;
       if (edge_ps % clk_period_ps == 0)
         edge_ps++;
       #((edge_ps - now_ps + 0.25) * 1ps);
+      cfg_edge_ps = edge_ps;
       cfg_clk = 1'b1;
       #((CFG_PERIOD_PS / 2 + 0.25) * 1ps);
       cfg_clk = 1'b0;
@@ -277,6 +285,39 @@ module piave_sync_tb;
       end
     end
   endfunction
+
+  // Check the output spacing in every run. A core reset clears the delay
+  // line, so it cancels the mid-symbol sample of a symbol already sent.
+  always @(negedge clk) begin
+    if (checking && eq_valid === 1'b1) begin
+      if (last_valid_cycle >= 0) begin
+        valid_gaps++;
+        if (cycle - last_valid_cycle < 4)
+          fail($sformatf("eq_valid pulses %0d cycles apart", cycle - last_valid_cycle));
+      end
+      last_valid_cycle = cycle;
+
+      if (eq_mid === 1'b1) begin
+        if (symbol_cycle < 0)
+          fail("mid-symbol sample without a symbol sample");
+        else if (cycle - symbol_cycle != 4)
+          fail($sformatf("mid-symbol sample %0d cycles after its symbol sample", cycle - symbol_cycle));
+        else
+          mid_pairs++;
+        symbol_cycle = -1;
+      end else begin
+        if (symbol_cycle >= 0)
+          fail("symbol sample without a mid-symbol sample");
+        symbol_cycle = cycle;
+      end
+    end else if (checking && symbol_cycle >= 0 && cycle - symbol_cycle > 4) begin
+      fail("mid-symbol sample missing four cycles after its symbol sample");
+      symbol_cycle = -1;
+    end
+  end
+
+  always @(negedge rst_n)
+    symbol_cycle = -1;
 
   // Collect output statistics
   always @(negedge clk) begin
@@ -487,6 +528,15 @@ module piave_sync_tb;
   // would miss the reset. Comparison starts when the reset ends, so that no
   // output is judged before reset has acted.
   task automatic first_reset();
+    // Pulse rst_n before the first clk edge, so that a four-state simulator
+    // does not run the core from an unknown state until the reset below
+    #0.001;
+    rst_n = 1'b0;
+    model.set_resets(1'b0, 1'b1);
+    #0.001;
+    rst_n = 1'b1;
+    model.set_resets(1'b1, 1'b1);
+
     wait_cfg_cycles(3);
     set_resets(1'b0, 1'b0);
     wait_cfg_cycles(6);
@@ -736,6 +786,226 @@ module piave_sync_tb;
     expect_register(FIELD_THR, 16'h0123);
     expect_register(LOCK_CFG, 16'h0004);
     wait_cycles(200);
+  endtask
+
+  // Read a configuration register, 32-bit pairs low half first. The first
+  // read can start at once, in the first cycle after a reset ends.
+  task automatic read_back(input bit [7:0] addr, input bit wide, input bit start_now,
+                           output bit [31:0] value, output int status);
+    bit [15:0] low;
+    bit [15:0] high;
+    int high_status;
+
+    reg_access(1'b0, addr, 16'h0000, low, status, start_now);
+    high = 16'h0000;
+    high_status = 0;
+    if (wide)
+      reg_access(1'b0, addr + 8'd1, 16'h0000, high, high_status);
+    if (high_status != 0)
+      status = high_status;
+    value = {high, low};
+  endtask
+
+  // Write one configuration register with cfg_rst_n falling at a chosen
+  // time, hold the reset, release it and read the register back at once.
+  // With cfg_edge_offset at 0 or above, the pin falls at the first clk
+  // falling edge after that many cfg_clk rising edges, counted from the edge
+  // three before the one that registers the request. Otherwise it falls
+  // fall_before_ps before the clk edge at which the core would perform the
+  // write. For a 32-bit pair the low half is written first, so only the
+  // write that loads the register meets the reset.
+  task automatic write_across_cfg_reset(input bit [7:0] addr, input bit wide,
+                                        input bit [31:0] old_value, input bit [31:0] new_value,
+                                        input int cfg_edge_offset, input longint fall_before_ps,
+                                        input int hold_cycles, output bit [31:0] value_after);
+    bit [7:0] write_addr;
+    bit [15:0] unused;
+    bit write_done;
+    bit performed;
+    longint access_before;
+    longint write_access;
+    longint write_edge;
+    int write_status;
+    int read_status;
+
+    write_addr = addr;
+    if (wide) begin
+      write_register(addr, new_value[15:0]);
+      write_addr = addr + 8'd1;
+    end
+    access_before = model.access_edge;
+    write_access = access_before;
+    write_edge = 0;
+    write_done = 1'b0;
+
+    @(posedge cfg_clk);
+    fork
+      // Raise the request after the next two rising edges
+      begin
+        wait_cfg_cycles(2);
+        @(negedge cfg_clk);
+        reg_access(1'b1, write_addr, wide ? new_value[31:16] : new_value[15:0], unused, write_status, 1'b1);
+        write_done = 1'b1;
+      end
+
+      begin
+        longint start_ps;
+        longint write_edge_ps;
+        longint fall_ps;
+
+        // Drop cfg_rst_n at its chosen time
+        if (cfg_edge_offset >= 0) begin
+          wait_cfg_cycles(cfg_edge_offset);
+          set_resets(rst_n, 1'b0);
+        end else begin
+          // core_req rises at the next cfg_clk edge, and the core performs
+          // the write at the third clk edge after it
+          wait_cfg_cycles(3);
+          start_ps = cfg_edge_ps;
+          write_edge = (start_ps + CFG_PERIOD_PS) / clk_period_ps + 3;
+          write_edge_ps = write_edge * clk_period_ps;
+          fall_ps = write_edge_ps - fall_before_ps;
+          #((fall_ps - start_ps + 0.25) * 1ps);
+          cfg_rst_n = 1'b0;
+          model.set_resets(rst_n, 1'b0);
+        end
+
+        // Hold it, then release it with a read in the first cycle after
+        wait_cfg_cycles(hold_cycles);
+        wait (write_done);
+        write_access = model.access_edge;
+        fork
+          set_resets(rst_n, 1'b1);
+          begin
+            @(negedge clk);
+            #0.003;
+            read_back(addr, wide, 1'b1, value_after, read_status);
+          end
+        join
+      end
+    join
+
+    if (read_status != 0)
+      fail($sformatf("read of %02h after a configuration reset did not complete", addr));
+    if (value_after != old_value && value_after != new_value)
+      fail($sformatf("register %02h holds %h after a write of %h over %h met a configuration reset",
+                     addr, value_after, new_value, old_value));
+
+    // Check the outcome and the predicted write edge against the model
+    performed = write_access != access_before;
+    if (performed != (value_after == new_value))
+      fail($sformatf("register %02h holds %h, but the model %s the write", addr, value_after,
+                     performed ? "performed" : "did not perform"));
+    if (cfg_edge_offset < 0 && performed && write_access != write_edge)
+      fail($sformatf("write performed at clk edge %0d, predicted at %0d", write_access, write_edge));
+  endtask
+
+  // Each register alternates between two values so that a write performed in
+  // part shows on the read. The values differ in every implemented bit where
+  // the loops stay locked with both, and the nominal steps differ by little,
+  // so TIMING_NOMINAL flips only bits 17 to 0.
+  task automatic test_cfg_reset_write();
+    bit [7:0] address[7] = '{CONTROL, CARRIER_GAIN, TIMING_GAIN, LOCK_CFG, FIELD_THR,
+                             CARRIER_NOMINAL, TIMING_NOMINAL};
+    bit wide[7] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    bit [31:0] first[7] = '{32'h0000_0003, 32'h0000_006E, 32'h0000_0063, 32'h0000_0005,
+                            32'h0000_017F, 32'h0000_5555, 32'h2765_FFFF};
+    bit [31:0] second[7] = '{32'h0000_0007, 32'h0000_005D, 32'h0000_0054, 32'h0000_000A,
+                             32'h0000_0180, 32'hFFFF_AAAA, 32'h2766_0000};
+    bit [31:0] held[7];
+    bit [31:0] value;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [15:0] confidence;
+    longint fall_before_ps[5];
+    int status;
+    int rounds;
+    int taken[12];
+    int lost[12];
+
+    // Load the first values and lock at full confidence
+    foreach (address[n]) begin
+      if (wide[n])
+        write32(address[n], first[n]);
+      else
+        write_register(address[n], first[n][15:0]);
+      held[n] = first[n];
+    end
+    start_stream(2);
+    wait_for_lock(1'b1, 14);
+    confidence = 0;
+    while (confidence != 16'd15) begin
+      wait_cycles(2000);
+      read_register(SEG_CONF, confidence);
+      if (cycle > 40 * SEGMENT_CYCLES) begin
+        fail("segment confidence never reached 15");
+        break;
+      end
+    end
+    read32(SAMPLES, count_before);
+    $display("[%0d] confidence 15, writes across configuration resets start", cycle);
+
+    // Reset falling after each cfg_clk edge from before the request to after
+    // the acknowledge has fallen
+    rounds = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      taken[offset] = 0;
+      lost[offset] = 0;
+      foreach (address[n]) begin
+        write_across_cfg_reset(address[n], wide[n], held[n], (held[n] == first[n]) ? second[n] : first[n],
+                               offset, 0, 4 + rounds % 3, value);
+        if (value != held[n])
+          taken[offset]++;
+        else
+          lost[offset]++;
+        held[n] = value;
+        rounds++;
+      end
+      $display("[%0d] reset after cfg_clk edge %0d: %0d writes kept, %0d lost",
+               cycle, offset, taken[offset], lost[offset]);
+    end
+
+    // Reset falling inside each of the four clk periods before the edge at
+    // which the core performs the write, at five points in each
+    fall_before_ps = '{2, clk_period_ps / 4 & ~64'd1, clk_period_ps / 2 & ~64'd1,
+                       3 * clk_period_ps / 4 & ~64'd1, clk_period_ps - 2};
+    for (int periods = 0; periods < 4; periods++) begin
+      taken[periods] = 0;
+      lost[periods] = 0;
+      foreach (fall_before_ps[point])
+        foreach (address[n]) begin
+          write_across_cfg_reset(address[n], wide[n], held[n], (held[n] == first[n]) ? second[n] : first[n],
+                                 -1, periods * clk_period_ps + fall_before_ps[point], 4 + rounds % 3,
+                                 value);
+          if (value != held[n])
+            taken[periods]++;
+          else
+            lost[periods]++;
+          held[n] = value;
+          rounds++;
+        end
+      $display("[%0d] reset %0d to %0d clk periods before the write edge: %0d writes kept, %0d lost",
+               cycle, periods, periods + 1, taken[periods], lost[periods]);
+    end
+
+    // The core side clears from the third clk edge after the pin falls
+    if (taken[0] != 5 * 7 || taken[1] != 5 * 7)
+      fail("a write lost with the reset less than two clk periods before it");
+    if (lost[2] != 5 * 7 || lost[3] != 5 * 7)
+      fail("a write performed with the reset two or more clk periods before it");
+
+    // The core kept running with its configuration
+    foreach (address[n]) begin
+      read_back(address[n], wide[n], 1'b0, value, status);
+      expect_equal($sformatf("register %02h at the end", address[n]), value, held[n]);
+    end
+    read32(SAMPLES, count_after);
+    if (count_after <= count_before)
+      fail("sample count stopped during configuration resets");
+    if (sts_seg_lock !== 1'b1 || sts_field_lock !== 1'b1)
+      fail("locks lost during configuration resets");
+    $display("[%0d] %0d writes across configuration resets, %0d samples counted", cycle,
+             7 * (12 + 4 * 5), count_after - count_before);
   endtask
 
   task automatic test_overrun();
@@ -1257,6 +1527,10 @@ module piave_sync_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "reset_access": test_reset_access();
+      "cfg_reset_write": begin
+        test_cfg_reset();
+        test_cfg_reset_write();
+      end
       "overrun":      test_overrun();
       "comb_switch":  test_comb_switch();
       "relock":       test_relock();
@@ -1267,6 +1541,8 @@ module piave_sync_tb;
     endcase
     wait_cycles(20);
 
+    $display("[%0d] output spacing: %0d gaps between eq_valid pulses and %0d symbol pairs checked",
+             cycle, valid_gaps, mid_pairs);
     $display("[%0d] %s done: %0d samples, %0d output symbols, %0d register accesses, %0d errors",
              cycle, test_name, samples_accepted, symbols_out, u_reg.accesses, errors);
     if (errors == 0)

@@ -102,7 +102,9 @@ module register_port_tb;
   int reg_ack_rises = 0;
   int core_ack_rises = 0;
   int clear_pulses = 0;
-  int ack_in_reset = 0;
+  int port_in_clear = 0;
+  int core_in_clear = 0;
+  int sync_faults = 0;
   int long_clear = 0;
   logic clear_last = 1'b0;
 
@@ -133,24 +135,24 @@ module register_port_tb;
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_cfg_reset_sync (
-    .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_rst_n_cfg)
+  sync_2ff u_cfg_reset_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_rst_n_cfg)
   );
 
-  reset_sync u_handshake_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_rst_n_core)
+  sync_2ff u_handshake_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_rst_n_core)
   );
 
   // Port and bank under test
   cfg_port u_cfg_port (
     .cfg_clk       (cfg_clk),
-    .rst_n         (cfg_rst_n_cfg),
+    .clear_n       (cfg_rst_n_cfg),
     .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
@@ -169,39 +171,39 @@ module register_port_tb;
   );
 
   core_regs u_core_regs (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .handshake_rst_n  (cfg_rst_n_core),
-    .scan_en          (scan_en),
-    .core_req         (core_req),
-    .held_write       (held_write),
-    .held_addr        (held_addr),
-    .held_wdata       (held_wdata),
-    .core_ack         (core_ack),
-    .core_rdata       (core_rdata),
-    .carrier_loop_on  (carrier_loop_on),
-    .timing_loop_on   (timing_loop_on),
-    .comb_on          (comb_on),
-    .overrun_clear    (overrun_clear),
-    .carrier_kp       (carrier_kp),
-    .carrier_ki       (carrier_ki),
-    .timing_kp        (timing_kp),
-    .timing_ki        (timing_ki),
-    .lock_threshold   (lock_threshold),
-    .field_threshold  (field_threshold),
-    .carrier_nominal  (carrier_nominal),
-    .timing_nominal   (timing_nominal),
-    .seg_lock         (seg_lock),
-    .field_lock       (field_lock),
-    .overrun          (overrun),
-    .field_odd        (field_odd),
-    .seg_first_pass   (seg_first_pass),
-    .delay_first_pass (delay_first_pass),
-    .seg_peak         (seg_peak),
-    .seg_conf         (seg_conf),
-    .sample_count     (sample_count),
-    .carrier_corr     (carrier_corr),
-    .timing_corr      (timing_corr)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .handshake_clear_n (cfg_rst_n_core),
+    .scan_en           (scan_en),
+    .core_req          (core_req),
+    .held_write        (held_write),
+    .held_addr         (held_addr),
+    .held_wdata        (held_wdata),
+    .core_ack          (core_ack),
+    .core_rdata        (core_rdata),
+    .carrier_loop_on   (carrier_loop_on),
+    .timing_loop_on    (timing_loop_on),
+    .comb_on           (comb_on),
+    .overrun_clear     (overrun_clear),
+    .carrier_kp        (carrier_kp),
+    .carrier_ki        (carrier_ki),
+    .timing_kp         (timing_kp),
+    .timing_ki         (timing_ki),
+    .lock_threshold    (lock_threshold),
+    .field_threshold   (field_threshold),
+    .carrier_nominal   (carrier_nominal),
+    .timing_nominal    (timing_nominal),
+    .seg_lock          (seg_lock),
+    .field_lock        (field_lock),
+    .overrun           (overrun),
+    .field_odd         (field_odd),
+    .seg_first_pass    (seg_first_pass),
+    .delay_first_pass  (delay_first_pass),
+    .seg_peak          (seg_peak),
+    .seg_conf          (seg_conf),
+    .sample_count      (sample_count),
+    .carrier_corr      (carrier_corr),
+    .timing_corr       (timing_corr)
   );
 
   // Model the status sources
@@ -260,10 +262,40 @@ module register_port_tb;
     clear_last = overrun_clear;
   end
 
-  // Watch the acknowledge during every configuration reset
-  always @(negedge cfg_clk) begin
-    if (!cfg_rst_n && reg_ack) begin
-      ack_in_reset++;
+  // Follow cfg_rst_n through two edges of each clock. The clear acts at
+  // every edge at which the delayed pin is low, from the third edge after
+  // the pin falls to the second after it rises.
+  logic [1:0] cfg_pin_delay  = 2'b00;
+  logic [1:0] core_pin_delay = 2'b00;
+  bit         watch_clears   = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    bit cleared;
+    cleared = !cfg_pin_delay[1];
+    cfg_pin_delay = {cfg_pin_delay[0], cfg_rst_n};
+    #(1ns);
+    if (watch_clears) begin
+      if (cfg_rst_n_cfg !== cfg_pin_delay[1]) begin
+        sync_faults++;
+      end
+      if (cleared && (reg_ack !== 1'b0 || core_req !== 1'b0 || reg_rdata !== 16'h0000)) begin
+        port_in_clear++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    bit cleared;
+    cleared = !core_pin_delay[1];
+    core_pin_delay = {core_pin_delay[0], cfg_rst_n};
+    #(1ns);
+    if (watch_clears) begin
+      if (cfg_rst_n_core !== core_pin_delay[1]) begin
+        sync_faults++;
+      end
+      if (cleared && (core_ack !== 1'b0 || core_rdata !== 16'h0000)) begin
+        core_in_clear++;
+      end
     end
   end
 
@@ -411,6 +443,12 @@ module register_port_tb;
             lock_threshold, field_threshold, carrier_nominal, timing_nominal};
   endfunction
 
+  // The same without LOCK_CFG, which the reset tests write
+  function automatic logic [91:0] other_configuration();
+    return {carrier_loop_on, timing_loop_on, comb_on, carrier_kp, carrier_ki, timing_kp, timing_ki,
+            field_threshold, carrier_nominal, timing_nominal};
+  endfunction
+
   // Return the status sources to their reset values
   task automatic restore_status();
     drive_seg_lock         = 1'b0;
@@ -458,6 +496,7 @@ module register_port_tb;
     cfg_rst_n = 1'b1;
     rst_n = 1'b1;
     cfg_cycles(4);
+    watch_clears = 1'b1;
 
     $display("Reset values");
     check_reset_values("after reset");
@@ -687,12 +726,13 @@ module register_port_tb;
     write_reg(ADDR_FIELD_THR, 16'h0055);
     write_reg(ADDR_CARRIER_GAIN, 16'h0021);
     for (int point = 0; point < 4; point++) begin
-      logic [95:0]  kept;
+      logic [91:0]  others;
       logic [7:0]   kept_addr;
       logic [15:0]  kept_wdata;
       logic         kept_write;
       write_reg(ADDR_LOCK_CFG, 16'h0002);
-      rises = reg_ack_rises;
+      rises      = reg_ack_rises;
+      core_rises = core_ack_rises;
       @(negedge cfg_clk);
       start_request(1'b1, ADDR_LOCK_CFG, 16'h000B);
       case (point)
@@ -702,24 +742,32 @@ module register_port_tb;
         default: cfg_cycles(1);
       endcase
       #(2ns);
-      snapshot = configuration();
+      others = other_configuration();
       cfg_rst_n = 1'b0;
-      #(1ns);
-      kept = configuration();
+
+      // The held transfer stands once the port clear has acted
+      repeat (3) @(posedge cfg_clk);
+      #(2ns);
       kept_addr  = held_addr;
       kept_wdata = held_wdata;
       kept_write = held_write;
-      cfg_cycles(6);
+      cfg_cycles(4);
       check(!reg_ack, $sformatf("reg_ack low during configuration reset (point %0d)", point));
-      check(reg_ack_rises == rises + (point == 2 ? 1 : 0), $sformatf("no acknowledge in configuration reset (point %0d)", point));
-      check(configuration() == kept && kept == snapshot, $sformatf("core keeps its configuration (point %0d)", point));
+      check(reg_ack_rises - rises <= 1, $sformatf("at most one acknowledge (point %0d)", point));
+      check(core_ack_rises - core_rises <= 1, $sformatf("write performed at most once (point %0d)", point));
+      check(other_configuration() == others, $sformatf("core keeps its configuration (point %0d)", point));
       check(held_addr == kept_addr && held_wdata == kept_wdata && held_write == kept_write,
             $sformatf("held transfer kept in configuration reset (point %0d)", point));
-      if (point == 0) begin
-        check(lock_threshold == 4'h2, "write cut before the core performed it");
+      if (core_ack_rises == core_rises) begin
+        check(lock_threshold == 4'h2, $sformatf("write not performed leaves LOCK_CFG (point %0d)", point));
+      end else begin
+        check(lock_threshold == 4'hB, $sformatf("write performed in full (point %0d)", point));
       end
       if (point == 1 || point == 2) begin
         check(lock_threshold == 4'hB, "write performed before the configuration reset stays");
+      end
+      if (point == 3) begin
+        check(lock_threshold == 4'h2, "write cut before the core saw the request");
       end
       reg_req = 1'b0;
       @(posedge cfg_clk);
@@ -730,7 +778,8 @@ module register_port_tb;
       expect_read(ADDR_FIELD_THR, 16'h0055, "FIELD_THR kept through configuration reset");
       expect_read(ADDR_CARRIER_GAIN, 16'h0021, "CARRIER_GAIN kept through configuration reset");
     end
-    check(ack_in_reset == 0, "reg_ack never high during a configuration reset");
+    check(port_in_clear == 0, "port side cleared at every edge of a configuration reset");
+    check(core_in_clear == 0, "core side cleared at every edge of a configuration reset");
 
     $display("Request held through configuration reset");
     threshold = lock_threshold;
@@ -828,7 +877,9 @@ module register_port_tb;
     cfg_cycles(4);
 
     check(long_clear == 0, "overrun_clear is always a one-cycle pulse");
-    check(ack_in_reset == 0, "reg_ack low during every configuration reset");
+    check(port_in_clear == 0, "port side cleared at every edge of every configuration reset");
+    check(core_in_clear == 0, "core side cleared at every edge of every configuration reset");
+    check(sync_faults == 0, "configuration reset reaches each clock at its second edge");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
