@@ -79,7 +79,9 @@ bench-poppy: $(POPPY_DIR)/files.f
 	$(call bench_loop,poppy sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
 	  --threads 1 --build-threads $(BENCH_THREADS) --cache $(POPPY_DIR)/cache,$(POPPY_DIR))
 
-# Unit benches, and the SRAM wrapper's assertion seen to fire on a conflict
+# Unit benches, the SRAM wrapper's assertion seen to fire on a conflict, and
+# the bench's spacing check seen to fire on a segment delay whose samples are
+# one cycle apart
 UNIT_DIR := $(BENCH_DIR)/unit
 UNIT_RTL_REGS := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/cfg_port.sv rtl/core_regs.sv
 UNIT_SRAM := $(SRAM_VERILOG)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -97,6 +99,10 @@ unit:
 	$(call unit_build,register_port,register_port_tb,tb/cells/sg13g2_slgcp_1.v $(UNIT_RTL_REGS) tests/unit/register_port_tb.sv)
 	$(call unit_build,timing_nco,timing_nco_model_tb,model/piave_sync_model.sv tests/model/timing_nco_tb.sv)
 	$(call unit_build,sram_conflict,sram_port_conflict_tb,$(UNIT_SRAM) rtl/sram_1024x32.sv tests/cases/sram_port_conflict_tb.sv)
+	@mkdir -p $(UNIT_DIR)/spacing_case
+	@sed -f tests/cases/seg_delay_consecutive.sed rtl/seg_delay.sv > $(UNIT_DIR)/spacing_case/seg_delay.sv
+	@! cmp -s rtl/seg_delay.sv $(UNIT_DIR)/spacing_case/seg_delay.sv || { echo "unit: the spacing case left rtl/seg_delay.sv unchanged"; exit 1; }
+	$(call unit_build,spacing_case,$(BENCH_TOP),$(filter-out rtl/seg_delay.sv,$(BENCH_FILES)) $(UNIT_DIR)/spacing_case/seg_delay.sv)
 	@passed=0; failed=0; \
 	for bench in register_port timing_nco; do \
 	  if $(UNIT_DIR)/$$bench/sim > $(UNIT_DIR)/$$bench/run.log 2>&1; then \
@@ -109,6 +115,12 @@ unit:
 	  failed=$$((failed + 1)); echo "unit: sram_conflict FAIL, the assertion did not fire"; \
 	else \
 	  passed=$$((passed + 1)); echo "unit: sram_conflict PASS (assertion fired on a read and a write in one cycle)"; \
+	fi; \
+	$(UNIT_DIR)/spacing_case/sim +test=workload > $(UNIT_DIR)/spacing_case/run.log 2>&1; \
+	if ! grep -q 'eq_valid pulses 1 cycles apart' $(UNIT_DIR)/spacing_case/run.log; then \
+	  failed=$$((failed + 1)); echo "unit: spacing_case FAIL, the bench's spacing check did not fire"; \
+	else \
+	  passed=$$((passed + 1)); echo "unit: spacing_case PASS (spacing check fired on samples one cycle apart)"; \
 	fi; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
