@@ -51,12 +51,15 @@ early: $(EARLY_DEF)
 
 # Full sign-off, with the scan shift and four-state runs of the final netlist
 # Every check runs even after one fails, and the target fails at the end.
+# SIGNOFF_OPTIONS passes options such as -j 11 --record to the command.
+SIGNOFF_OPTIONS ?=
+
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
 # Sign-off checks that CI runs on every landing
