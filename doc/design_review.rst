@@ -157,6 +157,98 @@ Findings
        all in ``make signoff``
      - All three scripts pass.
 
+Second review
+-------------
+
+A second review of the plan, by the same method, gave three more cases. All
+three held for the design as it then stood (commit 64c8d51), and each led to
+a change. The results are those of the whole run on commit b659780, called
+the b659780 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the b659780 run
+   * - R11
+     - ``cfg_rst_n`` falls 100 ps before the ``clk`` edge at which the core
+       performs a write of the carrier nominal frequency. Its
+       ``reset_sync`` clears the request synchronizer at once, so the write
+       enable of the register bank's clock gate falls inside its setup
+       window while the bank is not in reset. Some bits can take the new
+       value, or the gate can give a short pulse, and the core runs on a
+       frequency that nobody wrote. Recovery and removal checks cover only
+       the release, and zero-delay simulation passes. The same clear reached
+       the held address, data and write flag through the enable of their
+       clock gate.
+     - serious
+     - ``cfg_rst_n`` has no asynchronous path any more. A ``sync_2ff`` in
+       each clock samples it, and the port and the core side of the
+       handshake are cleared synchronously, so assertion and release both
+       act at clock edges. The core performs no access while its
+       synchronized copy is low. ``rst_n`` keeps its asynchronous assertion.
+     - reset-domain crossing check ``scripts/reset_crossings.tcl`` on the
+       synthesized netlist (in CI and ``make signoff``), bench run
+       ``cfg_reset_write``, sign-off ``crossings``
+     - Closed. The crossing check passes, with no crossing of
+       ``cfg_rst_n`` left (on the netlist of commit 64c8d51 it failed with
+       44). ``cfg_reset_write`` passes in both simulators, with 224 writes
+       cut at different phases and none read back mixed. Sign-off
+       ``crossings`` passes, 11 of 11.
+   * - R12
+     - Port budgets count from the block's own mean clock arrival, and the
+       insertion delay is bounded only from above. A tree arriving at
+       0.9 ns here and 1.6 ns in the equalizer at the fast corner meets the
+       2.7 ns limit in both, but ``eq_*`` changes about 1.2 ns after the
+       common clock and is taken a cycle early. Block sign-off passes with
+       a minimum output delay of 0.
+     - serious
+     - The mean ``clk`` arrival of this block, the down-converter and the
+       equalizer lies in one band at each corner (slow 1.25 to 1.55 ns,
+       typical 0.80 to 1.00 ns, fast 0.53 to 0.67 ns). The stream and
+       status outputs get a minimum output delay of -0.30 ns, the widest
+       band. The clock tree stage adds trunk buffers while a corner lies
+       below its band, and :doc:`integration` states the rule for the
+       neighbours.
+     - band check in ``scripts/clock_arrivals.tcl`` (with its bad case
+       ``tests/cases/clock_arrivals_late_trunk.sh``), sign-off ``slack``
+       (output hold)
+     - Closed for this block. The mean arrival is 1.407, 0.904 and
+       0.606 ns at the slow, typical and fast corners, inside its bands, and
+       sign-off ``slack`` passes with the -0.30 ns output hold (39 of 39).
+       The layout of commit 64c8d51 missed that hold by 0.209 ns at the fast
+       corner. The neighbours' trees are outside this project.
+   * - R13
+     - The delay SRAMs give both samples of a symbol in one word, and
+       ``eq_valid`` has no back-pressure. Sent in consecutive cycles, the
+       mid-symbol sample is lost by an equalizer that shares its multipliers
+       over four cycles, as the interpolator's rate of one result every four
+       or six cycles suggests. The bench compared values and marks in order,
+       so it passed with either spacing.
+     - minor
+     - The mid-symbol sample leaves exactly four cycles after the symbol
+       sample, so any two ``eq_valid`` pulses are at least four cycles
+       apart. :doc:`interface` states the spacing.
+     - spacing check in every bench run, model comparison in every cycle
+     - Closed. Every bench run with output passes the spacing check
+       (9,215 symbol and mid-symbol pairs in ``workload``), and ``make
+       unit`` sees the check fire on a segment delay that sends the two
+       samples one cycle apart.
+
+The b659780 run also repeated every check of the first review. All of them
+passed again, and its verdict and figures are in :doc:`../runs/signoff`.
+The reset-domain crossing check lists six kinds of ``rst_n`` crossing as
+allowed, each with its reason: into the acknowledge and held read data of
+the handshake, into two status synchronizers and into the four SRAMs. The
+reasons for the handshake rest on the interface's rule for an access met by
+``rst_n``. No simulation drives ``rst_n`` a fraction of a cycle before a
+core access, so those two are argued, not shown.
+
 Runs and checks
 ---------------
 

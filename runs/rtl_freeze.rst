@@ -34,3 +34,19 @@ found field at every segment-start readout, a hazard that the document
 review found, and ``rtl/sram_1024x32.sv`` gained the single-port assertion
 that the design review names as a covering test, which adds no logic. A later RTL change needs a reason from a report, a review or a failing
 test.
+
+Changes after the freeze
+------------------------
+
+The RTL changed once after the freeze, in commit e865b86, for three cases of
+a second plan review (R11 and R13 in :doc:`../doc/design_review`). The
+configuration reset now acts only through two-flip-flop synchronizers and
+synchronous clears, and the segment delay holds the mid-symbol sample back by
+four cycles. The outline stayed as frozen. The netlist grew from 25,532 to
+25,664 cells (394,743 to 395,884 um2), which moves the starting utilization
+from 52.87% to 52.93%, inside the floorplan check's 53% +-1:
+
+.. code-block:: text
+
+   cells 395884 um2, macros 560731 um2
+   core 1552.32 x 1164.24 um, die 1572.48 x 1179.36 um, utilization 52.93%

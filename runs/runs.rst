@@ -4,8 +4,9 @@ Runs
 The layout flow reads the synthesized netlist from
 ``build/synth/piave_sync.v``, with ``FIELD_PHASES`` = 2. The first four runs
 below used the netlist of the first complete RTL (25,656 cells and 3,433
-registers), and the last one the netlist of the revised RTL (25,532 cells and
-3,422 registers). Slacks are in ns, at the slow corner for setup and at the
+registers), the next two the netlist of the revised RTL (25,532 cells and
+3,422 registers), and the last two the netlist of commit e865b86 with the
+synchronized configuration reset (25,664 cells and 3,425 registers). Slacks are in ns, at the slow corner for setup and at the
 fast corner for hold, from the flow's own timing. "Not reached" means that
 the run stopped before the figure existed. The area is the design area with
 the four SRAMs, in um2.
@@ -76,8 +77,29 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,045,970
+   * - :doc:`clock_arrival_target`, :doc:`reset_crossings`
+     - synchronized reset
+     - GDS
+     - 1.168
+     - 0.000
+     - 0.051
+     - 0
+     - 0
+     - 1,045,785
+   * - :doc:`signoff`, b659780 run
+     - synchronized reset
+     - whole sign-off
+     - 1.295
+     - 0.000
+     - 0.074
+     - 0
+     - 0
+     - 1,045,785
 
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
 the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloning` records
-why the clone stage makes no copy.
+why the clone stage makes no copy. :doc:`reset_crossings` records the
+reset-domain crossings before and after the synchronized configuration
+reset, and :doc:`clock_arrival_target` the trials of the common clock
+arrival band.

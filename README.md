@@ -9,45 +9,51 @@ late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
 
 ![Routed layout](runs/layout.png)
 
-The design is signed off: the whole sign-off run on commit 5c10ae8 ended
-`SIGNOFF PASS`, and the project's own scripts below passed on the same build
-([runs/signoff.rst](runs/signoff.rst)).
+The design is signed off: the whole sign-off run on a clean clone of commit
+b659780 ended `SIGNOFF PASS`, and the project's own scripts below passed on
+the same build ([runs/signoff.rst](runs/signoff.rst)).
 
 ## Targets
 
-Measured on a clean clone of commit 5c10ae8: `make all`, the project's own
-scripts, and the whole sign-off run `signoff run signoff/piave_sync.toml
---record` (records in [runs/](runs/runs.rst)).
+Measured on a clean clone of commit b659780 by `make signoff
+SIGNOFF_OPTIONS="-j 11 --record"`, which builds the layout, runs the
+project's own scripts and the whole sign-off run (records in
+[runs/](runs/runs.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack +1.141 ns, hold slack +0.045 ns (fast corner) | sign-off slack |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack +1.295 ns, hold slack +0.074 ns (fast corner) | sign-off slack |
 | every mode and corner | no negative slack | met in `func` and `shift` at slow, typical and fast | sign-off slack |
-| static IR drop per rail | 3% | 0.033% (VDD), at the assumed feed points | sign-off ir |
-| core clock insertion delay | 2.7 ns | 1.464 ns (slow), 0.945 (typical), 0.633 (fast) | `scripts/clock_arrivals.tcl` |
-| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.295 ns (slow), 0.190, 0.124 | `scripts/clock_arrivals.tcl` |
-| port registers from the mean arrival | 0.25 ns | 0.062 ns (slow), 0.042, 0.029 | `scripts/clock_arrivals.tcl` |
+| static IR drop per rail | 3% | 0.029%, at the assumed feed points | sign-off ir |
+| core clock insertion delay | 2.7 ns | 1.559 ns (slow), 1.005 (typical), 0.673 (fast) | `scripts/clock_arrivals.tcl` |
+| mean core clock arrival, common band | slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67 | 1.407 ns, 0.904, 0.606 | `scripts/clock_arrivals.tcl` |
+| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.310 ns (slow), 0.198, 0.128 | `scripts/clock_arrivals.tcl` |
+| port registers from the mean arrival | 0.25 ns | 0.069 ns (slow), 0.047, 0.030 | `scripts/clock_arrivals.tcl` |
 | carrier loop round trip | 8 cycles | 4 | `scripts/latency.tcl` |
 | input port to interpolator output | 14 cycles | 6 | `scripts/latency.tcl` |
-| stage balance, S1 to S5 | 1.5 ns | 0.272 ns between the fastest and slowest stage | `scripts/stage_balance.tcl` |
-| loads on each `mu` and strobe register | 24 | 19 (no copy needed) | `scripts/clone_loads.tcl` |
-| starting utilization | 53% | 52.87% | floorplan stage, `scripts/check_floorplan.tcl` |
+| stage balance, S1 to S5 | 1.5 ns | 0.346 ns between the fastest and slowest stage | `scripts/stage_balance.tcl` |
+| loads on each `mu` and strobe register | 24 | 15 (no copy needed) | `scripts/clone_loads.tcl` |
+| starting utilization | 53% | 52.93% | floorplan stage, `scripts/check_floorplan.tcl` |
 | outline, width to height | 4:3 | 1572.48 x 1179.36 um die, 1552.32 x 1164.24 um core | floorplan stage |
 | cycles per accepted input sample | 2.0 | 2.000 | bench workload |
-| standard cells | about 33,000 (estimate) | 25,532 synthesized, 28,718 placed | synthesis, sign-off placement |
+| standard cells | about 33,000 (estimate) | 25,664 synthesized, 28,771 placed | synthesis, sign-off placement |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS matched, 0 antenna, 0 router violations | sign-off |
 | scan shift through every chain | all 9 | 27 of 27 patterns pass | `scripts/scan_shift.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 | lines and branches covered | 90% | 98.9%, 98.8% | sign-off coverage |
 | no unknown control output after reset | none | 13 of 13 checks pass | `scripts/four_state.sh` |
+| reset-domain crossings outside the listed ones | none | none (5 of 5 checks pass) | `scripts/reset_crossings.tcl` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c10ae8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The outline is fixed at a die of
+The RTL was frozen at commit 5c10ae8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The outline is fixed at a die of
 1572.48 x 1179.36 um (1.855 mm2) and a core of 1552.32 x 1164.24 um
 (1.807 mm2), 4:3, sized for 52.87% starting utilization of the synthesized
 netlist's cells and the four SRAMs. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Commit e865b86 changed the RTL once since,
+for findings R11 and R13 of the design review (synchronized configuration
+reset, four-cycle spacing of the output samples), and left the outline as
+frozen (52.93% starting utilization).
 
 ## Running the tests
 
@@ -56,13 +62,14 @@ CI runs `.ci/run`, which installs what is missing and calls the test command
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis, the layout through global placement and scan stitching,
+checks, the unit benches, synthesis, the reset-domain crossing check, the
+layout through global placement and scan stitching,
 the equivalence check of that netlist against the RTL, the early sign-off on
 the placed DEF and the floorplan check, and ends with a `N passed, N failed`
 line. `make` rebuilds the synthesized netlist, the layout to GDS and the hand-off
 views in `build/views` (GDS, netlist, LEF abstract, SDC, and SPEF and Liberty
-for each corner), and `make signoff` adds the scan shift and four-state runs
-and the whole sign-off. `make unit` runs the unit benches.
+for each corner), and `make signoff` adds the reset-domain crossing check,
+the scan shift and four-state runs and the whole sign-off. `make unit` runs the unit benches.
 Put `build/` where you like; it is never committed.
 
 ## Tools
@@ -88,7 +95,10 @@ something are recorded in [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
-| mutants 4, 29 and 90 | survive, and no input can show them; the reasons are in [runs/mutants.rst](runs/mutants.rst) |
+| mutants 4, 29 and 91 | survive, and no input can show them; the reasons are in [runs/mutants.rst](runs/mutants.rst) |
 | 314-segment field-lock timeout | not simulated (2.6 million cycles) |
 | feed points | the IR figure assumes the chip's TopMetal2 straps cross every 302.4 um, as the integration notes state |
 | outline in the locked limits | the frozen outline is not yet part of the locked sign-off limits |
+| neighbours' clock trees | the down-converter and the equalizer must be built to the same mean-arrival bands; the integration notes give the rule, and this project cannot check it |
+| core reset met by an access | the crossing check allows `rst_n` into the handshake's acknowledge and read data on a reasoned argument; no simulation drives `rst_n` a fraction of a cycle before a core access |
+| arrival estimate before routing | the clock tree stage judges the band on the placement estimate less an excess taken from one layout (0.12 to 0.17 ns), which moved by up to 0.06 ns between layouts; the routed check decides |
