@@ -240,8 +240,11 @@ the b659780 run.
        unit`` sees the check fire on a segment delay that sends the two
        samples one cycle apart.
 
-The b659780 run also repeated every check of the first review. All of them
-passed again, and its verdict and figures are in :doc:`../runs/signoff`.
+The b659780 run also repeated every check of the first review, and
+``make ci`` on a clean clone of the same commit ran the unit benches, which
+the 9d0997f run left out. All of them passed (the register port testbench
+with 528 checks and the timing NCO testbench with 12). The verdict and
+figures of the run are in :doc:`../runs/signoff`.
 The reset-domain crossing check lists six kinds of ``rst_n`` crossing as
 allowed, each with its reason: into the acknowledge and held read data of
 the handshake, into two status synchronizers and into the four SRAMs. The
