@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: twice the 33,000-cell estimate, as a ceiling
-cells = 66000
+# planned size: twice the 25,700 cells of the first synthesis with two
+# field-sync phases (the 33,000-cell estimate corrected), as a ceiling
+cells = 52000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +75,10 @@ output_ns = [0.0, 18.0]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 2.0
+
+# outline fixed at RTL freeze: 4:3 die of 1572.48 x 1179.36 um, sized for
+# 53% starting utilization of the synthesized cells and the four SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 1854000
+max = 1855000
