@@ -71,7 +71,8 @@ signoff-ci:
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
 CI_STEPS := signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
-  early:layout_scan_chains layout_check:layout_scan_chains
+  early:layout_scan_chains layout_check:layout_scan_chains \
+  layout_check_test:layout_scan_chains
 
 ci:
 	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \

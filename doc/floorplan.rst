@@ -127,6 +127,14 @@ One step more or less changes the utilization by about 0.7%, so the rule
 lands within 0.35% of 53%. The outline was fixed with the RTL at commit
 9d0997f.
 
+From then on the die and core are set figures in ``flow/settings.tcl``
+(``die_area`` and ``core_area``, origin and far corner in um), and the
+floorplan stage no longer sizes them. It prints the starting utilization that
+the current netlist gives on the frozen core and stops when that lies more
+than 1 point from 53% (``utilization_tolerance``), since the outline would
+then no longer fit the netlist and the freeze would need to be reopened. The
+netlist after the changes of the second review gives 52.93%.
+
 Macros
 ------
 
@@ -493,7 +501,8 @@ Checks in CI
 
 A script in CI (``scripts/check_floorplan.tcl``) holds the placed design and
 the flow's settings to this plan. It checks the starting utilization against
-53%, the 4:3 outline, the pin side of each port, the orientation and position
+53% within 1 point, the die and core against the frozen figures, the 4:3
+outline, the pin side of each port, the orientation and position
 of each macro, the halos and fenced bands, the position of ``clk``, the scan
 chains and the routing layers. On the layout of the 9d0997f run it passed 44
 of 44 checks.

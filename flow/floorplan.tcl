@@ -34,32 +34,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 4:3 core in whole steps of 21 sites by 2 rows
+# Check the frozen outline against the cell grid
 set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [$block dbuToMicrons [$row_site getWidth]]
 set row_height [$block dbuToMicrons [$row_site getHeight]]
-set step_x [expr {$site_width * 21}]
-set step_y [expr {$row_height * 2}]
-if {abs($step_x * $aspect_height - $step_y * $aspect_width) > 1e-6} {
-  stop_flow "core steps of $step_x by $step_y um are not $aspect_width:$aspect_height"
+lassign $die_area die_x1 die_y1 die_x2 die_y2
+lassign $core_area core_x1 core_y1 core_x2 core_y2
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+foreach {name value step} [list "core width" $core_width $site_width "core height" $core_height $row_height \
+                             "core x" $core_x1 $site_width "core y" $core_y1 $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    stop_flow "$name $value um is not a whole number of $step um steps"
+  }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set steps [expr {round(sqrt($core_target / ($step_x * $step_y)))}]
-set core_width [expr {$steps * $step_x}]
-set core_height [expr {$steps * $step_y}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Leave one step all round, so that the die is 4:3 too
-set die_width [expr {$core_width + 2 * $step_x}]
-set die_height [expr {$core_height + 2 * $step_y}]
+# Report the starting utilization on the frozen core
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+  [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $core_width $core_height $core_x1 $core_y1]
+puts [format "starting utilization %.2f%% (target %.0f%%, allowed %.0f to %.0f%%)" [expr {100 * $utilization}] \
+  [expr {100 * $target_utilization}] [expr {100 * ($target_utilization - $utilization_tolerance)}] \
+  [expr {100 * ($target_utilization + $utilization_tolerance)}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance + 1e-9} {
+  stop_flow [format "starting utilization %.2f%% strays from the frozen outline's %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 # Make the die, core and rows
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $step_x $step_y [expr {$step_x + $core_width}] [expr {$step_y + $core_height}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 
 # Make the tracks
 # Metal1 to Metal5 get 0.48 um across and 0.42 um up, the cells' own pin grid,

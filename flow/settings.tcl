@@ -24,7 +24,13 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 set thread_count 4
 
 # Floorplan
+# The outline was frozen with the RTL, so these figures stay as they are when
+# the netlist changes. A netlist whose starting utilization on this core lies
+# more than utilization_tolerance from the target stops the floorplan.
+set die_area {0 0 1572.48 1179.36}
+set core_area {10.08 7.56 1562.40 1171.80}
 set target_utilization 0.53
+set utilization_tolerance 0.01
 set aspect_width 4
 set aspect_height 3
 

@@ -78,8 +78,14 @@ layout_check: $(CHECK_DEF) | layout_tool
 	@LAYOUT_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR|[0-9]+ passed)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
+# The check must fail on a flipped SRAM and on a moved outline
+CHECK_CASES = floorplan_flipped_sram floorplan_moved_outline
+
 layout_check_test: $(LAYOUT_DIR)/7_scan_chains.odb | layout_tool
-	@PNR="$(PNR)" bash tests/cases/floorplan_flipped_sram.sh
+	@passed=0; failed=0; for case in $(CHECK_CASES); do \
+	  echo "layout: case $$case"; \
+	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 layout_picture: $(LAYOUT_DIR)/8_detail_place.odb
 	@echo "layout: picture"

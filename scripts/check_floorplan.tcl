@@ -63,10 +63,22 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set utilization [expr {$cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-judge [expr {abs($utilization - $target_utilization) <= 0.01}] \
-  [format "starting utilization %.2f%% (target %.0f%% +-1)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance + 1e-9}] \
+  [format "starting utilization %.2f%% (target %.0f%%, tolerance %.0f points)" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
-# Outline
+# Outline frozen at the RTL freeze
+set die_seen [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_seen [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+foreach {name seen frozen} [list die $die_seen $die_area core $core_seen $core_area] {
+  set same 1
+  foreach a $seen b $frozen {
+    if {abs($a - $b) > 0.001} {
+      set same 0
+    }
+  }
+  judge $same [format "%s (%.2f %.2f) to (%.2f %.2f) um, frozen (%.2f %.2f) to (%.2f %.2f)" $name {*}$seen {*}$frozen]
+}
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 judge [expr {abs($die_width * $aspect_height - $die_height * $aspect_width) < 0.01}] \
