@@ -387,8 +387,9 @@ Delivered views
 ``make views`` builds every hand-off view under ``build/views`` from the
 final layout, and checks each one: the LEF reads back with the block's size,
 its 120 signal pins and its supply pins, each Liberty view reads with every
-port, and the fast view's clock-to-output and minimum periods lie below the
-slow view's.
+port, the fast view's clock-to-output and minimum periods lie below the slow
+view's, and each mode's SDC reads onto that mode's timing views and bounds
+every port of the mode's interfaces.
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +407,16 @@ slow view's.
    * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
      - parasitics extracted with the platform's nominal rules; the slow and
        fast files scale every capacitance by 1.12 and 0.88, as sign-off does
-   * - ``piave_sync.sdc``
-     - the functional-mode constraints as the top level needs them
-   * - ``piave_sync_slow.lib``, ``_typ``, ``_fast``
-     - timing views, each written with only its own corner loaded, from the
-       SDC without driving cells
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - the constraints of the functional and the scan shift mode, each
+       written in a session of its own
+   * - ``piave_sync_func_slow.lib``, ``_typ``, ``_fast``
+     - functional timing views, each written with only its own corner loaded,
+       from the functional SDC without driving cells
+   * - ``piave_sync_shift_slow.lib``, ``_typ``, ``_fast``
+     - scan shift timing views, written in the same way from the shift SDC,
+       with ``scan_en`` and ``test_mode`` held at 1
 
 The Liberty views leave out the ``set_max_delay`` bounds between ``clk`` and
 ``cfg_clk``, so time the register port's crossing inside the block from its
-own sign-off. The scan-shift constraints stay in ``constraints/shift.sdc``.
+own sign-off.

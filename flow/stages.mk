@@ -210,10 +210,12 @@ layout_final_picture: $(LAYOUT_DIR)/final.def
 # Hand-off views
 VIEWS_DIR ?= build/views
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/piave_sync_%.spef)
-VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/piave_sync_%.lib)
+VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS_DIR)/piave_sync_%.sdc)
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/piave_sync_$(mode)_%.lib))
 VIEW_FILES = $(VIEWS_DIR)/piave_sync.gds $(VIEWS_DIR)/piave_sync.v $(VIEWS_DIR)/piave_sync.lef \
-  $(VIEWS_DIR)/piave_sync.sdc $(VIEW_SPEFS) $(VIEW_LIBS)
+  $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 export VIEWS_DIR
 
 # Run one view script with the variables $(1), keep its log and show its lines
@@ -234,26 +236,38 @@ $(VIEWS_DIR)/piave_sync.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract, the parasitics of every corner and the constraints
-$(VIEWS_DIR)/piave_sync.lef $(VIEWS_DIR)/piave_sync.sdc $(VIEW_SPEFS) &: flow/views.tcl $(LAYOUT_COMMON) \
-    $(LAYOUT_DIR)/final.odb | layout_tool
-	@echo "views: abstract, parasitics and constraints"
+# The abstract and the parasitics of every corner
+$(VIEWS_DIR)/piave_sync.lef $(VIEW_SPEFS) &: flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb | layout_tool
+	@echo "views: abstract and parasitics"
 	$(call view_session,,views,views)
 
-# The timing views take the functional constraints without input drivers
-$(VIEWS_DIR)/work/func_undriven.sdc: $(SDC_FUNC)
+# Each mode's constraints come from a session of their own
+$(VIEWS_DIR)/piave_sync_%.sdc: flow/views_sdc.tcl constraints/%.sdc $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb | layout_tool
+	@echo "views: $* constraints"
+	$(call view_session,VIEW_MODE=$*,views_sdc,sdc_$*)
+
+# The timing views take each mode's constraints without input drivers
+$(VIEWS_DIR)/work/%_undriven.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Each corner's timing view comes from a session of its own
-$(VIEWS_DIR)/piave_sync_%.lib: flow/views_liberty.tcl $(VIEWS_DIR)/piave_sync_%.spef \
-    $(VIEWS_DIR)/work/func_undriven.sdc flow/settings.tcl flow/common.tcl $(LAYOUT_DIR)/final.odb | layout_tool
-	@echo "views: $* timing view"
-	$(call view_session,VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/work/func_undriven.sdc,views_liberty,liberty_$*)
+# Each mode and corner's timing view comes from a session of its own
+define view_liberty_rule
+$(VIEWS_DIR)/piave_sync_$(1)_%.lib: flow/views_liberty.tcl $(VIEWS_DIR)/piave_sync_%.spef \
+    $(VIEWS_DIR)/work/$(1)_undriven.sdc flow/settings.tcl flow/common.tcl $(LAYOUT_DIR)/final.odb | layout_tool
+	@echo "views: $(1) $$* timing view"
+	$$(call view_session,VIEW_MODE=$(1) VIEW_CORNER=$$* VIEWS_SDC=$(VIEWS_DIR)/work/$(1)_undriven.sdc,views_liberty,liberty_$(1)_$$*)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_liberty_rule,$(mode))))
 
 views: $(VIEW_FILES) $(LAYOUT_DIR)/final.def
 	@echo "views: checks"
-	@$(OPENROAD) -no_init -exit flow/views_check.tcl > $(VIEWS_DIR)/work/check.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|ERROR|Error|views:|[0-9]+ passed)' $(VIEWS_DIR)/work/check.log; \
-	  grep -qE '^[0-9]+ passed' $(VIEWS_DIR)/work/check.log || echo "views: the checks stopped early, see $(VIEWS_DIR)/work/check.log"; \
-	  exit $$status
+	@status=0; \
+	for check in layout $(VIEW_MODES); do \
+	  if [ $$check = layout ]; then script=views_check; else script=views_check_timing; fi; \
+	  log=$(VIEWS_DIR)/work/check_$$check.log; \
+	  VIEW_MODE=$$check $(OPENROAD) -no_init -exit flow/$$script.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR|Error|views:|[0-9]+ passed)' $$log; \
+	  grep -qE '^[0-9]+ passed' $$log || { echo "views: the $$check checks stopped early, see $$log"; status=1; }; \
+	done; \
+	exit $$status

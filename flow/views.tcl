@@ -51,12 +51,3 @@ proc write_scaled_spef {source target factor} {
 # with the block's own.
 write_scaled_spef $views_dir/piave_sync_typ.spef $views_dir/piave_sync_slow.spef 1.12
 write_scaled_spef $views_dir/piave_sync_typ.spef $views_dir/piave_sync_fast.spef 0.88
-
-# Write the functional constraints
-# They are read as before the clock tree, so every port budget counts from
-# the clock's own edge and names no register inside the block. The Liberty
-# views carry the block's clock latency.
-read_kit_timing
-read_constraints $sdc_func
-write_sdc $views_dir/piave_sync.sdc
-puts "views: wrote $views_dir/piave_sync.sdc"

@@ -1,4 +1,4 @@
-# Timing view of one corner
+# Timing view of one mode and corner
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -7,8 +7,12 @@ set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ni $corner_names} {
   stop_flow "VIEW_CORNER must be one of $corner_names"
 }
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+if {$mode ni {func shift}} {
+  stop_flow "VIEW_MODE must be func or shift"
+}
 set spef $views_dir/piave_sync_$corner.spef
-set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views_dir/work/func_undriven.sdc"}]
+set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views_dir/work/${mode}_undriven.sdc"}]
 foreach file [list $layout_dir/final.odb $spef $sdc] {
   if {![file exists $file]} {
     stop_flow "$file not found"
@@ -32,9 +36,9 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
-puts [format "views: %s without input drivers, setup %.3f ns, hold %.3f ns" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "views: %s %s without input drivers, setup %.3f ns, hold %.3f ns" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the view
-set lib $views_dir/piave_sync_$corner.lib
-write_timing_model -library_name piave_sync_$corner $lib
+set lib $views_dir/piave_sync_${mode}_$corner.lib
+write_timing_model -library_name piave_sync_${mode}_$corner $lib
 puts "views: wrote $lib"
