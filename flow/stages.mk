@@ -270,4 +270,6 @@ views: $(VIEW_FILES) $(LAYOUT_DIR)/final.def
 	  grep -E '^(PASS|FAIL|ERROR|Error|views:|[0-9]+ passed)' $$log; \
 	  grep -qE '^[0-9]+ passed' $$log || { echo "views: the $$check checks stopped early, see $$log"; status=1; }; \
 	done; \
+	echo "views: case views_moved_pin"; \
+	OPENROAD="$(OPENROAD)" bash tests/cases/views_moved_pin.sh || status=1; \
 	exit $$status

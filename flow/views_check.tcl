@@ -70,6 +70,34 @@ judge [expr {[llength [lsort -unique $net_counts]] == 1 && [dict get $totals slo
   && [dict get $totals typ] > [dict get $totals fast]}] \
   "the corners' parasitics hold the same nets, with the most capacitance at slow and the least at fast"
 
+# Take each signal pin's shape from the final layout
+set def_file [open $layout_dir/final.def]
+set layout_shapes [dict create]
+set in_pins 0
+set pin_name ""
+while {[gets $def_file line] >= 0} {
+  if {[string match "PINS *" $line]} {
+    set in_pins 1
+  } elseif {$line eq "END PINS"} {
+    break
+  } elseif {!$in_pins} {
+    continue
+  } elseif {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+    set pin_name [expr {[dict exists $signal_ports $name] ? $name : ""}]
+  } elseif {$pin_name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    set shape [list $layer $x0 $y0 $x1 $y1]
+  } elseif {$pin_name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+    if {$orient ne "N"} {
+      puts "ERROR: pin $pin_name is placed $orient, which this check does not read"
+      exit 1
+    }
+    lassign $shape layer x0 y0 x1 y1
+    dict set layout_shapes $pin_name [list $layer {*}[lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] \
+      [expr {$x + $x1}] [expr {$y + $y1}]] { expr {double($value) / $def_units} }]]
+  }
+}
+close $def_file
+
 # Read the abstract back
 read_lef $tech_lef
 read_lef $views_dir/piave_sync.lef
@@ -109,6 +137,34 @@ foreach mterm [$master getMTerms] {
 set lef_signals [dict filter $lef_ports script {name type} { expr {$type ni {POWER GROUND}} }]
 judge [same_ports $signal_ports $lef_signals] \
   "piave_sync.lef has all [dict size $signal_ports] signal pins of the layout with their directions ([dict size $lef_signals] found)"
+
+# Compare the abstract's pin shapes with the layout's
+set moved {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {![dict exists $layout_shapes $name]} {
+    continue
+  }
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend boxes [list [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        { expr {double($value) / $dbu} }]]
+    }
+  }
+  set expected [dict get $layout_shapes $name]
+  set same [expr {[llength $boxes] == 1 && [lindex $boxes 0 0] eq [lindex $expected 0]}]
+  foreach a [lrange [lindex $boxes 0] 1 end] b [lrange $expected 1 end] {
+    if {$a eq "" || abs($a - $b) > 0.001} {
+      set same 0
+    }
+  }
+  if {!$same} {
+    lappend moved $name
+  }
+}
+judge [expr {[dict size $layout_shapes] == [dict size $signal_ports] && ![llength $moved]}] \
+  "piave_sync.lef draws each of [dict size $layout_shapes] signal pins on the layout's layer and shape[expr {[llength $moved] ? ", not [join $moved {, }]" : ""}]"
 judge [expr {[dict exists $lef_ports VDD] && [dict get $lef_ports VDD] eq "POWER" && [dict exists $lef_ports VSS]
   && [dict get $lef_ports VSS] eq "GROUND" && [dict get $supply_shapes VDD] > 0 && [dict get $supply_shapes VSS] > 0
   && $supply_off_layer == 0}] \
