@@ -272,4 +272,30 @@ views: $(VIEW_FILES) $(LAYOUT_DIR)/final.def
 	done; \
 	echo "views: case views_moved_pin"; \
 	OPENROAD="$(OPENROAD)" bash tests/cases/views_moved_pin.sh || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views_port_timing || status=1; \
+	exit $$status
+
+# Port timing of the functional views against the flat layout and its
+# parasitics, each in a session of its own, under the hand-off SDC
+.PHONY: views_port_timing
+
+$(VIEWS_DIR)/work/handoff_func_undriven.sdc: $(VIEWS_DIR)/piave_sync_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+views_port_timing: $(VIEW_FILES) $(VIEWS_DIR)/work/handoff_func_undriven.sdc | layout_tool
+	@echo "views: port timing of the views against the flat layout"
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for source in flat liberty; do \
+	    log=$(VIEWS_DIR)/work/port_timing_$${source}_$$corner.log; \
+	    VIEW_SOURCE=$$source VIEW_CORNER=$$corner $(PNR) flow/views_port_timing.tcl > $$log 2>&1 || \
+	      { echo "views: port timing stopped, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	tclsh flow/views_port_compare.tcl > $(VIEWS_DIR)/work/port_timing.log 2>&1 || status=1; \
+	cat $(VIEWS_DIR)/work/port_timing.log; \
+	echo "views: case views_port_timing_wrong_corner"; \
+	PNR="$(PNR)" bash tests/cases/views_port_timing_wrong_corner.sh || status=1; \
 	exit $$status
