@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/netsim.mk
 include flow/stages.mk
 
-.PHONY: all synth synth-sizes layout equiv early reset_crossings signoff signoff-ci ci
+.PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci
 
 all: synth layout views
 
@@ -43,13 +43,20 @@ $(LAYOUT_DIR)/7_scan_chains.v: $(LAYOUT_DIR)/7_scan_chains.odb
 equiv: $(EQ_NETLIST) $(SYNTH_DIR)/piave_sync.v
 	$(call prove_netlist,$(EQ_NETLIST))
 
+# Equivalence of the synthesized netlist, which with sign-off's equiv check of
+# the final netlist against it completes the proof from RTL to layout
+equiv_synth: $(SYNTH_DIR)/piave_sync.v
+	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(SYNTH_DIR)/piave_sync.v EQ_DIR=build/eqcheck/synth
+
 # Constraints and taps on the placed design
 EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 
 early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-# Full sign-off, with the scan shift and four-state runs of the final netlist
+# Full sign-off, with the reset crossing check, the proof of the synthesized
+# netlist, the hand-off views and their checks, and the scan shift and
+# four-state runs of the final netlist
 # Every check runs even after one fails, and the target fails at the end.
 # SIGNOFF_OPTIONS passes options such as -j 11 --record to the command.
 SIGNOFF_OPTIONS ?=
@@ -57,6 +64,8 @@ SIGNOFF_OPTIONS ?=
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
+	$(MAKE) --no-print-directory equiv_synth || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \

@@ -1,6 +1,10 @@
 # Piave-SYNC sign-off
 include = ["signoff/piave_sync.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The RTL check's deeper equivalence pass needs about five minutes on this
+# netlist and is cut off at two, which left 608 compare points to random
+# cycles. Four times every tool's time-out lets that pass finish.
+patience = 4
 
 [files]
 synth = "build/synth/piave_sync.v"
