@@ -11,6 +11,9 @@ module piave_sync_tb;
   localparam int FIELD_PHASES = 2;
 
   localparam int SEGMENT_CYCLES = 8194;
+
+  // Position wraps without a field sync after which field lock falls
+  localparam int TIMEOUT_WRAPS = 314;
   localparam longint CFG_PERIOD_PS = 40000;
 
   // Register map
@@ -116,6 +119,16 @@ module piave_sync_tb;
   int mismatches = 0;
   int mismatch_limit = 20;
   bit checking = 1'b0;
+  bit request_registered = 1'b0;
+  longint access_edge_predicted = 0;
+
+  // Status and field-lock watch
+  localparam int STATUS_HISTORY = 256;
+  bit [2:0] status_history[STATUS_HISTORY];
+  bit field_watch = 1'b0;
+  bit seg_lock_lost = 1'b0;
+  longint drop_cycle = -1;
+  longint drop_symbol = -1;
 
   // Stream state
   bit stream_on = 1'b0;
@@ -249,6 +262,31 @@ module piave_sync_tb;
   always @(posedge reg_req)
     request_cycle = cycle;
 
+  // Predict the clk edge of each core access. The port registers the request
+  // at one rising edge of cfg_clk and raises core_req at the next, and the
+  // core performs the access at the third clk edge after that.
+  always @(posedge cfg_clk) begin
+    if (reg_req === 1'b1 && !request_registered)
+      access_edge_predicted = (cfg_edge_ps + CFG_PERIOD_PS) / clk_period_ps + 3;
+    request_registered = reg_req === 1'b1;
+  end
+
+  // Keep the status outputs of the last cycles, indexed by the cycle count
+  // at the falling edge, so that a STATUS read can be held against the
+  // outputs in the cycle of its access edge
+  always @(negedge clk)
+    status_history[cycle % STATUS_HISTORY] = {sts_overrun, sts_field_lock, sts_seg_lock};
+
+  // Note the first cycle without field lock while it is watched
+  always @(negedge clk) begin
+    if (field_watch && drop_cycle < 0 && sts_field_lock !== 1'b1) begin
+      drop_cycle = cycle;
+      drop_symbol = source_symbol();
+    end
+    if (field_watch && sts_seg_lock !== 1'b1)
+      seg_lock_lost = 1'b1;
+  end
+
   // Compare the core outputs in every clk cycle
   always @(negedge clk) begin
     if (checking) begin
@@ -353,7 +391,11 @@ module piave_sync_tb;
   // Stop a run that hangs
   initial begin
     real limit_ms;
+    string name;
     limit_ms = 4.0;
+    // The field-lock timeout alone runs for over 25 ms
+    if ($value$plusargs("test=%s", name) && name == "field_timeout")
+      limit_ms = 40.0;
     void'($value$plusargs("watchdog_ms=%f", limit_ms));
     #(limit_ms * 1.0e6);
     $display("BENCH FAIL %s: watchdog", test_name);
@@ -373,6 +415,19 @@ module piave_sync_tb;
   function void fail(string message);
     errors++;
     $display("ERROR %s: %s", test_name, message);
+  endfunction
+
+  // Read the time through a variable, because one simulator truncates
+  // $realtime to whole nanoseconds inside an expression
+  function automatic longint time_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // Symbols the source has produced since the stream started
+  function longint source_symbol();
+    return longint'(source.segment) * SEGMENT_SYMBOLS + source.position;
   endfunction
 
   function void expect_equal(string what, longint actual, longint expected);
@@ -785,7 +840,384 @@ module piave_sync_tb;
     join
     expect_register(FIELD_THR, 16'h0123);
     expect_register(LOCK_CFG, 16'h0004);
+
+    // Core accesses met by rst_n, with samples flowing
+    $display("[%0d] rst_n across core accesses", cycle);
+    sweep_core_reset_accesses();
+
+    // Core accesses in the first cycle after a core reset
+    $display("[%0d] core accesses in the first cycle after a core reset", cycle);
+    for (int round = 0; round < 8; round++)
+      access_after_core_reset(round);
     wait_cycles(200);
+  endtask
+
+  // Core accesses swept across a core reset: writes and reads of a
+  // configuration register, of both halves of TIMING_NOMINAL and of the
+  // status registers
+  localparam int SWEPT_KINDS = 9;
+
+  function string swept_kind_name(int kind);
+    case (kind)
+      0: return "FIELD_THR write";
+      1: return "TIMING_NOMINAL low-half write";
+      2: return "TIMING_NOMINAL high-half write";
+      3: return "STATUS write";
+      4: return "FIELD_THR read";
+      5: return "STATUS read";
+      6: return "TIMING_NOMINAL low-half read";
+      7: return "SAMPLES low-half read";
+      default: return "SAMPLES high-half read";
+    endcase
+  endfunction
+
+  // Load what the access changes or reads with values away from the reset
+  // values, in every bit where the loops allow it
+  task automatic prepare_swept_access(input int kind, output bit write, output bit [7:0] addr,
+                                      output bit [15:0] wdata);
+    bit [15:0] unused;
+
+    write = kind < 4;
+    wdata = 16'h0000;
+    case (kind)
+      0: begin
+        write_register(FIELD_THR, 16'h0055);
+        addr = FIELD_THR;
+        wdata = 16'h003F;
+      end
+      1: begin
+        addr = TIMING_NOMINAL;
+        wdata = 16'h5D7B;
+      end
+      2: begin
+        write_register(TIMING_NOMINAL, 16'h5D7B);
+        addr = TIMING_NOMINAL + 8'd1;
+        wdata = 16'h2766;
+      end
+      3: begin
+        addr = STATUS;
+        wdata = 16'hFFFF;
+      end
+      4: begin
+        write_register(FIELD_THR, 16'h003F);
+        addr = FIELD_THR;
+      end
+      5: begin
+        // Send two samples in consecutive cycles to set the overrun bit
+        burst_left = 2;
+        wait_cycles(8);
+        addr = STATUS;
+      end
+      6: begin
+        write32(TIMING_NOMINAL, 32'h2766_5D7B);
+        addr = TIMING_NOMINAL;
+      end
+      7: begin
+        addr = SAMPLES;
+      end
+      default: begin
+        write32(CARRIER_NOMINAL, 32'hB5D9_4A26);
+        read_register(CARRIER_NOMINAL, unused);
+        addr = SAMPLES + 8'd1;
+      end
+    endcase
+  endtask
+
+  // Check what the reset left of the swept access. With start_now set the
+  // first check starts in the first cycle after the release.
+  task automatic check_swept_effect(input int kind, input bit performed, input bit start_now);
+    bit [15:0] data;
+    bit [15:0] high;
+    int status;
+    string what;
+
+    what = performed ? string'("after an access performed before the reset") : string'("after an access that waited");
+    case (kind)
+      0: begin
+        reg_access(1'b0, FIELD_THR, 16'h0000, data, status, start_now);
+        expect_equal($sformatf("FIELD_THR %s", what), data, performed ? 16'h01C0 : 16'h003F);
+      end
+      1: begin
+        reg_access(1'b1, TIMING_NOMINAL + 8'd1, 16'h2765, data, status, start_now);
+        read_register(TIMING_NOMINAL, data);
+        expect_equal($sformatf("staged low half %s", what), data, performed ? 16'h0000 : 16'h5D7B);
+      end
+      2: begin
+        reg_access(1'b0, TIMING_NOMINAL, 16'h0000, data, status, start_now);
+        read_register(TIMING_NOMINAL + 8'd1, high);
+        expect_equal($sformatf("TIMING_NOMINAL %s", what), {high, data},
+                     performed ? 32'h2765_A284 : 32'h2766_0000);
+      end
+      3, 5: begin
+        reg_access(1'b0, STATUS, 16'h0000, data, status, start_now);
+        expect_equal($sformatf("STATUS %s", what), data, 16'h0030);
+      end
+      4: begin
+        reg_access(1'b0, FIELD_THR, 16'h0000, data, status, start_now);
+        expect_equal($sformatf("FIELD_THR %s", what), data, 16'h01C0);
+      end
+      6: begin
+        reg_access(1'b0, TIMING_NOMINAL + 8'd1, 16'h0000, data, status, start_now);
+        expect_equal($sformatf("captured high half %s", what), data, performed ? 16'h0000 : 16'h2765);
+      end
+      7: begin
+        reg_access(1'b0, SAMPLES + 8'd1, 16'h0000, data, status, start_now);
+        expect_equal($sformatf("SAMPLES high half %s", what), data, 16'h0000);
+      end
+      default: begin
+        reg_access(1'b0, CARRIER_NOMINAL, 16'h0000, data, status, start_now);
+        read_register(CARRIER_NOMINAL + 8'd1, high);
+        expect_equal($sformatf("CARRIER_NOMINAL %s", what), {high, data}, 0);
+      end
+    endcase
+    if (status != 0)
+      fail($sformatf("first access after the reset of a %s ended with status %0d",
+                     swept_kind_name(kind), status));
+  endtask
+
+  // Drop rst_n fall_before_ps before the clk edge at which the core would
+  // perform one access, or after it for a negative value. The reset is held
+  // until the access is acknowledged, or long enough that an access performed
+  // at that edge would have been, and the outcome is held against the rule
+  // for a core access met by rst_n.
+  task automatic access_across_core_reset(input int kind, input longint fall_before_ps,
+                                          output bit performed);
+    bit write;
+    bit [7:0] addr;
+    bit [15:0] wdata;
+    bit [15:0] data;
+    bit [15:0] before_value;
+    bit [15:0] reset_value;
+    bit [15:0] after_value;
+    bit access_done;
+    bit released;
+    bit model_performed;
+    int status;
+    longint access_edge;
+    longint model_edge;
+    longint release_cycle;
+    string what;
+
+    prepare_swept_access(kind, write, addr, wdata);
+    what = $sformatf("%s with rst_n falling %0d ps %s its access edge", swept_kind_name(kind),
+                     (fall_before_ps < 0) ? -fall_before_ps : fall_before_ps,
+                     (fall_before_ps < 0) ? string'("after") : string'("before"));
+    access_done = 1'b0;
+    released = 1'b0;
+    performed = 1'b0;
+
+    @(posedge cfg_clk);
+    fork
+      begin
+        reg_access(write, addr, wdata, data, status);
+        access_done = 1'b1;
+      end
+
+      begin
+        longint fall_ps;
+        longint look_ps;
+        longint deadline_ps;
+
+        // Find the access edge from the cfg_clk edge that registers the
+        // request, which the driver raises at the falling edge before it
+        @(negedge cfg_clk);
+        @(posedge cfg_clk);
+        access_edge = (cfg_edge_ps + CFG_PERIOD_PS) / clk_period_ps + 3;
+        fall_ps = access_edge * clk_period_ps - fall_before_ps;
+
+        // Note what a read at the access edge returns, then drop the pin
+        look_ps = (fall_before_ps > 4) ? fall_ps : access_edge * clk_period_ps - 4;
+        #((look_ps - time_ps() + 0.25) * 1ps);
+        before_value = model.read_register(addr);
+        #((fall_ps - look_ps + 0.25) * 1ps);
+        rst_n = 1'b0;
+        model.set_resets(1'b0, cfg_rst_n);
+        reset_value = model.read_register(addr);
+
+        // An access performed at its edge is acknowledged within three
+        // cfg_clk edges
+        deadline_ps = access_edge * clk_period_ps + 4 * CFG_PERIOD_PS;
+        while (reg_ack !== 1'b1 && time_ps() < deadline_ps)
+          wait_cycles(1);
+        performed = reg_ack === 1'b1;
+
+        // The port answers its own registers while the core is in reset
+        if (performed) begin
+          wait (access_done);
+          expect_register(ID, 16'h5053);
+          expect_register(CFG_STATUS, 16'h0001);
+        end
+
+        set_resets(1'b1, cfg_rst_n);
+        release_cycle = cycle;
+        released = 1'b1;
+        if (performed) begin
+          #0.002;
+          check_swept_effect(kind, 1'b1, 1'b1);
+        end
+      end
+
+      // Note what a read returns in the first cycle after the core leaves
+      // reset, and the edge at which the model performed the access. The
+      // next access cannot reach the core this early.
+      begin
+        wait (released);
+        wait_cycles(2);
+        after_value = model.read_register(addr);
+        wait_cycles(1);
+        model_edge = model.access_edge;
+      end
+    join
+    if (!performed)
+      check_swept_effect(kind, 1'b0, 1'b0);
+
+    // Check the outcome against the rule
+    if (status != 0)
+      fail($sformatf("%s ended with status %0d", what, status));
+    if (performed && fall_before_ps >= clk_period_ps)
+      fail($sformatf("%s was performed in reset", what));
+    if (!performed && fall_before_ps < 0)
+      fail($sformatf("%s was not acknowledged before the core left reset", what));
+
+    // Read data of an access performed in the last period before the reset
+    // may hold the reset value in any bit
+    if (!write) begin
+      if (performed && fall_before_ps < 0)
+        expect_equal($sformatf("data of a %s", what), data, before_value);
+      else if (performed && ((data ^ before_value) & (data ^ reset_value)) != 16'h0000)
+        fail($sformatf("data of a %s is %h, neither %h nor the reset value %h in every bit",
+                       what, data, before_value, reset_value));
+      else if (!performed)
+        expect_equal($sformatf("data of a %s", what), data, after_value);
+    end
+
+    // Hold the model to the same rule
+    model_performed = model_edge == access_edge;
+    if (model_performed && fall_before_ps >= clk_period_ps)
+      fail($sformatf("model performed a %s in reset", what));
+    if (!model_performed && fall_before_ps < 0)
+      fail($sformatf("model did not perform a %s at clk edge %0d", what, access_edge));
+    if (!model_performed && model_edge != release_cycle + 3)
+      fail($sformatf("model performed a %s at clk edge %0d, not in the first cycle after reset at %0d",
+                     what, model_edge, release_cycle + 3));
+  endtask
+
+  // Sweep rst_n across every kind of core access, from four clk cycles
+  // before the access edge to three after it
+  task automatic sweep_core_reset_accesses();
+    longint half;
+    longint fall_before_ps[15];
+    bit performed;
+    int performed_count;
+    int waited_count;
+
+    half = clk_period_ps / 2 & ~64'd1;
+    fall_before_ps = '{4 * clk_period_ps + half, 3 * clk_period_ps + half, 2 * clk_period_ps + half,
+                       clk_period_ps + half, clk_period_ps + 2,
+                       clk_period_ps - 2, 3 * clk_period_ps / 4 & ~64'd1, half,
+                       clk_period_ps / 4 & ~64'd1, 2,
+                       -2, -(clk_period_ps / 4 & ~64'd1), -(clk_period_ps - half),
+                       -(2 * clk_period_ps - half), -(3 * clk_period_ps - half)};
+    for (int kind = 0; kind < SWEPT_KINDS; kind++) begin
+      performed_count = 0;
+      waited_count = 0;
+      foreach (fall_before_ps[point]) begin
+        access_across_core_reset(kind, fall_before_ps[point], performed);
+        if (performed)
+          performed_count++;
+        else
+          waited_count++;
+      end
+      $display("[%0d] %s across rst_n at %0d points: %0d performed before the reset, %0d waited",
+               cycle, swept_kind_name(kind), $size(fall_before_ps), performed_count, waited_count);
+    end
+  endtask
+
+  // Raise a core access in the first cycle after a core reset ends, and
+  // check that it is performed once, at the edge that the port predicts
+  task automatic access_after_core_reset(input int round);
+    bit [7:0] addr;
+    bit [15:0] wdata;
+    bit [15:0] data;
+    bit [15:0] high;
+    bit [15:0] expected;
+    bit write;
+    int status;
+    longint release_cycle;
+    longint access_edge;
+
+    write = round % 4 >= 2;
+    wdata = 16'h0000;
+    case (round % 4)
+      0: addr = SAMPLES;
+      1: addr = TIMING_NOMINAL;
+      2: begin
+        addr = FIELD_THR;
+        wdata = 16'(9'h100 + round);
+      end
+      default: begin
+        addr = TIMING_NOMINAL + 8'd1;
+        wdata = 16'h2766;
+      end
+    endcase
+
+    // Move the release against cfg_clk from round to round
+    wait_cycles(round);
+    set_resets(1'b0, cfg_rst_n);
+    wait_cycles(4 + round % 3);
+    fork
+      begin
+        set_resets(1'b1, cfg_rst_n);
+        release_cycle = cycle;
+      end
+      begin
+        @(negedge clk);
+        #0.003;
+        reg_access(write, addr, wdata, data, status, 1'b1);
+      end
+      begin
+        @(negedge clk);
+        #0.004;
+        @(posedge cfg_clk);
+        access_edge = (cfg_edge_ps + CFG_PERIOD_PS) / clk_period_ps + 3;
+        #((access_edge * clk_period_ps - 4 - time_ps() + 0.25) * 1ps);
+        expected = model.read_register(addr);
+      end
+    join
+
+    // One acknowledge, at the predicted edge, after the core left reset
+    if (status != 0)
+      fail($sformatf("access to %02h in the first cycle after a core reset ended with status %0d", addr, status));
+    if (access_edge <= release_cycle + 2)
+      fail($sformatf("access to %02h predicted at clk edge %0d, before the core leaves reset", addr, access_edge));
+    if (model.access_edge != access_edge)
+      fail($sformatf("model performed the access to %02h at clk edge %0d, predicted %0d",
+                     addr, model.access_edge, access_edge));
+
+    // The data and the effect are those of one access at that edge
+    if (!write)
+      expect_equal($sformatf("data of a read of %02h in the first cycle after a core reset", addr), data, expected);
+    case (round % 4)
+      0: begin
+        read_register(SAMPLES + 8'd1, high);
+        expect_equal("SAMPLES high half captured after a core reset", high, 16'h0000);
+      end
+      1: begin
+        read_register(TIMING_NOMINAL + 8'd1, high);
+        expect_equal("TIMING_NOMINAL high half captured after a core reset", high, 16'h2765);
+      end
+      2: begin
+        read_register(FIELD_THR, data);
+        expect_equal("FIELD_THR written in the first cycle after a core reset", data, wdata);
+      end
+      default: begin
+        read_register(TIMING_NOMINAL, data);
+        read_register(TIMING_NOMINAL + 8'd1, high);
+        expect_equal("TIMING_NOMINAL written in the first cycle after a core reset", {high, data}, 32'h2766_0000);
+      end
+    endcase
+    $display("[%0d] %s of %02h in the first cycle after a core reset, performed at clk edge %0d",
+             cycle, write ? string'("write") : string'("read"), addr, access_edge);
   endtask
 
   // Read a configuration register, 32-bit pairs low half first. The first
@@ -1511,6 +1943,147 @@ module piave_sync_tb;
     wait_cycles(SEGMENT_CYCLES + 400);
   endtask
 
+  // Field lock without field syncs. Field lock falls at the 314th position
+  // wrap after the last field sync found, with segment sync still present.
+  task automatic test_field_timeout();
+    bit [15:0] data;
+    bit [15:0] peak;
+    bit [15:0] peak_after;
+    bit [2:0] expected;
+    bit reads_done;
+    int middle_end;
+    int wrap_symbol;
+    int lock_segment;
+    int last_field_segment;
+    int reported_segment;
+    int drop_segment;
+    int marks_before;
+    int wraps;
+    int reads_locked;
+    int reads_unlocked;
+    longint found_lag;
+    longint expected_symbol;
+    longint access_edge;
+
+    // Lock, and note how far the source runs ahead of a field sync found.
+    // The last symbol of the middle PN63 is the 126th after the last PN511
+    // symbol, and the field sync is found just after it.
+    middle_end = source.field_offset + 511 + 2 * 63 - 1;
+
+    // Start the source some symbols into a segment, so that the position
+    // wrap falls well before the middle PN63
+    source.skip_symbols(100 + source.random32() % 400);
+    start_stream(2);
+    wait_for_lock(1'b1, 14);
+    if (!source.field_segment())
+      fail($sformatf("field lock rose in segment %0d, which has no field sync", source.segment));
+    found_lag = source_symbol() - (longint'(source.segment) * SEGMENT_SYMBOLS + middle_end);
+    $display("[%0d] field lock in segment %0d, %0d symbols after the middle PN63", cycle,
+             source.segment, found_lag);
+
+    // Stop the field syncs once the next one has been sent in full
+    lock_segment = source.segment;
+    while (!(source.field_segment() && source.segment > lock_segment &&
+             source.position > middle_end + 63 + 10))
+      wait_cycles(100);
+    source.field_spacing = 0;
+    last_field_segment = source.segment;
+    marks_before = field_marks_odd + field_marks_even;
+
+    // The segment starts at p - 3, so a position wrap falls after the
+    // symbol 834 - p of each segment. A wrap after the middle PN63 of the
+    // last field sync is the first to count.
+    read_register(SEG_PEAK, peak);
+    wrap_symbol = (834 - int'(peak)) % SEGMENT_SYMBOLS;
+    drop_segment = last_field_segment + ((wrap_symbol >= middle_end) ? 0 : 1) + TIMEOUT_WRAPS - 1;
+    expected_symbol = longint'(drop_segment) * SEGMENT_SYMBOLS + wrap_symbol + found_lag;
+    $display("[%0d] field syncs stop after segment %0d, peak %0d, wraps after symbol %0d, field lock to fall in segment %0d",
+             cycle, last_field_segment, peak, wrap_symbol, drop_segment);
+    if (wrap_symbol >= middle_end - 2 && wrap_symbol <= middle_end + 2)
+      fail("position wrap too close to the end of the middle PN63 to count the wraps");
+
+    // Read STATUS back to back and hold each read against the status
+    // outputs in the cycle of its access edge
+    drop_cycle = -1;
+    seg_lock_lost = 1'b0;
+    field_watch = 1'b1;
+    reads_done = 1'b0;
+    reads_locked = 0;
+    reads_unlocked = 0;
+    fork
+      begin
+        while (!reads_done) begin
+          read_register(STATUS, data);
+          access_edge = access_edge_predicted;
+          expected = status_history[(access_edge - 1) % STATUS_HISTORY];
+          if (model.access_edge != access_edge)
+            fail($sformatf("STATUS read performed at clk edge %0d, predicted %0d", model.access_edge, access_edge));
+          if (data[2:0] != expected)
+            fail($sformatf("STATUS read at clk edge %0d gives lock bits %b, the outputs were %b",
+                           access_edge, data[2:0], expected));
+          if (data[1])
+            reads_locked++;
+          else
+            reads_unlocked++;
+        end
+      end
+
+      begin
+        // Check the last field sync was found: its segment is marked
+        while (source.segment < last_field_segment + 4)
+          wait_cycles(1000);
+        if (field_marks_odd + field_marks_even != marks_before + 1)
+          fail($sformatf("%0d field marks after the field syncs stopped, expected 1",
+                         field_marks_odd + field_marks_even - marks_before));
+
+        // Wait for field lock to fall, with progress every 50 segments
+        reported_segment = last_field_segment;
+        while (drop_cycle < 0 && source.segment <= drop_segment + 2) begin
+          wait_cycles(1000);
+          if (source.segment >= reported_segment + 50) begin
+            reported_segment += 50;
+            $display("[%0d] segment %0d, %0d after the last field sync, field lock %b",
+                     cycle, source.segment, source.segment - last_field_segment, sts_field_lock);
+          end
+        end
+        wait_cycles(SEGMENT_CYCLES);
+        reads_done = 1'b1;
+      end
+    join
+    field_watch = 1'b0;
+
+    // Field lock fell at the predicted wrap, a whole number of segments on
+    if (drop_cycle < 0) begin
+      fail($sformatf("field lock still held in segment %0d", source.segment));
+    end else begin
+      // Count the wraps from the last middle PN63 to the fall, allowing the
+      // fall two symbols of lag more than the rise had
+      wraps = 0;
+      for (longint at = longint'(last_field_segment) * SEGMENT_SYMBOLS + wrap_symbol;
+           at <= drop_symbol - found_lag + 2; at += SEGMENT_SYMBOLS)
+        if (at >= longint'(last_field_segment) * SEGMENT_SYMBOLS + middle_end)
+          wraps++;
+      $display("[%0d] field lock fell at cycle %0d, source segment %0d symbol %0d, %0d wraps after the last field sync",
+               cycle, drop_cycle, drop_symbol / SEGMENT_SYMBOLS, drop_symbol % SEGMENT_SYMBOLS, wraps);
+      if (drop_symbol < expected_symbol - 1 || drop_symbol > expected_symbol + 2)
+        fail($sformatf("field lock fell at source segment %0d symbol %0d, expected at the wrap %0d, segment %0d symbol %0d",
+                       drop_symbol / SEGMENT_SYMBOLS, drop_symbol % SEGMENT_SYMBOLS, TIMEOUT_WRAPS,
+                       expected_symbol / SEGMENT_SYMBOLS, expected_symbol % SEGMENT_SYMBOLS));
+    end
+    if (seg_lock_lost)
+      fail("segment lock lost while field lock was watched");
+    read_register(SEG_PEAK, peak_after);
+    expect_equal("SEG_PEAK after the timeout", peak_after, peak);
+    $display("[%0d] %0d STATUS reads with field lock and %0d without, each equal to the outputs at its edge",
+             cycle, reads_locked, reads_unlocked);
+    if (reads_locked == 0 || reads_unlocked == 0)
+      fail("STATUS reads did not see field lock on both sides of the timeout");
+
+    // Field lock returns with the field syncs
+    source.field_spacing = 3;
+    wait_for_lock(1'b1, 8);
+  endtask
+
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1537,6 +2110,7 @@ module piave_sync_tb;
       "collisions":   test_collisions();
       "registers":    test_registers();
       "limits":       test_limits();
+      "field_timeout": test_field_timeout();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
