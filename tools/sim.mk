@@ -19,12 +19,13 @@ BENCH_FILES  = $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 POPPY_DIR := $(BENCH_DIR)/poppy
 POPPY_SIM  = poppy sim --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS)
 
-# Run every entry of BENCH_RUNS with the command in the first argument, log
-# into the folder in the second, and print each result and a closing count.
+# Run every entry of BENCH_RUNS, or of the third argument, with the command in
+# the first argument, log into the folder in the second, and print each result
+# and a closing count.
 # A run passes when it exits cleanly and its own last line is BENCH PASS.
 define bench_loop
 	@mkdir -p $(2); passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(if $(3),$(3),$(BENCH_RUNS)); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  log=$(2)/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -52,6 +53,13 @@ $(POPPY_DIR)/files.f: $(BENCH_FILES) tools/sim.mk
 
 bench: $(POPPY_DIR)/files.f
 	$(call bench_loop,$(POPPY_SIM) -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache,$(POPPY_DIR))
+
+# Runs too long for the sign-off bench, which make signoff calls
+LONG_RUNS := test=field_timeout
+
+.PHONY: bench-long
+bench-long: $(POPPY_DIR)/files.f
+	$(call bench_loop,$(POPPY_SIM) -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache,$(POPPY_DIR),$(LONG_RUNS))
 
 # Unit benches, the SRAM wrapper's assertion seen to fire on a conflict, and
 # the bench's spacing check seen to fire on a segment delay whose samples are
