@@ -55,7 +55,7 @@ early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
 # Full sign-off, with the reset crossing check, the proof of the synthesized
-# netlist, the hand-off views and their checks, and the scan shift and
+# netlist, the field-lock timeout run, the hand-off views and their checks, and the scan shift and
 # four-state runs of the final netlist
 # Every check runs even after one fails, and the target fails at the end.
 # SIGNOFF_OPTIONS passes options such as -j 11 --record to the command.
@@ -65,6 +65,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
+	$(MAKE) --no-print-directory bench-long || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
