@@ -249,8 +249,121 @@ The reset-domain crossing check lists six kinds of ``rst_n`` crossing as
 allowed, each with its reason: into the acknowledge and held read data of
 the handshake, into two status synchronizers and into the four SRAMs. The
 reasons for the handshake rest on the interface's rule for an access met by
-``rst_n``. No simulation drives ``rst_n`` a fraction of a cycle before a
-core access, so those two are argued, not shown.
+``rst_n``. The ``reset_access`` bench run now drops ``rst_n`` across core
+accesses of every kind (R17 below), in zero-delay simulation.
+
+Implementation review
+---------------------
+
+A reading of the implementation after the b659780 run gave seven more
+findings, on the flow, the checks and the records rather than on the plan.
+No flow was run for them. Each got the test, run or record below. The
+results are those of the whole run on a clean clone of commit add3f6a,
+called the add3f6a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the add3f6a run
+   * - R14
+     - The floorplan stage sized the core from each netlist's cell area at
+       53%, so any netlist change moved the die, although the outline was
+       fixed at the RTL freeze.
+     - serious
+     - The die and core are set figures in the flow's settings. The
+       floorplan stage prints the starting utilization on them and stops
+       beyond 1 point from 53%. The floorplan check holds the die and core
+       to the figures. The locked limits now hold the die area as a goal.
+     - ``scripts/check_floorplan.tcl`` in CI, with its new case
+       ``tests/cases/floorplan_moved_outline.sh``, sign-off ``goals``
+     - Closed. 52.93% starting utilization, die and core as frozen, 46 of
+       46 checks. The case with the die one step larger fails on the die.
+   * - R15
+     - The sign-off ``rtl`` check left 606 of 10,956 compare points, among
+       them the segment-sync SRAM data inputs, to 20,000 random cycles, and
+       neither README nor this table said so.
+     - minor
+     - The check's deeper pass needs about five minutes on this netlist and
+       was cut off at two, so ``patience = 4`` lets it finish. What is left
+       are multipliers, which synthesis builds from radix-4 digits, and
+       population counts, which it builds as compressor trees. No synthesis
+       setting changes those forms. The proof from RTL to layout is
+       completed by the equivalence check of the synthesized netlist
+       against the RTL (``make equiv_synth``, in ``make signoff``) and
+       sign-off ``equiv`` of the final netlist against it.
+     - sign-off ``rtl`` and ``equiv``, ``make equiv_synth``
+     - Limit listed. ``rtl`` leaves 345 of 10,956 points to random cycles,
+       with no difference found. ``make equiv_synth`` proves all 804
+       compare points (outputs, SRAM pins and register words), and
+       ``equiv`` proves 3,425 of 3,425 registers and 632 of 632 SRAM
+       inputs.
+   * - R16
+     - ``make bench``, ``make unit`` and CI ran the benches in an open
+       simulator, although the team's simulator runs them and passes.
+     - minor
+     - Every bench and unit run now uses the team's simulator. No step was
+       seen to fail in it, so make calls no other. The sign-off command
+       runs the same bench in its own simulator.
+     - ``make bench``, ``make unit``, ``make ci``
+     - Closed. 12 of 12 bench runs and 4 of 4 unit runs pass.
+   * - R17
+     - A core access met by ``rst_n`` was argued, not shown. No run dropped
+       ``rst_n`` in the cycles around an access.
+     - serious
+     - The ``reset_access`` run drops ``rst_n`` at 15 points, from four
+       cycles before to three after the edge at which the core performs
+       each of nine kinds of access (low and high halves, writes and reads,
+       configuration and status registers), with samples flowing, and holds
+       each outcome to the rule in :doc:`interface`, section Resets. It
+       then raises eight accesses in the first cycle after the release. The
+       design follows the rule, so nothing changed.
+     - bench run ``reset_access``
+     - Closed in zero-delay simulation. Of each kind's 15 cases, the 5 after
+       the edge were performed and cleared by the reset, and the 10 before
+       it waited for the release. Broken copies of the register bank were
+       seen to fail. An access performed inside the last period before the
+       reset, which the rule allows, never occurs without delays.
+   * - R18
+     - The 314-segment field-lock timeout was not simulated.
+     - minor
+     - The ``field_timeout`` run, outside the sign-off bench, stops the
+       field syncs once lock is reached and checks that lock falls at the
+       314th position wrap after the last field sync, with every ``STATUS``
+       read agreeing with ``sts_field_lock``. ``make signoff`` calls it
+       through ``make bench-long``.
+     - bench run ``field_timeout``
+     - Closed. Lock fell at cycle 2,663,285, at the 314th wrap, and 67,590
+       ``STATUS`` reads agreed with the outputs. Copies with a timeout of
+       313 and 315 segments were seen to fail.
+   * - R19
+     - The sign-off record showed the verdict and figures but no path, so a
+       reader could not see what limits the clock.
+     - minor
+     - :doc:`../runs/signoff` quotes the worst setup and hold paths, the
+       worst paths of ``shift`` and ``cfg_clk`` and the stage balance, and
+       names what limits the period.
+     - :doc:`../runs/signoff`
+     - Closed.
+   * - R20
+     - The hand-off SDC held ``func`` alone, so the top level could not time
+       scan shift.
+     - minor
+     - ``make views`` writes the SDC of each mode, and shift timing views
+       for every corner. The views check reads each mode's SDC onto that
+       mode's views. It also compares the abstract's pin shapes with the
+       layout's, and the functional views' port timing with the flat
+       layout's.
+     - ``make views`` and its cases ``tests/cases/views_moved_pin.sh`` and
+       ``tests/cases/views_port_timing_wrong_corner.sh``
+     - Closed. 11, 12 and 12 view checks pass, the views agree with the
+       flat layout within 3 ps at every port, and both cases fail as
+       intended.
 
 Runs and checks
 ---------------

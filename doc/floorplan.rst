@@ -8,27 +8,31 @@ east half, with their pin edges facing a central channel that holds segment
 sync, the comb, the segment delay and one of the two field-sync phases. The
 stream leaves on the east edge, between the two east SRAMs.
 
-Every measured figure in this document comes from one run on a clean clone of
-commit 9d0997f, called the 9d0997f run below. The run built the design with
-``make all`` and ``FIELD_PHASES`` = 2, ran the project's scripts on the
-final layout, and ran the whole sign-off command. All coordinates are in
-micrometres from the lower-left corner of the die, as in the DEF, and the core
-starts at (10.08, 7.56).
+Figures marked as the add3f6a run come from the layout of that run, built with
+``FIELD_PHASES`` = 2. They are taken from its synthesis and stage logs, its
+final DEF, its LEF abstract and the project's scripts on its layout (the
+floorplan, clock arrival, stage balance, latency and register load checks).
+That build holds no sign-off result. Figures that only sign-off gives
+therefore name the whole sign-off run that gave them, which is either the
+b659780 run or the earlier 9d0997f run. The outline was sized on the
+synthesized netlist of the 9d0997f run. All coordinates are in micrometres
+from the lower-left corner of the die, as in the DEF, and the core starts at
+(10.08, 7.56).
 
-The drawing shows the outline of the 9d0997f run. Each unit is drawn where the
-placer put the centroid of its registers.
+The drawing shows the outline with the units of the add3f6a run. Each unit is
+drawn where the placer put the centroid of its registers in the final layout.
 
 .. code-block:: text
 
                    north: reg_*, sts_*
    1171.80 +----------------------------+-------------+---+-------------+
-           | field_sync phase 1,        | u_seg_ram0  |   |u_delay_ram_i|
-           | cfg_port, core_regs        | R0, pins v  |   | R0, pins v  |
+           | field_sync phase 0,        | u_seg_ram0  |   |u_delay_ram_i|
+           | cfg_port                   | R0, pins v  |   | R0, pins v  |
     835.34 |                            +-------------+---+-------------+
-    in_* ->| input_stage, derotator,    | seg_sync, ntsc_comb,          |-> eq_*
-           | NCOs, loops, farrow_i      | field_sync phase 0, seg_delay |
+    in_* ->| input_stage, core_regs,    | seg_sync, ntsc_comb,          |-> eq_*
+           | derotator, NCOs, loops     | field_sync phase 1, seg_delay |
     344.02 | farrow_q                   +-------------+---+-------------+
-           |                            | u_seg_ram1  |   |u_delay_ram_q|
+           | farrow_i                   | u_seg_ram1  |   |u_delay_ram_q|
            |                            | MX, pins ^  |   | MX, pins ^  |
       7.56 +----------------------------+-------------+---+-------------+
          10.08                   clk  699.12    1115.76 1145.76   1562.40
@@ -37,35 +41,46 @@ placer put the centroid of its registers.
 Cell area
 ---------
 
-The synthesized netlist of the 9d0997f run has 25,528 standard cells and the
-four SRAMs. Its 3,422 registers are all plain flip-flops with reset
+The synthesized netlist of the add3f6a run has 25,664 standard cells and the
+four SRAMs. Its 3,425 registers are all plain flip-flops with reset
 (``sg13g2_dfrbp_1``, 52.6 um\ :sup:`2`), and 41 ``sg13g2_slgcp_1`` cells gate
 the clocks. The floorplan stage adds up the cell sizes from the LEF and finds
-394,828 um\ :sup:`2` of standard cells. Synthesis reports 394,743 um\ :sup:`2`
-from the Liberty areas.
+395,884 um\ :sup:`2` of standard cells. Synthesis reports 395,799
+um\ :sup:`2` from the Liberty areas. The table also gives the netlist of the
+9d0997f run, on which the outline was sized.
 
-.. list-table:: Synthesized netlist, 9d0997f run
+.. list-table:: Synthesized netlist
    :header-rows: 1
 
    * - Part
-     - Count
-     - Area (um\ :sup:`2`)
+     - Count, 9d0997f run
+     - Area, 9d0997f run (um\ :sup:`2`)
+     - Count, add3f6a run
+     - Area, add3f6a run (um\ :sup:`2`)
    * - standard cells
      - 25,528
      - 394,828
+     - 25,664
+     - 395,884
    * - flip-flops among them
      - 3,422
      - 180,057
+     - 3,425
+     - 180,215
    * - SRAMs
+     - 4 x 416.64 x 336.46 um
+     - 560,731
      - 4 x 416.64 x 336.46 um
      - 560,731
    * - total
      -
      - 955,559
+     -
+     - 956,615
 
 The registers split by unit as follows.
 
-.. list-table:: Registers of the synthesized netlist, 9d0997f run
+.. list-table:: Registers of the synthesized netlist, add3f6a run
    :header-rows: 1
 
    * - Units
@@ -79,21 +94,22 @@ The registers split by unit as follows.
    * - segment sync
      - 286
    * - comb and segment delay
-     - 723, of which 612 in the comb
+     - 726, of which 612 in the comb
    * - reset synchronizers
      - 6
 
-The outline is sized on this netlist. The scan swap after pin placement then
-turns all 3,422 flip-flops into ``sg13g2_sdfrbp_1`` (68.9 um\ :sup:`2`), which
-adds 55,880 um\ :sup:`2`. The tie cells, the clock tree and repair add the rest.
-The final layout holds 28,718 standard cells with 485,240 um\ :sup:`2`, 23%
-more than the synthesized netlist.
+In the add3f6a run the scan swap after pin placement turns all 3,425
+flip-flops into ``sg13g2_sdfrbp_1`` (68.9 um\ :sup:`2`), which adds
+55,929 um\ :sup:`2`. The tie cells, the clock tree and repair add the rest.
+The final layout holds 28,771 standard cells with 485,054 um\ :sup:`2`,
+22.5% more than the synthesized netlist.
 
 Outline
 -------
 
 Starting utilization is the cell area of the synthesized netlist plus the
-macro area, over the core area. The core is a 4:3 rectangle, so
+macro area, over the core area. The core is a 4:3 rectangle, so on the
+netlist of the 9d0997f run
 
    core area = (0.39483 + 0.56073) mm\ :sup:`2` / 0.53 = 1.8029 mm\ :sup:`2`
 
@@ -105,27 +121,34 @@ width above is 153.8 steps, so the core takes 154. The die adds one step all
 round, 10.08 um on each side and 7.56 um above and below. That keeps the die
 at 4:3 and leaves room for the port buffers.
 
-.. list-table:: Outline and utilization, 9d0997f run
+.. list-table:: Outline and utilization
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 9d0997f run
+     - add3f6a run
    * - core
      - 1,552.32 x 1,164.24 um (308 rows), 1.807 mm\ :sup:`2`
+     - the same
    * - die
      - 1,572.48 x 1,179.36 um, 1.855 mm\ :sup:`2`
+     - the same
    * - starting utilization
      - 0.9556 / 1.8073 = 52.87%
+     - 0.9566 / 1.8073 = 52.93%
    * - after global placement, by the placer's count
      - 57.1%
+     - 57.2%
    * - after clock tree and repair, by the placer's count
      - 58.2%
-   * - final layout, by the sign-off count
-     - 57.9%
+     - 58.1%
+   * - final layout, cells and macros over the core
+     - 57.9% (sign-off count)
+     - 57.9% (1,045,785 um\ :sup:`2`)
 
 One step more or less changes the utilization by about 0.7%, so the rule
-lands within 0.35% of 53%. The outline was fixed with the RTL at commit
-9d0997f.
+lands within 0.35% of 53%. The outline was frozen with the RTL at commit
+5c10ae8, whose netlist and layout are those of the 9d0997f run.
 
 From then on the die and core are set figures in ``flow/settings.tcl``
 (``die_area`` and ``core_area``, origin and far corner in um), and the
@@ -133,7 +156,8 @@ floorplan stage no longer sizes them. It prints the starting utilization that
 the current netlist gives on the frozen core and stops when that lies more
 than 1 point from 53% (``utilization_tolerance``), since the outline would
 then no longer fit the netlist and the freeze would need to be reopened. The
-netlist after the changes of the second review gives 52.93%.
+netlist of the add3f6a run, which holds the changes of the second review,
+gives 52.93%.
 
 Macros
 ------
@@ -147,7 +171,7 @@ west column stands 30 um west of the east column, and both rows are flush with
 the north and south core edges. Each instance below is a wrapper, and the
 macro inside it is ``u_macro``.
 
-.. list-table:: SRAM placement, 9d0997f run
+.. list-table:: SRAM placement, add3f6a run
    :header-rows: 1
 
    * - Instance
@@ -173,20 +197,26 @@ macro inside it is ``u_macro``.
 
 Every macro has a 30 um halo, and the rows inside it are cut. Past the halo
 on the pin edge, a band 20 um deep and as wide as the macro is fenced for the
-read-data registers and the tie cells alone. In the 9d0997f run each band
+read-data registers and the tie cells alone. In the add3f6a run each band
 holds 24 or 25 read registers and 119 or 120 tie cells. The pin edge is the
 one place where routing is dense, because all 190 signal pins leave it on
 Metal2. The kit's slow Liberty gives the read data 7.14 to 7.55 ns after the
-clock. The worst setup path of the block at sign-off is such a read, from
-``u_seg_ram1`` into ``u_seg_sync.g_phase[1].read_word[21]``, with 1.141 ns of
-slack at the slow corner.
+clock.
+
+In the 9d0997f run the worst setup path of the block at sign-off was such a
+read, from ``u_seg_ram1`` into ``u_seg_sync.g_phase[1].read_word[21]``, with
+1.141 ns of slack at the slow corner. In the b659780 run sign-off found
+1.295 ns of setup slack at the slow corner. The flow's own timing of the
+extracted final layout of the add3f6a run gives 1.168 ns at the slow corner,
+on a path into ``u_timing_loop.correction[25]``, and none of its five worst
+setup paths starts at an SRAM.
 
 The central channel between the north and south macros runs from y = 344.02
 to 835.34, which is 491.32 um. Of that, 391.32 um (y = 394.02 to 785.34) lies
 outside the halos and fenced bands. The 30 um gap between the two columns lies
 inside the halos, so no cell is placed there.
 
-.. list-table:: Core areas, 9d0997f run
+.. list-table:: Core areas, add3f6a run
    :header-rows: 1
 
    * - Area
@@ -206,8 +236,8 @@ inside the halos, so no cell is placed there.
    * - central channel (x = 669.12 to 1,562.40), less the fenced bands
      - 351,958
 
-Outside the macros and halos, the standard cells cover 34.3% of the area at
-synthesis and 42.1% in the final layout.
+Outside the macros and halos, the standard cells of the add3f6a run cover
+34.3% of the area at synthesis and 42.1% in the final layout.
 
 Pins
 ----
@@ -216,9 +246,10 @@ Pins on the west and east edges are on Metal3, and pins on the north and south
 edges on Metal2. Every signal pin lies outside the span of a macro, so its
 port buffer and register can sit next to it. The block has 120 signal pins.
 The flow gives each edge a region, and the pin placer puts the pins in it two
-tracks or more apart.
+tracks or more apart. The placed positions are the pin centres in the
+abstract.
 
-.. list-table:: Pin placement, 9d0997f run
+.. list-table:: Pin placement, add3f6a run
    :header-rows: 1
 
    * - Edge
@@ -230,18 +261,18 @@ tracks or more apart.
      - ``in_valid``, ``in_i``, ``in_q``
      - 21
      - y = 439.68 to 739.68
-     - y = 711.48 to 739.20
+     - y = 721.56 to 739.20
    * - east
      - ``eq_*``
      - 29
      - y = 394.02 to 785.34
-     - y = 398.16 to 411.60 (``eq_q``), 713.16 (``eq_mid``), 766.92 to
+     - y = 398.16 to 409.92 (``eq_q``), 746.76 (``eq_mid``), 764.40 to
        784.56 (the others)
    * - north
      - ``reg_*``, ``sts_*``
      - 46
      - x = 30.08 to 649.12
-     - x = 463.68 to 648.96
+     - x = 506.88 to 648.96
    * - south
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
@@ -252,7 +283,7 @@ tracks or more apart.
 The west region is 300 um long and centred on the middle of the edge. The
 placer drew the pins to its upper end, next to the input stage. The east
 region is the channel between the fenced bands, and the ``eq_q`` pins sit at
-its lower end while ``eq_i`` and the marks sit at its upper end. The north
+its lower end while ``eq_i`` and the marks sit near its upper end. The north
 region stops 20 um short of the halo of ``u_seg_ram0``. The south pins keep
 their order, from ``scan_in[0]`` in the west to ``clk`` in the east, and
 their position is set by the clock tree below.
@@ -260,36 +291,36 @@ their position is set by the clock tree below.
 Clock tree
 ----------
 
-The ``clk`` tree drives 3,345 flip-flops and the four SRAM clock pins, and the
+The ``clk`` tree drives 3,348 flip-flops and the four SRAM clock pins, and the
 design has 41 clock gates. The tree root is placed at the centroid of the
 sinks. The south pins are first centred under the west half, and after global
 placement they are moved east until ``clk`` lies below the measured centroid.
-In the 9d0997f run the centroid lay at x = 727.74, beyond the west half, so
-``clk`` stopped at x = 669.12, the east end of the west half and 58.6 um short
+In the add3f6a run the centroid lay at x = 733.41, beyond the west half, so
+``clk`` stopped at x = 669.12, the east end of the west half and 64.3 um short
 of the centroid. The root buffer (``sg13g2_buf_16``) stands at
-(719.04, 642.60). The trunk runs about 640 um north and 50 um east from the
+(723.84, 653.94). The trunk runs about 650 um north and 55 um east from the
 pin over standard cells, where it can be buffered anywhere.
 
 The kit's Liberty limits every net to a fanout of 8, the clock included. The
 tree builder is bounded at 0.3 ns of skew, half the limit, because without a
 bound it clocks the SRAMs early to give their read paths slack. The run
-record ``runs/clock_tree_skew.rst`` gives the figures.
+record :doc:`../runs/clock_tree_skew` gives the figures.
 
-.. list-table:: Clock trees as built, 9d0997f run, clock tree stage
+.. list-table:: Clock trees as built, add3f6a run, clock tree stage
    :header-rows: 1
 
    * - Figure
      - ``clk``
      - ``cfg_clk``
    * - sinks
-     - 3,349
+     - 3,352
      - 77
    * - clock buffers
-     - 652, of which 503 at the leaves
-     - 21
+     - 672, of which 511 at the leaves
+     - 23
    * - buffer levels from the root
-     - 6 to 8
-     - 5
+     - 7 to 8
+     - 6
    * - largest fanout
      - 8
      - 8
@@ -301,7 +332,7 @@ as the midpoint of its early and late value. The port registers are the 55
 registers on the ``in_*``, ``eq_*`` and ``sts_*`` paths, and the window is
 their largest distance from the mean arrival.
 
-.. list-table:: clk arrivals on the final layout, 9d0997f run
+.. list-table:: clk arrivals on the final layout, add3f6a run
    :header-rows: 1
 
    * - Corner
@@ -310,36 +341,37 @@ their largest distance from the mean arrival.
      - Port registers from the mean (limit 0.25 ns)
      - Mean arrival
    * - slow (1.08 V, 125 C)
-     - 1.464 ns
-     - 0.295 ns
-     - 0.062 ns
-     - 1.321 ns
+     - 1.559 ns
+     - 0.310 ns
+     - 0.069 ns
+     - 1.407 ns
    * - typical (1.20 V, 25 C)
-     - 0.945 ns
-     - 0.190 ns
-     - 0.042 ns
-     - 0.850 ns
+     - 1.005 ns
+     - 0.198 ns
+     - 0.047 ns
+     - 0.904 ns
    * - fast (1.32 V, -40 C)
-     - 0.633 ns
-     - 0.124 ns
-     - 0.029 ns
-     - 0.568 ns
+     - 0.673 ns
+     - 0.128 ns
+     - 0.030 ns
+     - 0.606 ns
 
 The port registers are held within 0.25 ns of the mean arrival because
 sign-off allows 500 ps for a design with macros, and the 0.6 ns skew alone
-would let a port register sit 0.53 ns from the mean. The clock check of
-sign-off, over registers only, found the ``clk`` port registers within
-0.051 ns of a mean of 1.363 ns at the slow corner.
+would let a port register sit 0.53 ns from the mean. In the b659780 run the
+clock check of sign-off, over registers only, found the ``clk`` port
+registers within 0.059 ns of a mean of 1.456 ns at the slow corner.
 
 The mean arrival must also lie in the band that the down-converter and the
 equalizer share (slow 1.25 to 1.55 ns, typical 0.80 to 1.00 ns, fast 0.53 to
 0.67 ns), as :doc:`integration` states under Common clock arrival target. The
 clock tree stage adds ``sg13g2_buf_4`` trunk buffers ahead of the root while
-a corner's estimate lies below its band, and stops when one lies above.
+a corner's estimate lies below its band, and stops when one lies above. In
+the add3f6a run it added none.
 
 ``cfg_clk`` has no insertion-delay limit. Its pin is also on the south edge,
 and its tree runs north to ``cfg_port``, whose registers lie around
-(545, 939).
+(506, 967) in the add3f6a run.
 
 Port budgets
 ------------
@@ -372,9 +404,9 @@ the mean arrival (a minimum output delay of -0.30 ns), the width of the
 widest arrival band, so that a neighbour whose tree arrives up to that much
 later still meets hold.
 
-In the 9d0997f run all port paths met their budgets in both modes at all
-three corners. The worst output at the slow corner is ``sts_overrun``, with
-2.733 ns of setup slack.
+In the b659780 run all port paths met their budgets in both modes at all
+three corners. In the 9d0997f run the worst output at the slow corner was
+``sts_overrun``, with 2.733 ns of setup slack.
 
 Power grid
 ----------
@@ -384,7 +416,7 @@ cells would join none of the followpins. The grid therefore joins the Metal1
 followpins directly to vertical TopMetal1 straps through via stacks. Metal5 is
 used only over the SRAMs, where it crosses their vertical Metal4 supply pins.
 
-.. list-table:: Power grid as built, 9d0997f run
+.. list-table:: Power grid as built, add3f6a run
    :header-rows: 1
 
    * - Layer
@@ -424,27 +456,25 @@ Sign-off measures the static drop at the typical corner (1.2 V), where 3% is
 supply as ideal at the feed points stated in :doc:`integration`, four rows on
 each of the 41 straps, 164 points per net.
 
-.. list-table:: Power and static drop, 9d0997f run, sign-off power and ir
+.. list-table:: Power and static drop, add3f6a run, sign-off power and ir
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power
-     - 11.22 mW
+     - 11.21 mW
    * - clock network
-     - 2.32 mW
+     - 2.28 mW
    * - sequential cells
      - 5.36 mW
    * - combinational cells
-     - 2.54 mW
+     - 2.56 mW
    * - SRAMs
      - 1.01 mW
    * - leakage, part of the total
      - 0.008 mW
-   * - worst drop on ``VDD``
-     - 0.396 mV (0.033%), at ``rebuffer1042`` (11.55, 510.13)
-   * - worst drop on ``VSS``
-     - 0.309 mV (0.026%), at ``clkbuf_leaf_0_clk`` (740.40, 680.01)
+   * - worst drop, over ``VDD`` and ``VSS``
+     - 0.34 mV (0.029%)
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The drop is far inside the 3% per rail.
@@ -457,28 +487,29 @@ signals cross them only on Metal5 and TopMetal1, and the floorplan keeps every
 SRAM connection in the central channel to avoid such crossings. TopMetal2
 belongs to the chip, and the block draws nothing on it.
 
-.. list-table:: Routed signal wire, 9d0997f run, sign-off routing
+.. list-table:: Routed signal wire, add3f6a run, final layout
    :header-rows: 1
 
    * - Layer
      - Length (um)
    * - Metal2
-     - 285,765
+     - 291,669
    * - Metal3
-     - 405,890
+     - 396,731
    * - Metal4
-     - 197,917
+     - 192,528
    * - Metal5
-     - 150,678
+     - 149,806
    * - TopMetal1
-     - 4,868
+     - 3,966
    * - TopMetal2
      - 0
-   * - total, with 212,497 vias
-     - 1,045,118
+   * - total, with 212,865 vias
+     - 1,034,700
 
-The router reported no violation. Sign-off found no open, short or antenna
-violation, and its DRC and LVS decks found no error.
+In the add3f6a run the router reported no violation, and the antenna check of
+the final layout found none. In the b659780 run sign-off found no open, short
+or antenna violation, and its DRC and LVS decks found no error.
 
 Figures that rest on the SRAM views
 -----------------------------------
@@ -491,10 +522,11 @@ here, so the following figures rest on those views:
   meet and the blockage of Metal1 to Metal4 come from the abstract
 - DRC and LVS take the SRAM as a black box, and the drop inside it is not
   analysed, because the IR check sees the macro only up to its supply pins
-- the read-data arrival, and with it the block's worst setup slack of
-  1.141 ns, comes from the Liberty views, as do the hold checks at the SRAM
-  pins and the SRAM clock pin load in the clock figures
-- the SRAM power of 1.01 mW comes from the typical Liberty view
+- the read-data arrival, and with it the slack of every SRAM read path, comes
+  from the Liberty views, as do the hold checks at the SRAM pins and the SRAM
+  clock pin load in the clock figures
+- the SRAM power, 1.01 mW in the add3f6a run, comes from the typical Liberty
+  view
 
 Checks in CI
 ------------
@@ -504,5 +536,5 @@ the flow's settings to this plan. It checks the starting utilization against
 53% within 1 point, the die and core against the frozen figures, the 4:3
 outline, the pin side of each port, the orientation and position
 of each macro, the halos and fenced bands, the position of ``clk``, the scan
-chains and the routing layers. On the layout of the 9d0997f run it passed 44
-of 44 checks.
+chains, the routing layers and the layer of the supply pins. On the placed
+design of the add3f6a run it passed 46 of 46 checks.

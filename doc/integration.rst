@@ -3,126 +3,277 @@ Piave-SYNC integration notes
 
 Piave-SYNC sits between the IF down-converter and the adaptive equalizer of
 the ATSC demodulator. It is one hardened level, ``piave_sync``, on IHP SG13G2,
-1,572.48 um by 1,179.36 um, with four SRAMs inside. You place it as a macro
-and join its supplies from TopMetal2. The block uses Metal1 to TopMetal1 and
-draws nothing on TopMetal2. Its ports, registers and reset behaviour are
-specified in :doc:`interface`, and its physical plan is in :doc:`floorplan`.
+with four SRAMs inside. You place it as a macro, feed its supplies from
+TopMetal2 and route over it on TopMetal2 alone. Its ports, registers and reset
+behaviour are specified in :doc:`interface`, and its physical plan is in
+:doc:`floorplan`.
 
-The measured figures below come from the build and sign-off run on a clean
-clone of commit 9d0997f, called the 9d0997f run. The block was signed off on
-a clean clone of commit 5c10ae8, whose layout is the same and whose whole
-sign-off run ended SIGNOFF PASS with the same figures. Its recorded figures
-are in ``runs/signoff.csv``.
+Figures marked as the add3f6a run come from the whole sign-off run on a clean
+clone of commit add3f6a (:doc:`../runs/signoff`): its final layout, the
+hand-off views built from it, the checks of those views and the sign-off
+command's own reports.
 
-Views
------
+Outline and pins
+----------------
 
-The project's Makefile is to build every view from its own checkout.
-`Delivered views`_ lists the files.
+The LEF abstract is a block of 1,572.48 um by 1,179.36 um, the die of the
+layout, with its origin at the lower-left corner. All coordinates below are in
+micrometres from that corner, as in the layout's DEF and in :doc:`floorplan`.
+The pin sides follow the data flow. The samples enter on the west, the stream
+leaves on the east, the register port and the status outputs are on the
+north, and the clocks, resets and test pins are on the south. Place the block
+unrotated or mirrored. A rotation by 90 degrees would turn its vertical
+TopMetal1 supply pins parallel to the horizontal TopMetal2 straps that feed
+them.
 
-.. list-table::
-   :header-rows: 1
+Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the
+block from its edge, on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. Reach each pin from outside the edge on its layer,
+because the abstract blocks that layer over the block. The tables give the
+centre of each rectangle as the abstract of the add3f6a run draws it, from
+south to north on the west and east edges and from west to east on the north
+and south edges.
 
-   * - View
-     - Contents
-   * - GDS
-     - the whole block with the SRAM layouts merged in
-   * - DEF
-     - the final placement and routing, with the supply straps and pins
-   * - netlist
-     - final Verilog netlist with the scan chains stitched, kit cells and four
-       ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` instances
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - the block's constraints for the functional and the scan-shift mode
-       (``constraints/func.sdc`` and ``constraints/shift.sdc``)
-   * - LEF abstract
-     - outline, signal pins on Metal2 and Metal3 at the edges, ``VDD`` and
-       ``VSS`` pins on TopMetal1, obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - one file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C)
+.. table:: Pins on the west edge, add3f6a run
 
-The SPEF is a single file, extracted with the flow platform's rules, which
-are nominal only. Sign-off takes the maximum and minimum RC as that
-capacitance times 1.12 and 0.88, and a chip-level run that reads this SPEF
-should do the same.
+   ============  ===  ======  ======  ======
+   Pin           Dir  Layer   x (um)  y (um)
+   ============  ===  ======  ======  ======
+   ``in_i[9]``   in   Metal3  0.36    721.56
+   ``in_q[8]``   in   Metal3  0.36    722.40
+   ``in_q[9]``   in   Metal3  0.36    723.24
+   ``in_i[8]``   in   Metal3  0.36    724.08
+   ``in_q[7]``   in   Metal3  0.36    724.92
+   ``in_valid``  in   Metal3  0.36    726.60
+   ``in_q[6]``   in   Metal3  0.36    727.44
+   ``in_q[5]``   in   Metal3  0.36    728.28
+   ``in_i[6]``   in   Metal3  0.36    729.12
+   ``in_q[4]``   in   Metal3  0.36    729.96
+   ``in_q[3]``   in   Metal3  0.36    730.80
+   ``in_q[2]``   in   Metal3  0.36    731.64
+   ``in_i[7]``   in   Metal3  0.36    732.48
+   ``in_i[4]``   in   Metal3  0.36    733.32
+   ``in_q[1]``   in   Metal3  0.36    734.16
+   ``in_q[0]``   in   Metal3  0.36    735.00
+   ``in_i[5]``   in   Metal3  0.36    735.84
+   ``in_i[2]``   in   Metal3  0.36    736.68
+   ``in_i[3]``   in   Metal3  0.36    737.52
+   ``in_i[1]``   in   Metal3  0.36    738.36
+   ``in_i[0]``   in   Metal3  0.36    739.20
+   ============  ===  ======  ======  ======
 
-The SDC files take the mean clock arrival at the registers from a procedure of
-the sign-off command. At the chip level you can use the mean arrivals under
-`Clocks and port budgets`_ instead.
+.. table:: Pins on the east edge, add3f6a run
 
-Each Liberty view must be written in a session that has only its own corner
-loaded. With several corners loaded, a fast view can take the slow
-clock-to-output and hide hold failures at the chip level. Note that the kit's
-fast SRAM view is characterized at -55 C, while the fast standard-cell corner
-is at -40 C.
+   =================  ===  ======  =======  ======
+   Pin                Dir  Layer   x (um)   y (um)
+   =================  ===  ======  =======  ======
+   ``eq_q[11]``       out  Metal3  1572.12  398.16
+   ``eq_q[10]``       out  Metal3  1572.12  399.00
+   ``eq_q[6]``        out  Metal3  1572.12  399.84
+   ``eq_q[1]``        out  Metal3  1572.12  400.68
+   ``eq_q[0]``        out  Metal3  1572.12  401.52
+   ``eq_q[4]``        out  Metal3  1572.12  402.36
+   ``eq_q[5]``        out  Metal3  1572.12  403.20
+   ``eq_q[8]``        out  Metal3  1572.12  404.04
+   ``eq_q[9]``        out  Metal3  1572.12  404.88
+   ``eq_q[7]``        out  Metal3  1572.12  405.72
+   ``eq_q[3]``        out  Metal3  1572.12  406.56
+   ``eq_q[2]``        out  Metal3  1572.12  409.92
+   ``eq_mid``         out  Metal3  1572.12  746.76
+   ``eq_field_mark``  out  Metal3  1572.12  764.40
+   ``eq_valid``       out  Metal3  1572.12  765.24
+   ``eq_seg_mark``    out  Metal3  1572.12  766.08
+   ``eq_i[10]``       out  Metal3  1572.12  771.12
+   ``eq_i[7]``        out  Metal3  1572.12  771.96
+   ``eq_i[11]``       out  Metal3  1572.12  772.80
+   ``eq_i[4]``        out  Metal3  1572.12  773.64
+   ``eq_i[1]``        out  Metal3  1572.12  774.48
+   ``eq_i[6]``        out  Metal3  1572.12  775.32
+   ``eq_i[5]``        out  Metal3  1572.12  776.16
+   ``eq_i[0]``        out  Metal3  1572.12  777.00
+   ``eq_i[2]``        out  Metal3  1572.12  777.84
+   ``eq_i[9]``        out  Metal3  1572.12  778.68
+   ``eq_i[3]``        out  Metal3  1572.12  779.52
+   ``eq_i[8]``        out  Metal3  1572.12  780.36
+   ``eq_field_odd``   out  Metal3  1572.12  784.56
+   =================  ===  ======  =======  ======
+
+.. table:: Pins on the north edge, add3f6a run
+
+   ==================  ===  ======  ======  =======
+   Pin                 Dir  Layer   x (um)  y (um)
+   ==================  ===  ======  ======  =======
+   ``reg_wdata[0]``    in   Metal2  506.88  1179.00
+   ``reg_wdata[1]``    in   Metal2  507.84  1179.00
+   ``reg_wdata[13]``   in   Metal2  508.80  1179.00
+   ``reg_wdata[14]``   in   Metal2  516.48  1179.00
+   ``reg_wdata[6]``    in   Metal2  517.44  1179.00
+   ``reg_wdata[15]``   in   Metal2  518.40  1179.00
+   ``reg_wdata[12]``   in   Metal2  519.36  1179.00
+   ``reg_wdata[11]``   in   Metal2  520.32  1179.00
+   ``reg_wdata[10]``   in   Metal2  521.28  1179.00
+   ``reg_wdata[9]``    in   Metal2  522.24  1179.00
+   ``reg_wdata[8]``    in   Metal2  528.00  1179.00
+   ``reg_wdata[5]``    in   Metal2  538.56  1179.00
+   ``reg_rdata[13]``   out  Metal2  549.12  1179.00
+   ``reg_rdata[15]``   out  Metal2  550.08  1179.00
+   ``reg_rdata[11]``   out  Metal2  553.92  1179.00
+   ``reg_rdata[9]``    out  Metal2  559.68  1179.00
+   ``reg_rdata[10]``   out  Metal2  560.64  1179.00
+   ``reg_write``       in   Metal2  561.60  1179.00
+   ``reg_rdata[8]``    out  Metal2  562.56  1179.00
+   ``reg_rdata[14]``   out  Metal2  563.52  1179.00
+   ``reg_rdata[12]``   out  Metal2  564.48  1179.00
+   ``reg_addr[0]``     in   Metal2  565.44  1179.00
+   ``reg_rdata[4]``    out  Metal2  572.16  1179.00
+   ``reg_req``         in   Metal2  573.12  1179.00
+   ``reg_addr[2]``     in   Metal2  574.08  1179.00
+   ``reg_rdata[7]``    out  Metal2  575.04  1179.00
+   ``reg_addr[7]``     in   Metal2  576.00  1179.00
+   ``reg_addr[3]``     in   Metal2  576.96  1179.00
+   ``reg_rdata[6]``    out  Metal2  577.92  1179.00
+   ``reg_addr[1]``     in   Metal2  578.88  1179.00
+   ``reg_rdata[5]``    out  Metal2  579.84  1179.00
+   ``reg_wdata[7]``    in   Metal2  580.80  1179.00
+   ``reg_rdata[2]``    out  Metal2  581.76  1179.00
+   ``reg_addr[6]``     in   Metal2  583.68  1179.00
+   ``reg_wdata[2]``    in   Metal2  584.64  1179.00
+   ``reg_addr[4]``     in   Metal2  585.60  1179.00
+   ``reg_addr[5]``     in   Metal2  586.56  1179.00
+   ``reg_wdata[3]``    in   Metal2  587.52  1179.00
+   ``reg_wdata[4]``    in   Metal2  588.48  1179.00
+   ``reg_rdata[1]``    out  Metal2  589.44  1179.00
+   ``reg_rdata[3]``    out  Metal2  590.40  1179.00
+   ``reg_rdata[0]``    out  Metal2  591.36  1179.00
+   ``reg_ack``         out  Metal2  601.92  1179.00
+   ``sts_overrun``     out  Metal2  605.76  1179.00
+   ``sts_seg_lock``    out  Metal2  648.00  1179.00
+   ``sts_field_lock``  out  Metal2  648.96  1179.00
+   ==================  ===  ======  ======  =======
+
+.. table:: Pins on the south edge, add3f6a run
+
+   ===============  ===  ======  ======  ======
+   Pin              Dir  Layer   x (um)  y (um)
+   ===============  ===  ======  ======  ======
+   ``scan_in[0]``   in   Metal2  448.32  0.36
+   ``scan_out[0]``  out  Metal2  457.92  0.36
+   ``scan_in[1]``   in   Metal2  467.52  0.36
+   ``scan_out[1]``  out  Metal2  477.12  0.36
+   ``scan_in[2]``   in   Metal2  486.72  0.36
+   ``scan_out[2]``  out  Metal2  496.32  0.36
+   ``scan_in[3]``   in   Metal2  505.92  0.36
+   ``scan_out[3]``  out  Metal2  515.52  0.36
+   ``scan_in[4]``   in   Metal2  525.12  0.36
+   ``scan_out[4]``  out  Metal2  534.72  0.36
+   ``scan_in[5]``   in   Metal2  544.32  0.36
+   ``scan_out[5]``  out  Metal2  553.92  0.36
+   ``scan_in[6]``   in   Metal2  563.52  0.36
+   ``scan_out[6]``  out  Metal2  573.12  0.36
+   ``scan_in[7]``   in   Metal2  582.72  0.36
+   ``scan_out[7]``  out  Metal2  592.32  0.36
+   ``scan_in[8]``   in   Metal2  601.92  0.36
+   ``scan_out[8]``  out  Metal2  611.52  0.36
+   ``test_mode``    in   Metal2  621.12  0.36
+   ``scan_en``      in   Metal2  630.72  0.36
+   ``rst_n``        in   Metal2  640.32  0.36
+   ``cfg_rst_n``    in   Metal2  649.92  0.36
+   ``cfg_clk``      in   Metal2  659.52  0.36
+   ``clk``          in   Metal2  669.12  0.36
+   ===============  ===  ======  ======  ======
 
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
-SRAM array supply is joined to ``VDD`` inside. The supply pins are the
-block's vertical TopMetal1 straps, 2.2 um wide, one of each net every 37.8 um
-with ``VDD`` 18.9 um east of ``VSS``. Forty-one straps of each net run over
-the full core height. The first ``VSS`` strap is centred at x = 23.68 um and
-the first ``VDD`` strap at x = 42.58 um, from the lower-left corner of the
-die. The LEF abstract will carry the exact positions, and until it is built
-they are in the DEF.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
+array supply is joined to ``VDD`` inside. The supply pins are the block's
+vertical TopMetal1 straps, which run over the full core height. Each ``VDD``
+strap lies 18.9 um east of a ``VSS`` strap.
 
-Your TopMetal2 straps run horizontally across the block. You join them to the
-block with a TopVia2 array at every crossing of a TopMetal2 strap with a
-TopMetal1 pin of the same net. These crossings are the block's feed points.
-The block assumes that your ``VDD`` and ``VSS`` straps each cross it at a
-pitch of 302.4 um or less, so at least four rows of feed points per net over
-its height.
-
-The IR check of sign-off takes the supply as ideal at assumed feed points.
-``scripts/power_sources.py`` reads the straps from the final DEF and writes
-them into ``signoff/power_sources.toml``, four rows per net at the 302.4 um
-pitch, the first half a pitch above the lower end of the straps. That gives
-164 feed points per net.
-
-.. list-table:: Assumed feed points, 9d0997f run
+.. list-table:: Supply pins of the LEF abstract, add3f6a run
    :header-rows: 1
 
    * - Net
      - Straps
-     - Rows at y (um)
+     - Width
+     - Pitch
+     - Centres at x (um)
+     - Extent in y (um)
    * - ``VDD``
      - 41
-     - 158.54, 460.94, 763.34, 1,065.74
+     - 2.2 um
+     - 37.8 um
+     - 42.58 to 1,554.58
+     - 7.34 to 1,172.02
    * - ``VSS``
      - 41
-     - 158.13, 460.53, 762.93, 1,065.33
+     - 2.2 um
+     - 37.8 um
+     - 23.68 to 1,535.68
+     - 6.93 to 1,172.43 for the 18 straps up to x = 666.28, 7.34 to 1,172.02
+       for the other 23
 
-Static IR drop adds up across the levels. The block must hold its own drop,
-from the feed points to any cell, within 3% of the supply on each rail.
-Sign-off measured it at the typical corner, with the 11.22 mW of the
-testbench's workload run.
+Your TopMetal2 straps run horizontally across the block. Join them to the
+block with a TopVia2 array at each crossing of a TopMetal2 strap with a
+TopMetal1 pin of the same net. These crossings are the block's feed points.
 
-.. list-table:: Static drop, 9d0997f run, sign-off ir
+The IR check of sign-off takes the supply as ideal at assumed feed points. It
+assumes that your ``VDD`` and ``VSS`` straps each cross the block at a pitch
+of 302.4 um, which gives four rows of feed points per net over its height.
+``scripts/power_sources.py`` reads the straps from the final layout, puts the
+first row half a pitch above their lower end, and writes the points into the
+sign-off configuration, 164 for each net.
+
+.. list-table:: Assumed feed points, straps of the add3f6a run
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
-     - Share of 1.2 V
-     - At
+   * - Net
+     - Points
+     - Rows at y (um)
    * - ``VDD``
-     - 0.396 mV
-     - 0.033%
-     - ``rebuffer1042`` (11.55, 510.13)
+     - 41 straps, 4 rows
+     - 158.54, 460.94, 763.34, 1,065.74
    * - ``VSS``
-     - 0.309 mV
-     - 0.026%
-     - ``clkbuf_leaf_0_clk`` (740.40, 680.01)
+     - 41 straps, 4 rows
+     - 158.13, 460.53, 762.93, 1,065.33
 
-Your drop up to the feed points comes on top, and it must fit in what the
-chip's limit leaves after the block's figure. These figures hold only for the
-feed points above. If your straps cross the block at a wider pitch, the check
-must be run again with your crossings. The drop inside the SRAMs is not
-analysed, because the check sees them only through their abstract.
+The rows stand for a pitch, not for real positions, since a ``VDD`` and a
+``VSS`` strap cannot share a row. You must confirm these feed points against
+your grid. If your straps of one net are further apart than 302.4 um, or miss
+any of the 41 straps, the check must be run again with your crossings.
+
+Static drop adds up across the levels. The block must hold its drop, from the
+feed points to any cell, within 3% of the supply on each rail, and your drop
+up to the feed points must fit in what the chip's limit leaves after the
+block's figure. Sign-off measures the drop at the typical corner with the
+power of the testbench's workload run. In the add3f6a run
+(:doc:`../runs/signoff`) the worst drop was 0.34 mV, 0.029% of 1.2 V. The
+SRAMs enter that figure through their abstract and their typical Liberty view
+alone, so their share is an estimate, and the drop inside them is not
+analysed.
+
+Routing over the block
+----------------------
+
+The abstract blocks Metal1 to TopMetal1 over the whole block, and your router
+can use only TopMetal2 above it. TopMetal2 is free over the full area of
+1,572.48 um by 1,179.36 um, and the block draws nothing on it. Below it lie the
+82 TopMetal1 supply straps, on which you land the TopVia2 arrays of your
+supply straps. A signal that crosses the block on TopMetal2 cannot drop a via
+into it.
+
+The block contains no metal fill. The fill stage of its layout inserts plain
+filler cells into the empty row sites (57,818 in the add3f6a run) and adds no
+metal and no decoupling cells. Metal fill and the density rules are left to
+the chip. Fill the block's area on the merged GDS around its drawn shapes.
+The block's DRC in sign-off left density out, and fill inside the block adds
+capacitance that the delivered SPEF does not hold.
+
+The layout of the add3f6a run has no antenna violation. The abstract carries
+antenna figures for all 120 signal pins: the gate area and the cumulative area
+ratios behind each of the 62 inputs, the diffusion area behind each of the 58
+outputs, and the metal and cut areas inside the block on each layer. Your
+antenna check can take the block's side of each net from them.
 
 Clocks and port budgets
 -----------------------
@@ -135,115 +286,130 @@ Clocks and port budgets
      - Inside the block
    * - ``clk``
      - 106 MHz (9.434 ns), 25 MHz in scan shift
-     - insertion delay at most 2.7 ns and skew at most 0.6 ns at every
-       corner, from the ``clk`` pin to every register and SRAM clock pin
+     - insertion delay at most 2.7 ns and skew at most 0.6 ns at all
+       corners, from the ``clk`` pin to the registers and SRAM clock pins
    * - ``cfg_clk``
      - 25 MHz (40 ns), asynchronous to ``clk``
      - no insertion-delay limit
 
-The down-converter and the equalizer are built to the same insertion delay as
-this block, and to the same band of mean clock arrival, which
-`Common clock arrival target`_ states. The sample interfaces then close
-without retiming. The Liberty views will carry the block's clock latency.
-Until they are built, take the mean arrivals below.
+``scripts/clock_arrivals.tcl`` measures the ``clk`` tree of the final layout
+with extracted parasitics, over its 3,352 sinks (3,348 registers and the four
+SRAM clock pins). The mean arrival is the average of each sink's midpoint
+between its early and late arrival. The port registers are the 55 registers
+on the ``in_*``, ``eq_*`` and ``sts_*`` paths.
 
-.. list-table:: Clock arrivals on the final layout, 9d0997f run
+.. list-table:: ``clk`` arrivals on the final layout, add3f6a run
    :header-rows: 1
 
    * - Corner
-     - ``clk`` insertion delay
-     - ``clk`` skew
-     - ``clk`` mean arrival
-     - ``clk`` port registers from the mean
-     - ``cfg_clk`` mean arrival
-   * - slow
-     - 1.464 ns
-     - 0.295 ns
-     - 1.363 ns
-     - 0.051 ns
-     - 0.820 ns
-   * - typical
-     - 0.945 ns
-     - 0.190 ns
-     - 0.868 ns
-     - 0.038 ns
-     - 0.516 ns
-   * - fast
-     - 0.633 ns
-     - 0.124 ns
-     - 0.584 ns
-     - 0.027 ns
-     - 0.346 ns
+     - Insertion delay
+     - Skew
+     - Mean arrival
+     - Port registers from the mean
+   * - slow (1.08 V, 125 C)
+     - 1.559 ns
+     - 0.310 ns
+     - 1.407 ns
+     - 0.069 ns
+   * - typical (1.20 V, 25 C)
+     - 1.005 ns
+     - 0.198 ns
+     - 0.904 ns
+     - 0.047 ns
+   * - fast (1.32 V, -40 C)
+     - 0.673 ns
+     - 0.128 ns
+     - 0.606 ns
+     - 0.030 ns
 
-The insertion delay and skew come from ``scripts/clock_arrivals.tcl``, over
-all registers and SRAM clock pins. The mean arrivals and the port-register
-offsets come from the clock check of sign-off, over registers only, and are
-the ones that the port budgets count from.
+The port registers are held within 0.25 ns of the mean arrival at each
+corner. In the block's sign-off each port budget counts from the mean clock
+arrival at the block's registers on the routed tree. Setup uncertainty is 3%
+of the period (0.283 ns on ``clk`` and 1.2 ns on ``cfg_clk``), and hold
+uncertainty is 50 ps. Each input is driven by an ``sg13g2_buf_4`` and each
+output carries 20 fF.
 
-The registers on ``in_*``, ``eq_*`` and ``sts_*`` are held within 0.25 ns of
-the block's mean ``clk`` arrival at every corner. Every port budget below
-counts from that mean arrival. Setup uncertainty is 3% of the period (0.283 ns
-on ``clk`` and 1.2 ns on ``cfg_clk``), and hold uncertainty is 50 ps. Each
-port is timed with an ``sg13g2_buf_4`` driving it and a 20 fF load.
-
-.. list-table::
+.. list-table:: Port budgets, functional mode
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget
+     - Maximum delay
+     - Minimum delay
      - What the neighbour sees
    * - ``in_valid``, ``in_i``, ``in_q``
      - ``clk``
      - input 3.8 ns
+     - input 0
      - new data may reach the pin from 0 to 3.8 ns after the mean arrival of
        the launching edge
    * - ``eq_*``
      - ``clk``
      - output 4.7 ns
+     - output -0.30 ns
      - data change no earlier than 0.30 ns after the mean arrival and are
        valid by 4.45 ns after it
    * - ``sts_*``
      - ``clk``
      - output 5.0 ns
+     - output -0.30 ns
      - data change no earlier than 0.30 ns after the mean arrival and are
        valid by 4.15 ns after it
-   * - ``reg_*`` inputs
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
      - input 18 ns
+     - input 0
      - new data may reach the pin from 0 to 18 ns after the ``cfg_clk`` mean
        arrival
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      - output 18 ns
-     - valid by 20.8 ns after the ``cfg_clk`` mean arrival
-   * - ``scan_in``, ``scan_out``
-     - their chain's clock, 25 MHz
+     - output 0
+     - data are valid by 20.8 ns after the ``cfg_clk`` mean arrival
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
      - input 3.8 ns, output 4.7 ns
-     - timed in scan shift only
+     - 0
+     - timed in both modes
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - input 3.8 ns, output 4.7 ns
+     - 0
+     - timed in both modes
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 9.4 ns from the pin to each register
+     - no hold check
+     - ``cfg_rst_n`` also takes an input delay of 3.8 ns on each clock
 
-In the 9d0997f run all ports met their budgets in both modes at all three
-corners. The worst output at the slow corner is ``sts_overrun``, with
-2.733 ns of setup slack.
+The scan shift constraints keep these budgets at 25 MHz on both clocks, with
+a setup uncertainty of 1.2 ns, and give all outputs a minimum delay of 0.
+
+The hand-off SDC files hold the same budgets, but they are written from the
+constraints as these read before the clock tree exists. With no tree to take
+a mean from, each budget there counts from the clock edge at the ``clk`` or
+``cfg_clk`` pin, and the block's insertion delay enters through the Liberty
+view, or through the SPEF with propagated clocks. Applied to the block alone,
+the hand-off SDC is therefore stricter than the block's sign-off for output
+setup and input hold, and looser for input setup and output hold, by about
+the mean arrival. At the chip level, time the interfaces between the real
+blocks with all clock trees propagated.
 
 ``in_*`` carry no synchronizer, so they must be driven from ``clk``.
 ``in_valid`` may be high at most every second cycle. A sample that follows an
 accepted one in the next cycle is dropped and sets ``sts_overrun``. The
 register port may be driven from any logic on ``cfg_clk`` that keeps the
-four-phase handshake.
+four-phase handshake of :doc:`interface`, section Register port. The register
+map is in the same document, section Registers.
 
 Common clock arrival target
 ---------------------------
 
-The insertion-delay limit alone does not make the three blocks agree on
-their clock. Two trees of 0.9 ns and 1.6 ns at the fast corner both meet it,
-and a stream output that changes 0.3 ns after the earlier clock is then taken
-by the later one a cycle early. Every block on the sample path is therefore
-built with its mean ``clk`` arrival inside one band at each corner.
-
-The mean arrival is the average, over every ``clk`` register and SRAM clock
-pin, of the midpoint between the early and the late arrival of the rising
-edge. The port budgets count from the same point.
+The insertion-delay limit alone does not make the three blocks agree on their
+clock. Two trees of 0.9 ns and 1.6 ns at the fast corner both meet it, and a
+stream output that changes 0.3 ns after the earlier clock is then taken by the
+later one a cycle early. Each block on the sample path is therefore built
+with its mean ``clk`` arrival inside one band at each corner.
 
 .. list-table:: Mean ``clk`` arrival bands
    :header-rows: 1
@@ -272,24 +438,26 @@ sets the rules at the ports:
 - Hold. The stream and status outputs (``eq_*``, ``sts_*``) change no earlier
   than 0.30 ns after the block's mean arrival. The constraints give them a
   minimum output delay of -0.30 ns. The inputs keep a minimum input delay of
-  0, because the down-converter holds its own outputs by the same rule.
+  0, because the down-converter holds its outputs by the same rule.
 - Setup. The band width is taken from the slack between the two blocks'
   budgets, out of the 9.434 ns period. The stream is valid 4.45 ns after this
   block's mean arrival (output budget 4.7 ns), so the equalizer's input
   budget for ``eq_*`` must be at least 4.75 ns, wires aside. The sample input
   expects data 3.8 ns after this block's mean arrival (input budget 3.8 ns),
-  so the down-converter's outputs must be valid 3.5 ns after its own mean.
+  so the down-converter's outputs must be valid 3.5 ns after its mean arrival.
 
-The project measures the mean twice. The clock tree stage estimates it from
-the placement and adds buffers in the trunk, just ahead of the root buffer,
-until every corner reaches its lower bound. It stops if a corner lies above
-its upper bound. The placement estimate reads 0.1 to 0.17 ns above the
-extracted routed tree, so the stage and the check on the placed tree judge
-the estimate less an excess of 0.17 ns slow, 0.14 ns typical and 0.12 ns
-fast, taken from the layout below. ``scripts/clock_arrivals.tcl`` judges the
-placed tree before routing and the extracted final layout after it.
+The bands assume that the chip's clock reaches the ``clk`` pins of the three
+blocks at the same time. Any skew between those pins comes on top.
 
-.. list-table:: Mean ``clk`` arrival, layout of commit eb80e1f
+The layout measures the mean twice. The clock tree stage estimates it from the
+placement and adds buffers in the trunk, just ahead of the root buffer, until
+all corners reach their lower bound, and it stops if a corner lies above its
+upper bound. The placement estimate reads 0.1 to 0.17 ns above the extracted
+routed tree. The stage therefore judges the estimate less an excess of 0.17 ns
+slow, 0.14 ns typical and 0.12 ns fast. ``scripts/clock_arrivals.tcl`` then
+judges the extracted final layout.
+
+.. list-table:: Mean ``clk`` arrival, add3f6a run
    :header-rows: 1
 
    * - Corner
@@ -313,24 +481,124 @@ placed tree before routing and the extracted final layout after it.
      - 0.606 ns
      - 0.53 to 0.67 ns
 
-The clock tree stage of that layout added no trunk buffer.
+The clock tree stage of the add3f6a run added no trunk buffer.
+
+Timing views against the flat layout
+------------------------------------
+
+The views check times the block's ports at each corner under the hand-off
+functional SDC without its driving cells. It does so once on the flat layout,
+with the corner's SPEF and the kit's cell and SRAM Liberty views, and once on
+the block's functional Liberty view placed in a wrapper. For each interface it
+takes the worst port for setup and for hold, and it requires the two results
+to agree within 10 ps. In the add3f6a run all 30 figures agreed within 3 ps.
+
+.. table:: Timing views against the flat layout, slack in ns, add3f6a run
+
+   =======  =================  =====  ==================  ======  =======  ==========
+   Corner   Ports              Check  Worst port            Flat  Liberty  Difference
+   =======  =================  =====  ==================  ======  =======  ==========
+   slow     ``in_*``           setup  ``in_valid``         5.534    5.534       0.000
+   slow     ``in_*``           hold   ``in_i[3]``         -0.956   -0.956       0.000
+   slow     ``eq_*``           setup  ``eq_q[1]``          1.115    1.112      -0.003
+   slow     ``eq_*``           hold   ``eq_mid``           2.358    2.358       0.000
+   slow     ``sts_*``          setup  ``sts_seg_lock``     0.874    0.872      -0.002
+   slow     ``sts_*``          hold   ``sts_field_lock``   2.419    2.418      -0.001
+   slow     ``reg_*`` inputs   setup  ``reg_wdata[13]``   20.661   20.661       0.000
+   slow     ``reg_*`` inputs   hold   ``reg_addr[7]``     -0.480   -0.480       0.000
+   slow     ``reg_*`` outputs  setup  ``reg_rdata[1]``    19.087   19.087       0.000
+   slow     ``reg_*`` outputs  hold   ``reg_rdata[2]``     1.320    1.320       0.000
+   typical  ``in_*``           setup  ``in_valid``         5.497    5.497       0.000
+   typical  ``in_*``           hold   ``in_i[3]``         -0.627   -0.627       0.000
+   typical  ``eq_*``           setup  ``eq_q[1]``          2.366    2.363      -0.003
+   typical  ``eq_*``           hold   ``eq_mid``           1.344    1.344       0.000
+   typical  ``sts_*``          setup  ``sts_seg_lock``     2.134    2.133      -0.001
+   typical  ``sts_*``          hold   ``sts_field_lock``   1.336    1.336       0.000
+   typical  ``reg_*`` inputs   setup  ``reg_wdata[13]``   20.741   20.741       0.000
+   typical  ``reg_*`` inputs   hold   ``reg_addr[7]``     -0.318   -0.319      -0.001
+   typical  ``reg_*`` outputs  setup  ``reg_rdata[1]``    19.745   19.745       0.000
+   typical  ``reg_*`` outputs  hold   ``reg_rdata[2]``     0.790    0.789      -0.001
+   fast     ``in_*``           setup  ``in_valid``         5.466    5.466       0.000
+   fast     ``in_*``           hold   ``in_i[3]``         -0.429   -0.429       0.000
+   fast     ``eq_*``           setup  ``eq_q[1]``          3.070    3.068      -0.002
+   fast     ``eq_*``           hold   ``eq_mid``           0.780    0.780       0.000
+   fast     ``sts_*``          setup  ``sts_seg_lock``     2.855    2.854      -0.001
+   fast     ``sts_*``          hold   ``sts_field_lock``   0.751    0.751       0.000
+   fast     ``reg_*`` inputs   setup  ``reg_wdata[13]``   20.785   20.785       0.000
+   fast     ``reg_*`` inputs   hold   ``reg_addr[7]``     -0.234   -0.234       0.000
+   fast     ``reg_*`` outputs  setup  ``reg_rdata[1]``    20.118   20.117      -0.001
+   fast     ``reg_*`` outputs  hold   ``reg_rdata[2]``     0.501    0.501       0.000
+   =======  =================  =====  ==================  ======  =======  ==========
+
+The negative hold slack at the ``in_*`` and ``reg_*`` inputs comes from the
+hand-off SDC, not from the block. Its minimum input delay of 0 counts from the
+clock edge at the block's pin, while the registers behind these inputs are
+clocked well after that edge. At the slow corner the register that takes
+``in_i[3]`` is clocked 1.377 ns after the edge at ``clk``, and the one that
+takes ``reg_addr[7]`` 0.881 ns after the edge at ``cfg_clk`` (timing report of
+the add3f6a layout). A neighbour also launches its data through a clock tree,
+and they change correspondingly later. The block needs the following minimum
+input delay, counted from the edge at its pin, which is the hold slack of the
+table above negated.
+
+.. list-table:: Minimum input delay needed at the pin, add3f6a run
+   :header-rows: 1
+
+   * - Corner
+     - ``in_*`` from ``clk``
+     - ``reg_*`` from ``cfg_clk``
+   * - slow
+     - 0.956 ns
+     - 0.480 ns
+   * - typical
+     - 0.627 ns
+     - 0.319 ns
+   * - fast
+     - 0.429 ns
+     - 0.234 ns
+
+A down-converter built to the same arrival band holds its outputs 0.30 ns past
+its mean arrival, which is no earlier than 1.55, 1.10 and 0.83 ns after the
+edge at its ``clk`` pin. It meets these figures with at least 0.40 ns to
+spare when both ``clk`` pins see the same edge. The logic that drives the
+register port has no band, and its data must not change earlier than the
+``reg_*`` figures after the ``cfg_clk`` edge at this block's pin.
+
+The functional views give a clock-to-output, from the ``clk`` pin over the 40
+outputs on ``clk``, of 2.166 to 3.072 ns at slow, 1.331 to 1.920 ns at typical
+and 0.872 to 1.272 ns at fast (views check, add3f6a run).
+
+All figures above rest on the kit's SRAM Liberty views, through the SRAM clock
+pins that load the ``clk`` tree. The SRAM has views at all three corners (slow
+1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -55 C), and each
+corner uses the view of that corner. None of these figures rests on a
+typical-only model. Note that the fast SRAM view is characterized at -55 C,
+while the fast cell corner is at -40 C.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low. ``rst_n`` is asserted
-asynchronously and released inside through two flip-flops of ``clk``.
-``cfg_rst_n`` acts only through two-flip-flop synchronizers, one in
-``cfg_clk`` and one in ``clk``, so both its assertion and its release take
-two cycles of each clock, and both clocks must run while it is low. Hold each
-pin low for at least four cycles of its own clock, which is 38 ns for
-``rst_n`` and 160 ns for ``cfg_rst_n``. The two need no order, and either can
-be asserted alone at any time, in mid-traffic as well. What each does is in
-:doc:`interface`.
+``rst_n`` and ``cfg_rst_n`` are active low. ``rst_n`` resets the core,
+configuration included, and ``cfg_rst_n`` resets the register port and the
+core side of its handshake while the core keeps running. What each does at
+the ports, and the rules for holding and releasing them, are in
+:doc:`interface`, section Resets.
 
-Drive ``rst_n`` without glitches, because any low pulse resets the core at
-once. While ``test_mode`` is 1 its synchronizer is bypassed, so the pin acts
-on the registers directly.
+``rst_n`` is asserted asynchronously and released inside through two
+flip-flops of ``clk``. ``cfg_rst_n`` acts only through two-flip-flop
+synchronizers, one in ``cfg_clk`` and one in ``clk``, so both clocks must run
+while it is low. Hold each pin low for at least four cycles of its clock,
+which is 38 ns for ``rst_n`` on ``clk`` and 160 ns for ``cfg_rst_n`` on
+``cfg_clk``. Drive ``rst_n`` without glitches, because any low pulse resets
+the core at once. While ``test_mode`` is 1 its synchronizer is bypassed, and
+the pin acts on the registers directly.
+
+At power-up, hold both resets low, start both clocks, and release the resets
+once each clock has run for at least four cycles. The two can be released in
+either order. Because some registers are cleared only by ``rst_n`` and others
+only by ``cfg_rst_n``, the block is in a known state only after both have
+acted with the clocks running. After power-up either reset can be asserted
+alone at any time, in mid-traffic as well.
 
 After ``rst_n`` the stream stays off until one segment has passed through the
 segment delay, which takes at least 77 us (832 symbols at 10.762 Msymbol/s).
@@ -340,83 +608,118 @@ Scan and test mode
 ------------------
 
 Every flip-flop is on one of nine scan chains. No chain crosses a clock
-domain, and no chain ends on the first stage of a synchronizer.
+domain, and no chain ends on the first stage of a synchronizer. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains of the final netlist, 9d0997f run
+.. list-table:: Scan chains of the final netlist, add3f6a run
    :header-rows: 1
 
    * - Chains
      - Clock
      - Length
-   * - ``scan_in[6:0]`` to ``scan_out[6:0]``
+   * - 0, 2, 4 and 6
      - ``clk``
      - 418 flip-flops each
-   * - ``scan_in[7]`` to ``scan_out[7]``
+   * - 1, 3, 5 and 7
      - ``clk``
-     - 419 flip-flops
-   * - ``scan_in[8]`` to ``scan_out[8]``
+     - 419 flip-flops each
+   * - 8
      - ``cfg_clk``
      - 77 flip-flops
 
-For scan shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
-25 MHz. ``scan_en`` is also the test enable of every clock gate, so all
-registers shift. Scan shift and functional operation are the only modes that
-the block is timed in. For functional operation, hold ``scan_en`` and
-``test_mode`` at 0.
+For scan shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` and
+``cfg_rst_n`` high and run both clocks at 25 MHz. ``scan_en`` is also the test
+enable of every clock gate, so all registers shift. For functional operation,
+hold ``scan_en`` and ``test_mode`` at 0. Scan shift and functional operation
+are the only modes that the block is timed in. The shift SDC and the three
+shift Liberty views time the chains at 25 MHz with ``scan_en`` and
+``test_mode`` held at 1, under the scan budgets above.
 
-In the 9d0997f run the scan shift simulation of the final netlist shifted
-zeros, ones and an alternating pattern through each chain at 25 MHz, and all
-27 patterns passed.
+In the add3f6a run (:doc:`../runs/signoff`) the scan shift simulation of the
+final netlist shifted zeros, ones and an alternating pattern through each
+chain at 25 MHz, and all 27 patterns passed.
 
 The RTL ties ``scan_out`` low, and the chains exist only in the netlist. A
 chip-level simulation on the RTL therefore sees 0 on ``scan_out``. The SRAMs'
-BIST ports are tied off inside, so no memory test from outside reaches them.
-
-Antennas
---------
-
-The layout of the 9d0997f run has no antenna violation. The LEF
-abstract may carry no antenna figures for the block's pins, and then your
-antenna check cannot see the gate area behind them. Place an antenna diode
-(``sg13g2_antennanp``) next to each input pin of the block and next to each
-gate that an output of the block drives.
+BIST ports are tied off inside, and no memory test from outside reaches them.
 
 Delivered views
 ---------------
 
-``make views`` builds every hand-off view under ``build/views`` from the
-final layout, and checks each one: the LEF reads back with the block's size,
-its 120 signal pins and its supply pins, each Liberty view reads with every
-port, the fast view's clock-to-output and minimum periods lie below the slow
-view's, and each mode's SDC reads onto that mode's timing views and bounds
-every port of the mode's interfaces.
+``make views`` builds the hand-off views under ``build/views`` from the final
+layout and checks them.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Contents and how it is made
    * - ``piave_sync.gds``
-     - the merged GDS of the final layout
+     - the merged GDS of the final layout, with the SRAM layouts, copied
    * - ``piave_sync.v``
-     - the final netlist
+     - the final netlist with the scan chains stitched, copied
    * - ``piave_sync.lef``
-     - the abstract, 1,572.48 by 1,179.36 um, with 120 signal pins carrying
-       antenna figures, and ``VDD`` and ``VSS`` on TopMetal1 (41 straps each,
-       37.8 um apart); Metal1 to TopMetal1 are blocked over the whole block
+     - the abstract written from the final layout, 1,572.48 by 1,179.36 um,
+       with 120 signal pins carrying antenna figures, and ``VDD`` and ``VSS``
+       on TopMetal1 (41 straps each, 37.8 um apart). Metal1 to TopMetal1 are
+       blocked over the whole block.
    * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
-     - parasitics extracted with the platform's nominal rules; the slow and
-       fast files scale every capacitance by 1.12 and 0.88, as sign-off does
+     - parasitics of the final layout. The typical file is extracted with
+       the platform's rules, which are nominal only. The slow and fast files
+       scale all capacitances by 1.12 and 0.88 and keep the resistance as
+       extracted, as sign-off does.
    * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
-     - the constraints of the functional and the scan shift mode, each
-       written in a session of its own
+     - the constraints of the functional and the scan shift mode, each written
+       in a separate session, with the budgets counted from the clock edge at
+       the pin
    * - ``piave_sync_func_slow.lib``, ``_typ``, ``_fast``
-     - functional timing views, each written with only its own corner loaded,
-       from the functional SDC without driving cells
+     - functional timing views, each written with only that corner's cell and
+       SRAM Liberty loaded, from the final layout with that corner's SPEF
+       and the functional constraints without driving cells
    * - ``piave_sync_shift_slow.lib``, ``_typ``, ``_fast``
-     - scan shift timing views, written in the same way from the shift SDC,
-       with ``scan_en`` and ``test_mode`` held at 1
+     - scan shift timing views, written in the same way from the shift
+       constraints, with ``scan_en`` and ``test_mode`` held at 1
 
-The Liberty views leave out the ``set_max_delay`` bounds between ``clk`` and
-``cfg_clk``, so time the register port's crossing inside the block from its
-own sign-off.
+The check compares the views with the final layout. The GDS must be the
+merged GDS byte for byte, the netlist and the abstract must have the layout's
+120 ports with their directions, and each abstract pin must have the layer and
+shape that the layout's DEF gives it. The supply pins must lie on TopMetal1,
+and the three SPEF files must hold the same nets, with the most capacitance
+at slow. Each Liberty view must read with all ports, the fast views' clock
+to output and minimum periods must lie below the slow views', and each mode's
+SDC must read onto its views with both clocks and bound all ports of that
+mode's interfaces. Two cases show that the check can fail.
+``tests/cases/views_moved_pin.sh`` moves ``in_i[0]`` one Metal3 track in a
+copy of the abstract, which the check must reject on that pin alone.
+``tests/cases/views_port_timing_wrong_corner.sh`` times the fast corner on the
+slow view, which the port timing comparison must reject. In the add3f6a run
+the check passed 11 of 11 items on the layout views and 12 of 12 in each mode,
+the port timing comparison 30 of 30, and both cases were rejected as they
+must be.
+
+Each Liberty view leaves out the ``set_max_delay`` bounds between ``clk`` and
+``cfg_clk``. The register port's crossing inside the block is timed only by
+the block's sign-off.
+
+What was not checked
+--------------------
+
+The block's sign-off cannot see the chip around it. The following were not
+checked:
+
+- the neighbours' clock trees, their mean arrival against the bands, and the
+  skew of the chip's clock between the ``clk`` pins of the three blocks
+- the feed points, which are assumed, and your drop up to them
+- dynamic drop and electromigration on the supply straps, since only the
+  static drop was analysed
+- metal fill and density, at the block and at the chip
+- antennas of the nets that the chip adds to the block's pins, and the
+  diodes these may need
+- LVS and DRC of the chip with the block in place
+- the inside of the SRAMs, which DRC, LVS and the IR check see only as the
+  kit's black boxes
+- the shift Liberty views against the flat layout, since only the functional
+  views are compared
+- the capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at
+  0, which is not a timed mode
+- a chip-level simulation of the netlist

@@ -5,8 +5,9 @@ The layout flow reads the synthesized netlist from
 ``build/synth/piave_sync.v``, with ``FIELD_PHASES`` = 2. The first four runs
 below used the netlist of the first complete RTL (25,656 cells and 3,433
 registers), the next two the netlist of the revised RTL (25,532 cells and
-3,422 registers), and the last two the netlist of commit e865b86 with the
-synchronized configuration reset (25,664 cells and 3,425 registers). Slacks are in ns, at the slow corner for setup and at the
+3,422 registers), and the last three the netlist of commit e865b86 with the
+synchronized configuration reset (25,664 cells and 3,425 registers), which
+later commits left unchanged. Slacks are in ns, at the slow corner for setup and at the
 fast corner for hold, from the flow's own timing. "Not reached" means that
 the run stopped before the figure existed. The area is the design area with
 the four SRAMs, in um2.
@@ -89,6 +90,15 @@ the four SRAMs, in um2.
    * - :doc:`signoff`, b659780 run
      - synchronized reset
      - whole sign-off
+     - 1.295
+     - 0.000
+     - 0.074
+     - 0
+     - 0
+     - 1,045,785
+   * - :doc:`signoff`, add3f6a run
+     - synchronized reset
+     - whole sign-off, frozen outline and locked goal
      - 1.295
      - 0.000
      - 0.074

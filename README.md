@@ -10,19 +10,19 @@ late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
 ![Routed layout](runs/layout.png)
 
 The design is signed off: the whole sign-off run on a clean clone of commit
-b659780 ended `SIGNOFF PASS`, and the project's own scripts below passed on
-the same build ([runs/signoff.rst](runs/signoff.rst)).
+add3f6a ended `SIGNOFF PASS` on the locked limits, and the project's own
+scripts below passed on the same build ([runs/signoff.rst](runs/signoff.rst)).
 
 ## Targets
 
-Measured on a clean clone of commit b659780 by `make signoff
-SIGNOFF_OPTIONS="-j 11 --record"`, which builds the layout, runs the
+Measured on a clean clone of commit add3f6a by `make signoff
+SIGNOFF_OPTIONS="-j 10 --record"`, which builds the layout, runs the
 project's own scripts and the whole sign-off run (records in
 [runs/](runs/runs.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack +1.295 ns, hold slack +0.074 ns (fast corner) | sign-off slack |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack 1.295 ns, hold slack 0.074 ns (fast corner) | sign-off slack |
 | every mode and corner | no negative slack | met in `func` and `shift` at slow, typical and fast | sign-off slack |
 | static IR drop per rail | 3% | 0.029%, at the assumed feed points | sign-off ir |
 | core clock insertion delay | 2.7 ns | 1.559 ns (slow), 1.005 (typical), 0.673 (fast) | `scripts/clock_arrivals.tcl` |
@@ -33,16 +33,19 @@ project's own scripts and the whole sign-off run (records in
 | input port to interpolator output | 14 cycles | 6 | `scripts/latency.tcl` |
 | stage balance, S1 to S5 | 1.5 ns | 0.346 ns between the fastest and slowest stage | `scripts/stage_balance.tcl` |
 | loads on each `mu` and strobe register | 24 | 15 (no copy needed) | `scripts/clone_loads.tcl` |
-| starting utilization | 53% | 52.93% | floorplan stage, `scripts/check_floorplan.tcl` |
-| outline, width to height | 4:3 | 1572.48 x 1179.36 um die, 1552.32 x 1164.24 um core | floorplan stage |
+| starting utilization | 53% | 52.93% on the frozen core | floorplan stage, `scripts/check_floorplan.tcl` |
+| outline, frozen at RTL freeze | die area 1,854,000 to 1,855,000 um2, 4:3 | 1572.48 x 1179.36 um die (1,854,520 um2), 1552.32 x 1164.24 um core | sign-off goals, `scripts/check_floorplan.tcl` |
 | cycles per accepted input sample | 2.0 | 2.000 | bench workload |
-| standard cells | about 33,000 (estimate) | 25,664 synthesized, 28,771 placed | synthesis, sign-off placement |
+| standard cells | at most 52,000 (twice the first synthesis) | 25,664 synthesized, 28,771 placed | synthesis, sign-off size and placement |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS matched, 0 antenna, 0 router violations | sign-off |
+| equivalence, RTL to layout | complete proof | synthesized netlist proved against the RTL, final netlist against it; the direct RTL check leaves 345 of 10,956 points to random cycles | `make equiv_synth`, sign-off equiv and rtl |
 | scan shift through every chain | all 9 | 27 of 27 patterns pass | `scripts/scan_shift.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 | lines and branches covered | 90% | 98.9%, 98.8% | sign-off coverage |
 | no unknown control output after reset | none | 13 of 13 checks pass | `scripts/four_state.sh` |
 | reset-domain crossings outside the listed ones | none | none (5 of 5 checks pass) | `scripts/reset_crossings.tcl` |
+| field-lock timeout | 314 segments | lock falls at the 314th position wrap | bench run `field_timeout` |
+| hand-off views | all modes and corners | 11, 12 and 12 view checks pass; views within 3 ps of the flat layout at every port | `make views` |
 
 ## RTL freeze
 
@@ -53,7 +56,8 @@ netlist's cells and the four SRAMs. A later RTL change needs a reason from a
 report, a review or a failing test. Commit e865b86 changed the RTL once since,
 for findings R11 and R13 of the design review (synchronized configuration
 reset, four-cycle spacing of the output samples), and left the outline as
-frozen (52.93% starting utilization).
+frozen (52.93% starting utilization). The die and core are now set figures
+in the flow's settings, and the locked limits hold the die area as a goal.
 
 ## Running the tests
 
@@ -63,14 +67,18 @@ CI runs `.ci/run`, which installs what is missing and calls the test command
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the unit benches, synthesis, the reset-domain crossing check, the
-layout through global placement and scan stitching,
-the equivalence check of that netlist against the RTL, the early sign-off on
-the placed DEF and the floorplan check, and ends with a `N passed, N failed`
-line. `make` rebuilds the synthesized netlist, the layout to GDS and the hand-off
-views in `build/views` (GDS, netlist, LEF abstract, SDC, and SPEF and Liberty
-for each corner), and `make signoff` adds the reset-domain crossing check,
-the scan shift and four-state runs and the whole sign-off. `make unit` runs the unit benches.
-Put `build/` where you like; it is never committed.
+layout through global placement and scan stitching, the equivalence check of
+that netlist against the RTL, the early sign-off on the placed DEF, and the
+floorplan check with its two bad cases, and ends with a `N passed, N failed`
+line. `make` rebuilds the synthesized netlist, the layout to GDS and the
+hand-off views in `build/views` (GDS, netlist, LEF abstract, SDC for each
+mode, and SPEF and Liberty for each corner), and checks the views.
+`make signoff` adds the reset-domain crossing check, the proof of the
+synthesized netlist, the field-lock timeout run, the scan shift and
+four-state runs and the whole sign-off. `make bench` runs the testbench and
+`make unit` the unit benches, both in the simulator named in
+[tools/README.rst](tools/README.rst). Put `build/` where you like; it is never
+committed.
 
 ## Tools
 
@@ -96,9 +104,8 @@ something are recorded in [runs/](runs/runs.rst).
 | Item | State |
 |---|---|
 | mutants 4, 29 and 91 | survive, and no input can show them; the reasons are in [runs/mutants.rst](runs/mutants.rst) |
-| 314-segment field-lock timeout | not simulated (2.6 million cycles) |
+| direct RTL proof | the sign-off `rtl` check leaves 345 of 10,956 compare points (radix-4 multipliers and compressor-tree population counts) to 20,000 random cycles; the proof through the synthesized netlist is complete ([runs/signoff.rst](runs/signoff.rst)) |
 | feed points | the IR figure assumes the chip's TopMetal2 straps cross every 302.4 um, as the integration notes state |
-| outline in the locked limits | the frozen outline is not yet part of the locked sign-off limits |
 | neighbours' clock trees | the down-converter and the equalizer must be built to the same mean-arrival bands; the integration notes give the rule, and this project cannot check it |
-| core reset met by an access | the crossing check allows `rst_n` into the handshake's acknowledge and read data on a reasoned argument; no simulation drives `rst_n` a fraction of a cycle before a core access |
+| core reset met by an access | the `reset_access` run shows the rule in zero-delay simulation; an access performed inside the last period before `rst_n` falls, which the rule allows, does not occur there |
 | arrival estimate before routing | the clock tree stage judges the band on the placement estimate less an excess taken from one layout (0.12 to 0.17 ns), which moved by up to 0.06 ns between layouts; the routed check decides |
