@@ -7,6 +7,14 @@ CONFIG := signoff/piave_sync.toml
 
 .DEFAULT_GOAL := all
 
+# Point at the kit and the flow platform before anything else
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2),)
+$(error PDK_ROOT must name the folder that holds ihp-sg13g2, for example export PDK_ROOT=/opt/pdk)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2),)
+$(error FLOW_HOME must name the flow folder that holds platforms/ihp-sg13g2, for example export FLOW_HOME=/opt/orfs/flow)
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk

@@ -61,7 +61,11 @@ in the flow's settings, and the locked limits hold the die area as a goal.
 
 ## Running the tests
 
-CI runs `.ci/run`, which installs what is missing and calls the test command
+Point `PDK_ROOT` at the folder that holds `ihp-sg13g2` and `FLOW_HOME` at
+the flow folder that holds `platforms/ihp-sg13g2` (on the build machine
+`/opt/pdk` and `/opt/orfs/flow`, which `.ci/run` takes when they are unset);
+make stops at once without them. CI runs `.ci/run`, which installs what is
+missing and calls the test command
 
     make ci
 
