@@ -6,12 +6,14 @@ takes 10-bit I/Q samples from the IF down-converter at up to 53 Msps, removes
 the carrier offset, resamples to two samples per symbol, finds segment and
 field sync, and hands the equalizer a valid-qualified 12-bit stream with
 segment and field marks. It is hardened flat as ``piave_sync`` on IHP SG13G2
-at 106 MHz, with about 33,000 standard cells and four 1024 x 32 SRAMs.
+at 106 MHz, with about 25,700 standard cells from synthesis (28,800 after
+layout) and four 1024 x 32 SRAMs.
 
 You start with the specification for the cycle-level behaviour and with the
 interface for what is seen at the ports and registers. The floorplan gives the
 physical plan with its derived sizes and margins. The integration notes are
-for the team that places the block in the demodulator.
+for the team that places the block in the demodulator, and the release notes
+say what each release holds.
 
 .. toctree::
    :maxdepth: 1
@@ -21,3 +23,4 @@ for the team that places the block in the demodulator.
    floorplan
    integration
    design_review
+   release_notes

@@ -5,7 +5,7 @@ The layout flow reads the synthesized netlist from
 ``build/synth/piave_sync.v``, with ``FIELD_PHASES`` = 2. The first four runs
 below used the netlist of the first complete RTL (25,656 cells and 3,433
 registers), the next two the netlist of the revised RTL (25,532 cells and
-3,422 registers), and the last three the netlist of commit e865b86 with the
+3,422 registers), and the last four the netlist of commit e865b86 with the
 synchronized configuration reset (25,664 cells and 3,425 registers), which
 later commits left unchanged. Slacks are in ns, at the slow corner for setup and at the
 fast corner for hold, from the flow's own timing. "Not reached" means that
@@ -105,6 +105,15 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,045,785
+   * - :doc:`release`, release 1.0 run on 1dec824
+     - synchronized reset
+     - whole sign-off and release bars
+     - 1.295
+     - 0.000
+     - 0.074
+     - 0
+     - 0
+     - 1,045,785
 
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
@@ -112,4 +121,5 @@ the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloni
 why the clone stage makes no copy. :doc:`reset_crossings` records the
 reset-domain crossings before and after the synchronized configuration
 reset, and :doc:`clock_arrival_target` the trials of the common clock
-arrival band.
+arrival band. :doc:`release` records the release 1.0 run and its release
+bars.

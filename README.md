@@ -9,16 +9,19 @@ late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
 
 ![Routed layout](runs/layout.png)
 
-The design is signed off: the whole sign-off run on a clean clone of commit
-add3f6a ended `SIGNOFF PASS` on the locked limits, and the project's own
-scripts below passed on the same build ([runs/signoff.rst](runs/signoff.rst)).
+This is release 1.0, commit 1dec824, tagged `v1.0`
+([doc/release_notes.rst](doc/release_notes.rst)). The design is signed off:
+on a clean clone of that commit, `make signoff` ended `SIGNOFF PASS` on the
+locked limits with the project's own scripts below passing, and
+`signoff run signoff/piave_sync.toml --release` on the same build ended
+`SIGNOFF PASS` with nothing open ([runs/release.rst](runs/release.rst)).
 
 ## Targets
 
-Measured on a clean clone of commit add3f6a by `make signoff
-SIGNOFF_OPTIONS="-j 10 --record"`, which builds the layout, runs the
-project's own scripts and the whole sign-off run (records in
-[runs/](runs/runs.rst)).
+Measured in the release run on a clean clone of commit 1dec824 by `make
+signoff SIGNOFF_OPTIONS="-j 10 --record"`, which builds the layout and the
+views, runs the project's own scripts and the whole sign-off run (records in
+[runs/](runs/runs.rst)). The run on commit add3f6a gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -99,8 +102,8 @@ You need:
 
 ## Documents
 
-The specification, the interface, the floorplan, the integration notes and
-the design review are in [doc/](doc/index.rst). The runs that decided
+The specification, the interface, the floorplan, the integration notes, the
+design review and the release notes are in [doc/](doc/index.rst). The runs that decided
 something are recorded in [runs/](runs/runs.rst).
 
 ## Open items
