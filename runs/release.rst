@@ -158,3 +158,17 @@ file, and the layout, the timing reports and the views came out the same.
 Nothing of the release run was left open, and no row stands in
 ``signoff/pending``. The items that the checks leave unchecked are listed in
 :doc:`../doc/release_notes`.
+
+Handover read
+-------------
+
+README and :doc:`../doc/integration` were followed as a new user would, from
+a clean clone of commit 2539319 with an empty ``HOME``: ``make ci``, then
+``make``, which built the layout and the views and passed the views check in
+139 s after CI's layout stages. One step did not work as written. README
+named ``PDK_ROOT`` and ``FLOW_HOME`` only as the places of the kit and the
+platform, and without them make went ahead with empty kit paths (seen with
+``make -n synth``), so the first stage would have stopped on a missing file.
+Commit 1dec824 makes make stop at once with the variable's name and an
+example, and README says to set both. The release run itself followed the
+same steps on commit 1dec824.
