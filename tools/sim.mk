@@ -6,14 +6,14 @@ BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 9.434
 BENCH_THREADS ?= 2
 
-# Sources and runs as design.json lists them
+# Sources and runs as the design file lists them
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CELLS  := tb/cells/sg13g2_slgcp_1.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCH_RTL  := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
-BENCH_TB   := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(a.replace("+", "").replace(" ", ",") for a in d["bench"]["plusargs"]))')
+BENCH_RTL  = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))')
+BENCH_TB   = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(a.replace("+", "").replace(" ", ",") for a in d["bench"]["plusargs"]))')
 BENCH_FILES  = $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 
 POPPY_DIR := $(BENCH_DIR)/poppy
@@ -55,7 +55,7 @@ bench: $(POPPY_DIR)/files.f
 	$(call bench_loop,$(POPPY_SIM) -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache,$(POPPY_DIR))
 
 # Runs too long for the sign-off bench, which make signoff calls
-LONG_RUNS := test=field_timeout
+LONG_RUNS ?= test=field_timeout
 
 .PHONY: bench-long
 bench-long: $(POPPY_DIR)/files.f
