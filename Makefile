@@ -1,9 +1,22 @@
 # Piave-SYNC build
 
 FIELD_PHASES ?= 2
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LAYOUT_DIR ?= build/layout
 CONFIG := signoff/piave_sync.toml
+
+# Functional ECO on the 1.0 layout
+# rtl/, model/ and tb/ stay as released. The change is a set of patches in
+# eco/NAME that make applies to a copy under build/eco/NAME/src, and the copy
+# gets its own design file with every path pointing into it.
+ECO ?= field_timeout
+ECO_DIR = build/eco/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES = design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v) $(ECO_PATCHES)
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_SRC)/design.json
+ECO_CONFIG = signoff/piave_sync_$(ECO).toml
 
 .DEFAULT_GOAL := all
 
@@ -53,8 +66,10 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/piave_sync.v
 
 # Equivalence of the synthesized netlist, which with sign-off's equiv check of
 # the final netlist against it completes the proof from RTL to layout
+EQ_SYNTH_DIR ?= build/eqcheck/synth
+
 equiv_synth: $(SYNTH_DIR)/piave_sync.v
-	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(SYNTH_DIR)/piave_sync.v EQ_DIR=build/eqcheck/synth
+	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(SYNTH_DIR)/piave_sync.v EQ_DIR=$(EQ_SYNTH_DIR)
 
 # Constraints and taps on the placed design
 EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
@@ -111,3 +126,42 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Patched copy of the sources, its synthesis, bench and proof
+# These rules belong to the top make alone: the make calls that they start
+# read the copy's design file and build into the ECO's folders.
+ifeq ($(DESIGN_JSON),design.json)
+.PHONY: eco_source eco_synth eco_bench eco_bench_long eco_equiv_synth
+
+$(ECO_SRC)/design.json: $(ECO_SOURCES)
+	@echo "eco: $(ECO) patches into $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: apply $$patch"; \
+	  patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; \
+	  path = sys.argv[1]; prefix = sys.argv[2] + "/"; design = json.load(open(path)); \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SRC)
+
+eco_source: $(ECO_SRC)/design.json
+
+eco_synth: $(ECO_SRC)/design.json
+	@$(ECO_MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth
+
+$(ECO_DIR)/synth/piave_sync.v: $(ECO_SRC)/design.json tools/synth.tcl constraints/func.sdc
+	@$(ECO_MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth
+
+eco_bench: $(ECO_SRC)/design.json
+	@$(ECO_MAKE) bench BENCH_DIR=$(ECO_DIR)/bench
+
+eco_bench_long: $(ECO_SRC)/design.json
+	@$(ECO_MAKE) bench-long BENCH_DIR=$(ECO_DIR)/bench
+
+eco_equiv_synth: eco_synth
+	@$(ECO_MAKE) equiv_synth SYNTH_DIR=$(ECO_DIR)/synth EQ_SYNTH_DIR=$(ECO_DIR)/eqcheck/synth
+endif

@@ -1,8 +1,9 @@
 Piave-SYNC interface
 ====================
 
-This is what the block shows at its ports and registers, in enough detail to
-verify it from. The arithmetic behind each output is in :doc:`specification`.
+This is what the block shows at its ports and registers in release 1.1, in
+enough detail to verify it from. The arithmetic behind each output is in
+:doc:`specification`.
 
 Ports
 -----
@@ -254,6 +255,12 @@ acknowledged and have no effect.
      - RW
      - 0x01C0
      - bits 8:0 field-sync match threshold (448)
+   * - 0x15
+     - ``FIELD_TIMEOUT``
+     - RW
+     - 0x013A
+     - bits 8:0 position wraps after the last field sync at which field lock
+       falls (314), 0 for no timeout
    * - 0x18, 0x19
      - ``CARRIER_NOMINAL``
      - RW
@@ -299,6 +306,14 @@ acknowledged and have no effect.
 
 Unused bits read 0.
 
+``FIELD_TIMEOUT`` is compared with the wrap count, the number of position
+wraps since the last field sync found, which saturates at 511. A write also
+acts on a lock already held, and a value at or below the wrap count ends field
+lock at the next wrap. The full rule is in :doc:`specification`, section
+Field sync. Release 1.0 had no register at 0x15, and reads of it returned 0.
+Its timeout was fixed at 314 wraps, the reset value of ``FIELD_TIMEOUT``, so at
+that value field lock behaves as in release 1.0.
+
 32-bit values
 ~~~~~~~~~~~~~
 
@@ -320,7 +335,8 @@ Resets
      - What happens
    * - ``rst_n`` low
      - Every core register returns to its reset value, configuration
-       included. The data path, loops, locks and first-pass flags restart,
+       included. ``FIELD_TIMEOUT`` returns to 314 and the wrap count is
+       cleared. The data path, loops, locks and first-pass flags restart,
        ``eq_valid`` and the status outputs go low. The register port keeps
        running: it answers ``ID`` and ``CFG_STATUS``, and a core access waits
        until the core leaves reset. An access that the core performed before
@@ -337,12 +353,16 @@ Resets
        handshake is cleared and performs no access. An access that the core
        performs at an earlier edge is performed once and in full, and its
        acknowledge is dropped. The core
-       keeps running with its configuration. The held address, data and
-       write flag keep their values.
+       keeps running with its configuration. ``FIELD_TIMEOUT`` keeps its
+       value, and the wrap count and field lock go on as without the reset.
+       The held address, data and write flag keep their values.
 
 A reset is held for at least four cycles of its own clock. Each reset leaves
 its domain ready for an access in the first cycle after it ends; an access
 that starts then is performed once, after the synchronizers release.
+This holds for ``FIELD_TIMEOUT`` as for every core register. A read in the
+first cycle after ``rst_n`` rises returns 0x013A, and one in the first cycle
+after ``cfg_rst_n`` rises returns the value held before the reset.
 
 Requests that meet
 ------------------
@@ -375,6 +395,21 @@ Requests that meet
    * - ``field_pending``
      - ``field_found`` and the field mark in one cycle
      - the pending flag stays set, for the new field
+   * - ``FIELD_TIMEOUT``
+     - write and a position wrap in one cycle
+     - the wrap is judged with the old value, and the new value governs from
+       the next wrap
+   * - ``FIELD_TIMEOUT``
+     - write and a field sync found in one cycle
+     - the field sync clears the wrap count and sets field lock, and the new
+       value governs from the next cycle
+   * - wrap count and field lock
+     - field sync found and a position wrap in one cycle
+     - the field sync wins, the count is cleared and field lock is set as
+       for a field sync alone
+   * - field lock
+     - ``seg_lock`` clear and a field sync found in one cycle
+     - field lock stays clear, and the wrap count is cleared
    * - core access
      - request reaches the core while the core is in reset
      - performed in the first cycle after the core leaves reset

@@ -12,8 +12,9 @@ marks.
 The block is one hardened level, ``piave_sync``, on IHP SG13G2 with four
 ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` single-port SRAMs. This document is the
 specification that the RTL, the reference model and the testbench are written
-from. Ports, registers and the reset and collision rules seen from outside are
-in :doc:`interface`. The physical plan is in :doc:`floorplan`.
+from, and it describes release 1.1. Ports, registers and the reset and
+collision rules seen from outside are in :doc:`interface`. The physical plan is
+in :doc:`floorplan`.
 
 Conventions
 -----------
@@ -386,13 +387,44 @@ that sample, and at the end of that cycle:
 
 - ``field_found`` pulses with ``field_found_odd = (count >= 32)``;
 - ``field_lock`` is set if ``seg_lock`` is set;
-- the segment counter since the last field sync restarts at zero;
+- the wrap count restarts at zero;
 - the detector returns to idle.
 
 The middle PN63 is sent inverted in every other field; a field whose middle
-PN63 is sent as generated is called odd. ``field_lock`` is cleared while
-``seg_lock`` is clear, and when 314 position wraps pass with no
-``field_found``.
+PN63 is sent as generated is called odd.
+
+Field lock ends when no field sync is found for ``FIELD_TIMEOUT`` position
+wraps. Here a field sync is the cycle of the PN63 check above, at whose end
+``field_found`` pulses, and a position wrap (``seg_wrap``) is the cycle of the
+phase-1 ``y_valid`` sample at position 831. The wrap count
+(``wraps_since_field``, 9 bits) is cleared by a field sync, also when a wrap
+falls in the same cycle. Otherwise each wrap adds one, and the count saturates
+at 511. In each cycle ``field_lock`` is loaded by the first of these rules that
+applies:
+
+1. cleared while ``seg_lock`` is clear;
+2. set by a field sync;
+3. cleared at a wrap when ``FIELD_TIMEOUT`` is not 0 and
+   ``count + 1 >= FIELD_TIMEOUT``, where ``count`` is the wrap count before
+   that wrap.
+
+The sum is formed in 10 bits, so a saturated count of 511 still ends the lock
+at a timeout of 511. Field lock thus falls at the wrap at which the count of
+wraps since the last field sync reaches ``FIELD_TIMEOUT``, the 314th wrap at
+the reset value. A value of 0 turns the timeout off, and field lock then falls
+only when ``seg_lock`` is cleared or the core is reset.
+
+The rules use the register as it stands in the cycle, as every configuration
+register is used. A wrap in the cycle of a write to ``FIELD_TIMEOUT`` is judged
+with the old value, and a field sync in that cycle clears the count and sets
+the lock as usual. Because the count runs on past the timeout, a value written
+at or below the running count ends field lock at the next wrap. A value written
+while field lock is clear has no effect until a field sync sets the lock and
+restarts the count.
+
+Release 1.0 had a fixed timeout of 314 wraps and no ``FIELD_TIMEOUT`` register,
+and its count saturated at 314. At the reset value of 314, field lock behaves
+as it did in release 1.0.
 
 NTSC comb
 ~~~~~~~~~
