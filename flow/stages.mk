@@ -299,3 +299,65 @@ views_port_timing: $(VIEW_FILES) $(VIEWS_DIR)/work/handoff_func_undriven.sdc | l
 	echo "views: case views_port_timing_wrong_corner"; \
 	PNR="$(PNR)" bash tests/cases/views_port_timing_wrong_corner.sh || status=1; \
 	exit $$status
+
+# Functional ECO on the released layout
+# The change starts from the final 1.0 database and keeps its start cells in
+# place. Its own stages write into the ECO's folder, and the GDS, the
+# measurements and the views then run there as on 1.0.
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_START = build/layout/final.odb
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_PREFIX = eco_ft_
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
+
+.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check
+
+$(ECO_LAYOUT)/18_functional_eco.odb: flow/functional_eco.tcl $(BACK_END) eco/$(ECO)/registers.txt \
+    $(ECO_DIR)/synth/piave_sync.v $(ECO_START) | layout_tool
+	@mkdir -p $(ECO_LAYOUT)
+	@echo "layout: functional change $(ECO) on $(ECO_START)"
+	@LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_DIR)/synth/piave_sync.v \
+	  ECO_REGISTERS=eco/$(ECO)/registers.txt ECO_PREFIX=$(ECO_PREFIX) \
+	  $(PNR) flow/functional_eco.tcl > $(ECO_LAYOUT)/18_functional_eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_LAYOUT)/18_functional_eco.log; echo "layout: the change failed, see $(ECO_LAYOUT)/18_functional_eco.log"; exit 1; }
+	@grep -E '^(netlist|registers|cones|old cones|swept|scan|loads|placed|nets|change|(slow|typ|fast) |(router|antenna) violations|saved)' \
+	  $(ECO_LAYOUT)/18_functional_eco.log
+
+$(ECO_LAYOUT)/final.odb: flow/final.tcl $(BACK_END) $(ECO_LAYOUT)/18_functional_eco.odb | layout_tool
+	@echo "layout: final views of the change"
+	@FINAL_FROM=18_functional_eco LAYOUT_DIR=$(ECO_LAYOUT) $(PNR) flow/final.tcl > $(ECO_LAYOUT)/19_final.log 2>&1 || \
+	  { tail -n 30 $(ECO_LAYOUT)/19_final.log; echo "layout: final failed, see $(ECO_LAYOUT)/19_final.log"; exit 1; }
+	@grep -E '^(slow|typ|fast) |^(router|antenna) violations|^slew|^final views' $(ECO_LAYOUT)/19_final.log
+
+eco_layout: $(ECO_LAYOUT)/final.odb
+
+eco_gds: eco_layout
+	@$(ECO_LAYOUT_MAKE) layout_gds
+
+eco_measure: eco_layout
+	@$(ECO_LAYOUT_MAKE) layout_measure
+
+eco_views: eco_gds
+	@$(ECO_LAYOUT_MAKE) views
+
+eco_scan_shift: eco_layout
+	scripts/scan_shift.sh $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.tsv $(ECO_DIR)/netsim/scan
+
+eco_four_state: eco_layout
+	scripts/four_state.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/four_state
+
+# The frozen check's exceptions are written from the change's record, and the
+# committed list must match the layout
+ECO_EXCEPT = $(ECO_CONFIG:.toml=.except.toml)
+
+eco_except: eco_layout
+	tclsh scripts/eco_except.tcl $(ECO_LAYOUT)/eco_cells.tsv $(ECO_EXCEPT)
+
+eco_except_check: eco_layout
+	@tclsh scripts/eco_except.tcl $(ECO_LAYOUT)/eco_cells.tsv $(ECO_LAYOUT)/frozen_except.toml
+	@cmp -s $(ECO_LAYOUT)/frozen_except.toml $(ECO_EXCEPT) || \
+	  { echo "eco: $(ECO_EXCEPT) does not match the change; diff it with $(ECO_LAYOUT)/frozen_except.toml and run make eco_except"; exit 1; }
+	@echo "eco: $(ECO_EXCEPT) matches the change"
+
+# The change, its measurements and its views
+eco: eco_gds eco_except_check eco_measure eco_views
