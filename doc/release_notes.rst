@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Piave-SYNC is commit 1dec824, tagged ``v1.0``. It is the
+Release 1.0 of Piave-SYNC is commit 1dec824. It is the
 complete block, hardened flat as ``piave_sync`` on IHP SG13G2 at 106 MHz with
 four 1024 x 32 SRAMs, on the outline frozen at the RTL freeze. Later commits
 that change only documents or run records keep the release's design, flow and
@@ -71,7 +71,7 @@ Targets
 Views
 ~~~~~
 
-``make`` on a clean checkout of ``v1.0`` builds every view under
+``make`` on a clean checkout of commit 1dec824 builds every view under
 ``build/views``, and ``make views`` builds them alone from a built layout.
 :doc:`integration`, section Delivered views, describes each file and how it
 was made.

@@ -1,8 +1,8 @@
 Release 1.0 run
 ===============
 
-Release 1.0 was rebuilt on a clean clone of commit 1dec824 (tagged ``v1.0``)
-with an empty ``HOME``. The clone first ran ``make signoff
+Release 1.0 was rebuilt on a clean clone of commit 1dec824 with an empty
+``HOME``. The clone first ran ``make signoff
 SIGNOFF_OPTIONS="-j 10 --record"``, which builds the layout to GDS and the
 hand-off views, runs the project's own scripts and then the whole sign-off
 run, in 32 minutes. On the same build,

@@ -9,7 +9,7 @@ late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.0, commit 1dec824, tagged `v1.0`
+This is release 1.0, commit 1dec824
 ([doc/release_notes.rst](doc/release_notes.rst)). The design is signed off:
 on a clean clone of that commit, `make signoff` ended `SIGNOFF PASS` on the
 locked limits with the project's own scripts below passing, and
