@@ -604,7 +604,7 @@ if {[llength $added] > 0} {
 # buffer tree. A new load that would take a net past the kit's fanout limit
 # moves to the nearest net of the same tree that has room.
 set fanout_limit 8
-proc tree_nets {net} {
+proc tree_nets {net {exclude ""}} {
   set root $net
   while {1} {
     set source [$root getFirstOutput]
@@ -617,7 +617,7 @@ proc tree_nets {net} {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {$inst ne $exclude && [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -681,7 +681,9 @@ foreach inst $new_insts {
       continue
     }
     set best ""
-    foreach candidate [tree_nets $net] {
+    # The nets below the load's own cell are never candidates, or a buffer
+    # of the tree could end up driving its own input.
+    foreach candidate [tree_nets $net $inst] {
       if {$candidate eq $net || [sink_count $candidate] >= $fanout_limit} {
         continue
       }
@@ -692,7 +694,7 @@ foreach inst $new_insts {
       }
     }
     if {$best eq ""} {
-      set best [branch_buffer $inst [tree_nets $net]]
+      set best [branch_buffer $inst [tree_nets $net $inst]]
     }
     $iterm disconnect
     $iterm connect $best

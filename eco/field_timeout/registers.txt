@@ -1,6 +1,6 @@
 # Registers whose next state the change alters
-# The new FIELD_TIMEOUT bits are found by the layout change itself, as the
-# registers of the new netlist that the layout lacks.
+# The layout change also takes every register of the new netlist that the
+# layout lacks as a new one.
 
 # wrap count, which now saturates at 511
 u_field_sync.wraps_since_field*
@@ -8,3 +8,5 @@ u_field_sync.wraps_since_field*
 u_field_sync.field_lock*
 # read data, whose low nine bits gain address 0x15
 u_core_regs.core_rdata\[[0-8]\]*
+# new FIELD_TIMEOUT bits
+u_core_regs.field_timeout*
