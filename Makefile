@@ -33,9 +33,10 @@ include tools/sim.mk
 include tools/netsim.mk
 include flow/stages.mk
 
-.PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci
+.PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
+  eco_signoff eco-signoff-ci
 
-all: synth layout views
+all: synth layout views eco
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -77,11 +78,13 @@ EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-# Full sign-off, with the reset crossing check, the proof of the synthesized
-# netlist, the field-lock timeout run, the hand-off views and their checks, and the scan shift and
-# four-state runs of the final netlist
-# Every check runs even after one fails, and the target fails at the end.
-# SIGNOFF_OPTIONS passes options such as -j 11 --record to the command.
+# Full sign-off of release 1.0 and of the ECO on its layout
+# Each level gets the reset crossing check, the proof of its synthesized
+# netlist, the field-lock timeout run, the hand-off views and their checks,
+# the measurements, the scan shift and four-state runs of the final netlist,
+# and the sign-off command with its own configuration. Every check runs even
+# after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
+# options such as -j 11 --record to the command.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
@@ -93,6 +96,19 @@ signoff: layout
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	exit $$status
+
+eco_signoff: eco_source
+	@status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco_reset_crossings || status=1; \
+	$(MAKE) --no-print-directory eco_equiv_synth || status=1; \
+	$(MAKE) --no-print-directory eco_bench_long || status=1; \
+	$(MAKE) --no-print-directory eco_paths || status=1; \
+	$(MAKE) --no-print-directory eco_scan_shift || status=1; \
+	$(MAKE) --no-print-directory eco_four_state || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
 # Sign-off checks that CI runs on every landing
@@ -101,9 +117,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
 
+# The same checks of the ECO's configuration on the patched copy
+eco-signoff-ci: eco_source
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_eco_ci
+
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
+CI_STEPS := signoff-ci: eco-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains \
   layout_check_test:layout_scan_chains
 
@@ -131,7 +151,7 @@ ci:
 # These rules belong to the top make alone: the make calls that they start
 # read the copy's design file and build into the ECO's folders.
 ifeq ($(DESIGN_JSON),design.json)
-.PHONY: eco_source eco_synth eco_bench eco_bench_long eco_equiv_synth
+.PHONY: eco_source eco_synth eco_bench eco_bench_long eco_reset_crossings eco_equiv_synth
 
 $(ECO_SRC)/design.json: $(ECO_SOURCES)
 	@echo "eco: $(ECO) patches into $(ECO_SRC)"
@@ -161,6 +181,9 @@ eco_bench: $(ECO_SRC)/design.json
 
 eco_bench_long: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) bench-long BENCH_DIR=$(ECO_DIR)/bench
+
+eco_reset_crossings: eco_synth
+	@$(ECO_MAKE) reset_crossings SYNTH_DIR=$(ECO_DIR)/synth
 
 eco_equiv_synth: eco_synth
 	@$(ECO_MAKE) equiv_synth SYNTH_DIR=$(ECO_DIR)/synth EQ_SYNTH_DIR=$(ECO_DIR)/eqcheck/synth

@@ -310,7 +310,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_PREFIX = eco_ft_
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
 
-.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check
+.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths
 
 $(ECO_LAYOUT)/18_functional_eco.odb: flow/functional_eco.tcl $(BACK_END) eco/$(ECO)/registers.txt \
     $(ECO_DIR)/synth/piave_sync.v $(ECO_START) | layout_tool
@@ -345,6 +345,16 @@ eco_scan_shift: eco_layout
 
 eco_four_state: eco_layout
 	scripts/four_state.sh $(ECO_LAYOUT)/final.v $(ECO_DIR)/netsim/four_state
+
+# Worst paths into the changed registers, on the 1.0 layout and on the change
+eco_paths: eco_layout | layout_tool
+	@status=0; for entry in before:$(dir $(ECO_START)) after:$(ECO_LAYOUT)/; do \
+	  side=$${entry%%:*}; layout=$${entry#*:}; \
+	  echo "eco: paths into the changed registers $$side the change, $${layout}final.odb"; \
+	  LAYOUT_DIR=$${layout%/} PATHS_REPORT=$(ECO_LAYOUT)/paths_$$side.rpt ECO_REGISTERS=eco/$(ECO)/registers.txt \
+	    $(PNR) scripts/eco_paths.tcl > $(ECO_LAYOUT)/paths_$$side.log 2>&1 || status=1; \
+	  grep -E '^(slow|fast|ERROR)' $(ECO_LAYOUT)/paths_$$side.log; \
+	done; exit $$status
 
 # The frozen check's exceptions are written from the change's record, and the
 # committed list must match the layout
