@@ -245,23 +245,44 @@ foreach register $added {
   lappend new_insts $inst
 }
 
-# Create the copied gates under the prefix
-set gate_index 0
-foreach cell $cone {
-  set inst_name($cell) "${prefix}[string trim $cell _]"
-  set inst [odb::dbInst_create $block [master_of $cell_master($cell)] $inst_name($cell)]
-  if {$inst eq "NULL"} {
-    stop_flow "could not create $inst_name($cell)"
-  }
-  lappend new_insts $inst
-}
-
-# Nets touched by the change, whose wires are rerouted
+# Nets touched by the change, whose wires are rerouted, and the pins that
+# the change connects
 array set touched {}
 proc touch {net} {
   if {$net ne "NULL"} {
     set ::touched([$net getName]) $net
   }
+}
+set new_loads {}
+proc attach {iterm net} {
+  $iterm connect $net
+  touch $net
+  lappend ::new_loads $iterm
+}
+
+# The nets of the buffer tree that carries a net's signal
+proc tree_nets {net {exclude ""}} {
+  set root $net
+  while {1} {
+    set source [$root getFirstOutput]
+    if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$source getInst] findITerm A] getNet]
+  }
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $exclude && [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 # Input ports are taken behind their input buffer
@@ -308,33 +329,104 @@ proc map_net {net} {
       }
     }
   }
-  touch $result
   set ::mapped($net) $result
   return $result
 }
 
-# Wire the copied gates
-foreach cell $cone {
-  set inst [$block findInst $inst_name($cell)]
-  foreach {pin net} $cell_pins($cell) {
-    if {![is_output $cell_master($cell) $pin]} {
-      [$inst findITerm $pin] connect [map_net $net]
+# A start cell of the same master whose inputs carry the same signals already
+# computes a gate of the cone, and is used in its place. Nets of one buffer
+# tree carry one signal.
+proc signal_root {net} {
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+      return $net
     }
+    set net [[[$source getInst] findITerm A] getNet]
   }
 }
+proc existing_gate {master inputs} {
+  lassign $inputs first_pin first_net
+  foreach tree_net [tree_nets $first_net] {
+    foreach iterm [$tree_net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $master || [[$iterm getMTerm] getName] ne $first_pin
+          || [lsearch -exact $::new_insts $inst] >= 0} {
+        continue
+      }
+      set same 1
+      foreach {pin net} $inputs {
+        set other [[$inst findITerm $pin] getNet]
+        if {$other eq "NULL" || [signal_root $other] ne [signal_root $net]} {
+          set same 0
+          break
+        }
+      }
+      if {$same} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+# Copy the cone gates under the prefix, in order from the registers forward,
+# or take the start cell that already computes them
+set reused 0
+foreach cell $cone {
+  set inputs {}
+  set outputs {}
+  foreach {pin net} $cell_pins($cell) {
+    if {[is_output $cell_master($cell) $pin]} {
+      lappend outputs $pin $net
+    } else {
+      lappend inputs $pin [map_net $net]
+    }
+  }
+  set existing [existing_gate $cell_master($cell) $inputs]
+  if {$existing ne ""} {
+    set usable 1
+    foreach {pin net} $outputs {
+      if {[[$existing findITerm $pin] getNet] eq "NULL"} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      foreach {pin net} $outputs {
+        set mapped($net) [[$existing findITerm $pin] getNet]
+      }
+      incr reused
+      continue
+    }
+  }
+  set inst_name($cell) "${prefix}[string trim $cell _]"
+  set inst [odb::dbInst_create $block [master_of $cell_master($cell)] $inst_name($cell)]
+  if {$inst eq "NULL"} {
+    stop_flow "could not create $inst_name($cell)"
+  }
+  lappend new_insts $inst
+  foreach {pin net} $inputs {
+    attach [$inst findITerm $pin] $net
+  }
+}
+puts "cones: [expr {[llength $cone] - $reused}] gates copied, $reused found in the start layout"
 
 # Feed each changed register from its new cone and keep its old input net
 set old_nets {}
 foreach register $changed {
   set inst [$block findInst [db_name $register]]
   set d_pin [$inst findITerm D]
+  set new_net [map_net [dict get $cell_pins($register) D]]
   set old [$d_pin getNet]
+  if {$old eq $new_net} {
+    continue
+  }
   if {$old ne "NULL"} {
     $d_pin disconnect
     lappend old_nets [list [$old getName] $register]
     touch $old
   }
-  $d_pin connect [map_net [dict get $cell_pins($register) D]]
+  attach $d_pin $new_net
 }
 
 # Sweep the gates that nothing reads any more
@@ -487,11 +579,9 @@ foreach register $added {
   }
   set nearest [lindex [lsort -integer -index 1 $siblings] 0 0]
   [$inst findITerm CLK] connect $leaf
-  [$inst findITerm RESET_B] connect [[$nearest findITerm RESET_B] getNet]
-  [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
   touch $leaf
-  touch [[$nearest findITerm RESET_B] getNet]
-  touch [[$nearest findITerm SCE] getNet]
+  attach [$inst findITerm RESET_B] [[$nearest findITerm RESET_B] getNet]
+  attach [$inst findITerm SCE] [[$nearest findITerm SCE] getNet]
   lappend new_sinks [$inst getName]
   puts "clock: [$inst getName] on [$leaf getName] ([expr {[$leaf getITermCount] - 1}] sinks), reset and scan enable as [$nearest getName]"
 }
@@ -561,7 +651,7 @@ if {[llength $added] > 0} {
   set previous_net [[$previous_inst findITerm Q] getNet]
   touch $previous_net
   foreach inst $order {
-    [$inst findITerm SCD] connect $previous_net
+    attach [$inst findITerm SCD] $previous_net
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} {
       $q connect [odb::dbNet_create $block "${prefix}n[incr net_index]"]
@@ -573,7 +663,7 @@ if {[llength $added] > 0} {
     set next_inst [$block findInst [lindex $next_row 3]]
     set scan_input [$next_inst findITerm SCD]
     $scan_input disconnect
-    $scan_input connect $previous_net
+    attach $scan_input $previous_net
   } else {
     stop_flow "the new flops would end chain $chain; splice them before its last flop"
   }
@@ -604,29 +694,6 @@ if {[llength $added] > 0} {
 # buffer tree. A new load that would take a net past the kit's fanout limit
 # moves to the nearest net of the same tree that has room.
 set fanout_limit 8
-proc tree_nets {net {exclude ""}} {
-  set root $net
-  while {1} {
-    set source [$root getFirstOutput]
-    if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
-      break
-    }
-    set root [[[$source getInst] findITerm A] getNet]
-  }
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {$inst ne $exclude && [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $nets
-}
 proc sink_count {net} {
   expr {[$net getITermCount] - ([$net getFirstOutput] eq "NULL" ? 0 : 1)}
 }
@@ -651,7 +718,8 @@ proc branch_buffer {inst nets} {
   [$buffer findITerm X] connect $output
   set moved ""
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $::new_insts [$iterm getInst]] < 0} {
+    if {[$iterm isInputSignal] && [lsearch -exact $::new_insts [$iterm getInst]] < 0
+        && [lsearch -exact $::new_loads $iterm] < 0} {
       set d [distance $buffer [$iterm getInst]]
       if {$moved eq "" || $d < $moved_distance} {
         set moved $iterm
@@ -673,34 +741,33 @@ proc branch_buffer {inst nets} {
 set branch_buffer_cell sg13g2_buf_2
 
 set spread 0
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]
-        || [[$iterm getMTerm] getSigType] eq "CLOCK" || [sink_count $net] <= $fanout_limit} {
+foreach iterm $new_loads {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [sink_count $net] <= $fanout_limit} {
+    continue
+  }
+
+  # The nets below the load's own cell are never candidates, or a buffer of
+  # the tree could end up driving its own input.
+  set best ""
+  foreach candidate [tree_nets $net $inst] {
+    if {$candidate eq $net || [sink_count $candidate] >= $fanout_limit} {
       continue
     }
-    set best ""
-    # The nets below the load's own cell are never candidates, or a buffer
-    # of the tree could end up driving its own input.
-    foreach candidate [tree_nets $net $inst] {
-      if {$candidate eq $net || [sink_count $candidate] >= $fanout_limit} {
-        continue
-      }
-      set d [distance $inst [[$candidate getFirstOutput] getInst]]
-      if {$best eq "" || $d < $best_distance} {
-        set best $candidate
-        set best_distance $d
-      }
+    set d [distance $inst [[$candidate getFirstOutput] getInst]]
+    if {$best eq "" || $d < $best_distance} {
+      set best $candidate
+      set best_distance $d
     }
-    if {$best eq ""} {
-      set best [branch_buffer $inst [tree_nets $net $inst]]
-    }
-    $iterm disconnect
-    $iterm connect $best
-    touch $best
-    incr spread
   }
+  if {$best eq ""} {
+    set best [branch_buffer $inst [tree_nets $net $inst]]
+  }
+  $iterm disconnect
+  $iterm connect $best
+  touch $best
+  incr spread
 }
 puts "loads: $spread new loads moved within their buffer trees"
 

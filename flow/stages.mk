@@ -310,7 +310,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_PREFIX = eco_ft_
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
 
-.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths
+.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases
 
 $(ECO_LAYOUT)/18_functional_eco.odb: flow/functional_eco.tcl $(BACK_END) eco/$(ECO)/registers.txt \
     $(ECO_DIR)/synth/piave_sync.v $(ECO_START) | layout_tool
@@ -368,6 +368,16 @@ eco_except_check: eco_layout
 	@cmp -s $(ECO_LAYOUT)/frozen_except.toml $(ECO_EXCEPT) || \
 	  { echo "eco: $(ECO_EXCEPT) does not match the change; diff it with $(ECO_LAYOUT)/frozen_except.toml and run make eco_except"; exit 1; }
 	@echo "eco: $(ECO_EXCEPT) matches the change"
+
+# The change must stop on a missing register, and the comparison must reject
+# a stale list of exceptions
+ECO_CASES = eco_unmatched_register eco_stale_except
+
+eco_cases: eco_layout | layout_tool
+	@passed=0; failed=0; for case in $(ECO_CASES); do \
+	  echo "eco: case $$case"; \
+	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The change, its measurements and its views
 eco: eco_gds eco_except_check eco_measure eco_views

@@ -30,7 +30,6 @@ if {$header ne "change\tcell\tmaster"} {
   exit 1
 }
 set sinks {}
-set prefixes {}
 array set removed {}
 set line_number 1
 while {[gets $record line] >= 0} {
@@ -43,9 +42,6 @@ while {[gets $record line] >= 0} {
   lassign $fields change cell detail
   switch -- $change {
     added {
-      if {[regexp {^([a-z]+_[a-z]+_)} $cell -> prefix] && ![string match u_* $cell]} {
-        lappend prefixes $prefix
-      }
     }
     removed {
       lappend removed([register_of $detail]) [plain $cell]
@@ -62,6 +58,8 @@ while {[gets $record line] >= 0} {
 close $record
 
 # Write the table
+# The placement check flags every removed start cell and the clock-tree check
+# every new sink. Added cells are flagged by neither, so they are not listed.
 set out [open $output_path w]
 puts $out "# Frozen-check exceptions of the functional ECO"
 puts $out "# Written by scripts/eco_except.tcl from the change's record"
@@ -72,10 +70,6 @@ puts $out "except = \["
 puts $out "  # new registers, which are new sinks of the clock tree"
 foreach name [lsort $sinks] {
   puts $out "  \"$name\","
-}
-puts $out "  # gates and buffers that the change adds, all under its own prefix"
-foreach prefix [lsort -unique $prefixes] {
-  puts $out "  \"$prefix*\","
 }
 foreach owner [lsort [array names removed]] {
   puts $out "  # old next-state logic of $owner, removed once nothing read it"
@@ -89,4 +83,4 @@ set count 0
 foreach owner [array names removed] {
   incr count [llength $removed($owner)]
 }
-puts "eco: wrote $output_path with [llength $sinks] clock sinks, [llength [lsort -unique $prefixes]] prefixes and $count removed cells"
+puts "eco: wrote $output_path with [llength $sinks] clock sinks and $count removed cells"

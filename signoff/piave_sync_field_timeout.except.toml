@@ -14,8 +14,6 @@ except = [
   "u_core_regs.field_timeout[6]$_DFFE_PP0P_",
   "u_core_regs.field_timeout[7]$_DFFE_PP0P_",
   "u_core_regs.field_timeout[8]$_DFFE_PP1P_",
-  # gates and buffers that the change adds, all under its own prefix
-  "eco_ft_*",
   # old next-state logic of u_core_regs.core_rdata, removed once nothing read it
   "_28729_",
   "_28735_",
