@@ -333,9 +333,9 @@ proc map_net {net} {
   return $result
 }
 
-# A start cell of the same master whose inputs carry the same signals already
-# computes a gate of the cone, and is used in its place. Nets of one buffer
-# tree carry one signal.
+# A start cell of the same function whose inputs carry the same signals
+# already computes a gate of the cone, and is used in its place. Sizes of one
+# cell share a function, and nets of one buffer tree carry one signal.
 proc signal_root {net} {
   while {1} {
     set source [$net getFirstOutput]
@@ -345,12 +345,17 @@ proc signal_root {net} {
     set net [[[$source getInst] findITerm A] getNet]
   }
 }
+proc cell_function {master} {
+  regsub {_[0-9]+$} $master {} function
+  return $function
+}
 proc existing_gate {master inputs} {
   lassign $inputs first_pin first_net
   foreach tree_net [tree_nets $first_net] {
     foreach iterm [$tree_net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne $master || [[$iterm getMTerm] getName] ne $first_pin
+      if {[cell_function [[$inst getMaster] getName]] ne [cell_function $master]
+          || [[$iterm getMTerm] getName] ne $first_pin
           || [lsearch -exact $::new_insts $inst] >= 0} {
         continue
       }
