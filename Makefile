@@ -154,7 +154,12 @@ ci:
 ifeq ($(DESIGN_JSON),design.json)
 .PHONY: eco_source eco_synth eco_bench eco_bench_long eco_reset_crossings eco_equiv_synth
 
-$(ECO_SRC)/design.json: $(ECO_SOURCES)
+# Rebuild the copy when the list of patches changes
+$(ECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_PATCHES) | cmp -s - $@ || echo $(ECO_PATCHES) > $@
+
+$(ECO_SRC)/design.json: $(ECO_SOURCES) $(ECO_DIR)/patches.txt
 	@echo "eco: $(ECO) patches into $(ECO_SRC)"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl model tb design.json $(ECO_SRC)/
@@ -180,8 +185,12 @@ $(ECO_DIR)/synth/piave_sync.v: $(ECO_SRC)/design.json tools/synth.tcl constraint
 eco_bench: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) bench BENCH_DIR=$(ECO_DIR)/bench
 
+# The register's runs, which sign-off runs as a second bench, with the 1.0
+# field-timeout run at the reset value
+ECO_RUNS = test=timeout test=timeout_off test=field_timeout test=field_timeout,timeout=20
+
 eco_bench_long: $(ECO_SRC)/design.json
-	@$(ECO_MAKE) bench-long BENCH_DIR=$(ECO_DIR)/bench
+	@$(ECO_MAKE) bench-long BENCH_DIR=$(ECO_DIR)/bench LONG_RUNS="$(ECO_RUNS)"
 
 eco_reset_crossings: eco_synth
 	@$(ECO_MAKE) reset_crossings SYNTH_DIR=$(ECO_DIR)/synth
