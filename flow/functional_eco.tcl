@@ -745,6 +745,60 @@ proc branch_buffer {inst nets} {
 }
 set branch_buffer_cell sg13g2_buf_2
 
+# Keep new loads off the nets that lead to an output port
+# An output port's path from its register passes through buffers and delay
+# cells alone, and a new load far along its net would slow the port. Such a
+# net gets one new buffer beside its driver, and the new loads go behind it.
+proc drives_output {net depth} {
+  if {[$net getBTermCount] > 0} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set output [[[$iterm getInst] findITerm X] getNet]
+      if {$output ne "NULL" && [drives_output $output [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+array set port_buffer {}
+set isolated 0
+foreach iterm $new_loads {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"
+      || [lsearch -exact $new_insts [[$net getFirstOutput] getInst]] >= 0 || ![drives_output $net 3]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists port_buffer($name)]} {
+    set source [[$net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [master_of $branch_buffer_cell] "${prefix}buf[incr buffer_index]"]
+    $buffer setLocation {*}[$source getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    set output [odb::dbNet_create $block "${prefix}n[incr net_index]"]
+    [$buffer findITerm X] connect $output
+    attach [$buffer findITerm A] $net
+    set port_buffer($name) $output
+    touch $output
+    puts "loads: [$buffer getName] keeps the new loads off $name, which leads to an output port"
+  }
+  $iterm disconnect
+  $iterm connect $port_buffer($name)
+  incr isolated
+}
+puts "loads: $isolated new loads kept off [array size port_buffer] nets that lead to output ports"
+
 set spread 0
 foreach iterm $new_loads {
   set inst [$iterm getInst]
