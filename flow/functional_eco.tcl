@@ -523,29 +523,32 @@ foreach inst [$block getInsts] {
     set cell_at($inst) [list $x $y]
   }
 }
-for {set round 0} {$round < 20} {incr round} {
-  foreach inst $new_insts {
-    set points [neighbour_points $inst]
-    if {[llength $points] == 0} {
-      continue
+proc relax {insts rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $insts {
+      set points [neighbour_points $inst]
+      if {[llength $points] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set ::cell_at($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-      lassign $point x y
-      incr sum_x $x
-      incr sum_y $y
+  }
+  foreach inst $insts {
+    if {![info exists ::cell_at($inst)]} {
+      stop_flow "new cell [$inst getName] connects to nothing placed"
     }
-    set cell_at($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    $inst setLocation {*}$::cell_at($inst)
+    $inst setPlacementStatus PLACED
   }
 }
-foreach inst $new_insts {
-  if {![info exists cell_at($inst)]} {
-    stop_flow "new cell [$inst getName] connects to nothing placed"
-  }
-  $inst setLocation {*}$cell_at($inst)
-  $inst setPlacementStatus PLACED
-}
+relax $new_insts 20
 
 # Hang each new register on a clock leaf, a reset net and a scan enable net
 # Each takes the net of its nearest sibling, a register that shares those nets
@@ -590,6 +593,24 @@ foreach register $added {
   lappend new_sinks [$inst getName]
   puts "clock: [$inst getName] on [$leaf getName] ([expr {[$leaf getITermCount] - 1}] sinks), reset and scan enable as [$nearest getName]"
 }
+
+# Move each new register beside its clock leaf and let its cone follow
+# The registers hold configuration, whose paths have several ns to spare, so
+# a short clock wire, which keeps the tree's insertion delay and skew, counts
+# for more than a short data wire.
+set new_registers [lmap register $added { $block findInst [db_name $register] }]
+foreach inst $new_registers {
+  set source [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set cell_at($inst) [[$source getInst] getLocation]
+  $inst setLocation {*}$cell_at($inst)
+}
+set cone_insts {}
+foreach inst $new_insts {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend cone_insts $inst
+  }
+}
+relax $cone_insts 20
 
 # Join the new registers to the scan chain of their nearest sibling
 # They go in after the chain's flop nearest to their centre, in order of
