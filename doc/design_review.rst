@@ -365,6 +365,103 @@ called the add3f6a run.
        flat layout within 3 ps at every port, and both cases fail as
        intended.
 
+Release 1.1 review
+------------------
+
+Release 1.1 makes the field-lock timeout a register and reaches the 1.0
+layout as an ECO. The change was worked through the plan, the bench and the
+layout in the same way, and gave seven findings. Each got the fix and the
+test or run below. The results are those of the whole run on a clean clone
+of the 1.1 release commit, called the 1.1 release run (:doc:`../runs/release`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the 1.1 release run
+   * - R21
+     - The 1.0 wrap count saturates at 314. With ``FIELD_TIMEOUT`` at 0 for
+       400 wraps and then set to 350, the count stands at 314 and never
+       reaches 350, so field lock never falls, although the write is at or
+       below the number of wraps since the last field sync.
+     - serious
+     - The count saturates at 511, the register's largest value, and the
+       compare is formed in 10 bits, so 511 against a timeout of 511 still
+       ends the lock at the next wrap.
+     - bench run ``timeout_off`` (0 held past 520 wraps, then 511)
+     - Closed. Lock holds past 520 wraps and falls at the next wrap after
+       511 is written.
+   * - R22
+     - A write of ``FIELD_TIMEOUT`` performed in the cycle of a position wrap
+       or of a field sync had no stated outcome, so the model and the RTL
+       could differ without either being wrong.
+     - minor
+     - :doc:`interface`, section Requests that meet, gives both outcomes:
+       the wrap is judged with the old value, and a field sync restarts the
+       count and sets lock with the new value governing from the next cycle.
+     - bench run ``timeout``, which aims writes at the cycle before, of and
+       after a wrap and a field sync
+     - Closed. Every aimed write gives the stated outcome, with the model
+       compared in every cycle.
+   * - R23
+     - The 1.0 ``registers`` run reads 0x15 as an unlisted address and
+       expects 0, so it fails unchanged on 1.1.
+     - minor
+     - The bench patch expects 0x013A there. It is the one 1.0 run that the
+       change alters, and it is the interface that changed.
+     - bench run ``registers``
+     - Closed. Passes on 1.1, and fails on the 1.0 RTL.
+   * - R24
+     - Sign-off allows twelve bench runs and release 1.0 uses twelve, so a
+       new run would push out a 1.0 run, and the 1.0 runs would no longer
+       all run on the changed design.
+     - minor
+     - The ECO's configuration keeps the twelve 1.0 runs as its bench and
+       runs the register's runs as a second bench of the same top, which
+       counts for coverage and mutants. ``make eco_bench_long`` runs the
+       same four runs in the team's simulator, in ``make signoff``.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of the ECO
+       configuration, ``make eco_bench_long``
+     - Closed. See :doc:`../runs/eco_field_timeout`.
+   * - R25
+     - The nine new flops hang on the bank clock, whose leaves carry six to
+       eight sinks against the kit's fanout limit of eight, so a flop put on
+       its nearest sibling's leaf can overload that leaf.
+     - serious
+     - The change puts each new flop on the nearest leaf of its siblings'
+       clock that still has room, and lists the new sinks for the frozen
+       clock-tree check.
+     - sign-off ``electrical`` and ``frozen``, ``scripts/clock_arrivals.tcl``
+     - Closed. No fanout, slew or capacitance violation, and insertion
+       delay and skew within their limits.
+   * - R26
+     - A copied gate that reads a register output already at eight loads
+       (``held_addr[1]``, the gain registers, the scan-enable tree) breaks
+       the fanout limit. The first change left seven such nets.
+     - serious
+     - New loads move to the nearest net of the signal's buffer tree with
+       room, and where every net of the tree is full, a new buffer takes the
+       load together with one old load of the nearest net.
+     - sign-off ``electrical``
+     - Closed. 0 violations.
+   * - R27
+     - A copied read-mux gate sat about 300 um along the output net of
+       ``eq_field_odd``, which slowed that port by 0.4 ns in the views' port
+       timing, and a copy of the core reset mux gave ``test_mode`` a second
+       load, which changed its antenna data in the LEF.
+     - minor
+     - Nets that lead to an output port get one new buffer beside their
+       driver for the new loads, and a start cell of any size of the same
+       cell is used in place of a copied gate on the same signals.
+     - ``make views`` port timing, comparison of the 1.0 and 1.1 views
+     - Closed. The LEF and both SDCs are the same as 1.0's, and every
+       interface's worst port is within the figures in :doc:`integration`.
+
 Runs and checks
 ---------------
 

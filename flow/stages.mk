@@ -310,7 +310,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_PREFIX = eco_ft_
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
 
-.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases
+.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases eco_picture
 
 $(ECO_LAYOUT)/18_functional_eco.odb: flow/functional_eco.tcl $(BACK_END) eco/$(ECO)/registers.txt \
     $(ECO_DIR)/synth/piave_sync.v $(ECO_START) | layout_tool
@@ -378,6 +378,10 @@ eco_cases: eco_layout | layout_tool
 	  echo "eco: case $$case"; \
 	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Picture of the changed layout, which runs/layout.png copies
+eco_picture: eco_layout
+	@$(ECO_LAYOUT_MAKE) layout_final_picture
 
 # The change, its measurements and its views
 eco: eco_gds eco_except_check eco_measure eco_views
