@@ -107,6 +107,7 @@ eco_signoff: eco_source
 	$(MAKE) --no-print-directory eco_bench_long || status=1; \
 	$(MAKE) --no-print-directory eco_paths || status=1; \
 	$(MAKE) --no-print-directory eco_cases || status=1; \
+	$(MAKE) --no-print-directory eco_views_compare || status=1; \
 	$(MAKE) --no-print-directory eco_scan_shift || status=1; \
 	$(MAKE) --no-print-directory eco_four_state || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \

@@ -310,7 +310,7 @@ ECO_VIEWS = $(ECO_DIR)/views
 ECO_PREFIX = eco_ft_
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
 
-.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases eco_picture
+.PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases eco_picture eco_views_compare
 
 $(ECO_LAYOUT)/18_functional_eco.odb: flow/functional_eco.tcl $(BACK_END) eco/$(ECO)/registers.txt \
     $(ECO_DIR)/synth/piave_sync.v $(ECO_START) | layout_tool
@@ -378,6 +378,19 @@ eco_cases: eco_layout | layout_tool
 	  echo "eco: case $$case"; \
 	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Compare each hand-off view of the change with the 1.0 view, to tell the
+# chip which files to take again
+eco_views_compare: $(VIEW_FILES)
+	@echo "eco: views of the change against the 1.0 views"
+	@status=0; for view in $(notdir $(VIEW_FILES)); do \
+	  old=$(VIEWS_DIR)/$$view; new=$(ECO_VIEWS)/$$view; \
+	  if [ ! -f $$new ]; then echo "eco: $$new missing; run make eco_views"; status=1; continue; fi; \
+	  if cmp -s $$old $$new; then printf '%-28s same\n' $$view; \
+	  elif [ $${view##*.} = gds ]; then printf '%-28s differs\n' $$view; \
+	  else printf '%-28s differs, %s of %s lines\n' $$view \
+	    "$$(diff -a $$old $$new | grep -c '^>')" "$$(wc -l < $$new)"; fi; \
+	done; exit $$status
 
 # Picture of the changed layout, which runs/layout.png copies
 eco_picture: eco_layout
