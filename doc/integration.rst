@@ -11,7 +11,52 @@ behaviour are specified in :doc:`interface`, and its physical plan is in
 Figures marked as the add3f6a run come from the whole sign-off run on a clean
 clone of commit add3f6a (:doc:`../runs/signoff`): its final layout, the
 hand-off views built from it, the checks of those views and the sign-off
-command's own reports.
+command's own reports. That layout is release 1.0.
+
+Taking release 1.1
+------------------
+
+Release 1.1 adds the ``FIELD_TIMEOUT`` register to the release 1.0 layout as
+an ECO (:doc:`../runs/eco_field_timeout`). No port, pin, blockage or start
+cell moved, and the clock tree kept its cells and places. ``make eco`` builds
+the 1.1 views under ``build/eco/field_timeout/views``, with the same names as
+the 1.0 views under ``build/views``, and ``make eco_views_compare`` compares
+each pair.
+
+.. list-table:: Views of release 1.1 against release 1.0, 1.1 release run
+   :header-rows: 1
+
+   * - View
+     - Against 1.0
+     - What you do
+   * - ``piave_sync.lef``
+     - the same, byte for byte
+     - nothing: the outline, pins, antenna figures, supply pins and
+       blockages are those of 1.0
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - the same, byte for byte
+     - nothing
+   * - ``piave_sync.gds``
+     - differs
+     - take it again, for the chip's GDS, DRC and LVS
+   * - ``piave_sync.v``
+     - differs (280 cells added, 137 removed)
+     - take it again, for the chip's netlist, LVS and simulation
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - differ
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - differ
+     - take them again for the chip's timing
+
+At the worst port of each interface, the 1.1 timing views moved by at most
+0.078 ns from 1.0's: the hold slack of ``sts_field_lock`` at the slow corner
+fell from 2.419 to 2.341 ns, and no setup slack fell by more than 0.048 ns
+(``reg_wdata[13]``, with 20.6 ns left). The 1.1 views agree with the flat 1.1
+layout within 3 ps at every corner and interface. The pin, supply, routing, clock and reset sections below hold
+for both releases. The figures that name the add3f6a run are those of 1.0;
+the ones that the change moved are given for 1.1 in
+:doc:`../runs/eco_field_timeout` and :doc:`release_notes`.
 
 Outline and pins
 ----------------
