@@ -143,8 +143,13 @@ $(LAYOUT_DIR)/13_antennas.odb: flow/antennas.tcl $(BACK_END) $(LAYOUT_DIR)/12_de
 $(LAYOUT_DIR)/14_fill.odb: flow/fill.tcl $(BACK_END) $(LAYOUT_DIR)/13_antennas.odb | layout_tool
 	$(call late_stage,fill,14_fill)
 
+# In the make calls that the ECO starts for its own folder, the final database
+# is the change's alone. A second rule there would add the 1.0 stages to its
+# prerequisites and rebuild the 1.0 flow in the ECO's folder.
+ifneq ($(LAYOUT_DIR),$(ECO_DIR)/layout)
 $(LAYOUT_DIR)/final.odb: flow/final.tcl $(BACK_END) $(LAYOUT_DIR)/14_fill.odb | layout_tool
 	$(call late_stage,final,15_final)
+endif
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 	@test -f $@
@@ -308,7 +313,7 @@ ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_START = build/layout/final.odb
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_PREFIX = eco_ft_
-ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_LAYOUT)/final.odb
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_VIEWS)
 
 .PHONY: eco eco_layout eco_gds eco_measure eco_views eco_scan_shift eco_four_state eco_except eco_except_check eco_paths eco_cases eco_picture eco_views_compare
 
