@@ -459,8 +459,9 @@ of the 1.1 release commit, called the 1.1 release run (:doc:`../runs/release`).
        driver for the new loads, and a start cell of any size of the same
        cell is used in place of a copied gate on the same signals.
      - ``make views`` port timing, comparison of the 1.0 and 1.1 views
-     - Closed. The LEF and both SDCs are the same as 1.0's, and every
-       interface's worst port is within the figures in :doc:`integration`.
+     - Closed. The LEF and both SDCs are the same as 1.0's, and the worst
+       port of every interface moved by at most 0.078 ns from 1.0
+       (:doc:`integration`, section Taking release 1.1).
 
 Runs and checks
 ---------------

@@ -102,7 +102,10 @@ In the add3f6a run the scan swap after pin placement turns all 3,425
 flip-flops into ``sg13g2_sdfrbp_1`` (68.9 um\ :sup:`2`), which adds
 55,929 um\ :sup:`2`. The tie cells, the clock tree and repair add the rest.
 The final layout holds 28,771 standard cells with 485,054 um\ :sup:`2`,
-22.5% more than the synthesized netlist.
+22.5% more than the synthesized netlist. Release 1.1 adds 280 cells and
+removes 137 on the same outline, placed in free rows with every 1.0 cell in
+place, which gives 28,914 cells with 486,911 um\ :sup:`2`
+(:doc:`../runs/eco_field_timeout`).
 
 Outline
 -------

@@ -672,6 +672,11 @@ runs from ``scan_in[n]`` to ``scan_out[n]``.
      - ``cfg_clk``
      - 77 flip-flops
 
+Release 1.1 adds its nine ``FIELD_TIMEOUT`` flip-flops to chain 3, after
+``u_core_regs.lock_threshold[0]``, among the other registers of the same
+gated clock, so chain 3 holds 428 flip-flops in 1.1. The scan shift
+simulation of the 1.1 netlist passed all 27 patterns in the 1.1 release run.
+
 For scan shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` and
 ``cfg_rst_n`` high and run both clocks at 25 MHz. ``scan_en`` is also the test
 enable of every clock gate, so all registers shift. For functional operation,

@@ -1,6 +1,133 @@
 Release notes
 =============
 
+Piave-SYNC is released as commits of this repository. A clone of it shows no
+tags, so each release is named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What it is
+     - Sign-off
+   * - 1.1
+     - dc21c3a
+     - release 1.0 with the ``FIELD_TIMEOUT`` register, added to the 1.0
+       layout as a functional ECO
+     - SIGNOFF PASS for ``signoff/piave_sync.toml`` and
+       ``signoff/piave_sync_field_timeout.toml``, and with ``--release``
+   * - 1.0
+     - 1dec824
+     - the complete block on the outline frozen at the RTL freeze
+     - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 1.1
+-----------
+
+Release 1.1 of Piave-SYNC is commit dc21c3a. It makes the field-lock
+timeout, which 1.0 fixed at 314 position wraps, the register
+``FIELD_TIMEOUT`` at address 0x15 (reset 314, 0 for no timeout), and brings
+the change to the routed 1.0 layout as an ECO. :doc:`interface` and
+:doc:`specification` describe 1.1 and say where it differs from 1.0. At the
+reset value the block behaves as 1.0 does.
+
+The change is made from committed files alone. ``rtl/``, ``model/`` and
+``tb/`` stay as released in 1.0, and ``eco/field_timeout`` holds the patches
+that make applies to a copy. ``make eco`` synthesizes the copy, adds the
+changed cones to the final 1.0 database with every start cell in place, and
+routes, fills and writes the views of the changed layout
+(:doc:`../runs/eco_field_timeout`). ``signoff/piave_sync_field_timeout.toml``
+signs it off with the same locked limits, a ``[frozen]`` table whose start is
+the 1.0 layout, and goals on the size of the change.
+
+The release run rebuilt both releases on a clean clone of commit dc21c3a with
+an empty ``HOME`` (:doc:`../runs/release`). ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"`` built the 1.0 layout and the ECO with
+their views, ran the project's own scripts on both and both sign-off runs,
+and each ended SIGNOFF PASS. On the same build, ``signoff run --release``
+ended SIGNOFF PASS with nothing open for each configuration.
+
+.. list-table:: Targets of the specification against the release run, release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - core clock at the slow corner (1.08 V, 125 C), 5% OCV
+     - 9.434 ns
+     - setup slack 1.295 ns, hold slack 0.075 ns at the fast corner, in
+       both modes at all three corners
+   * - core clock insertion delay and skew, every corner
+     - 2.7 ns and 0.6 ns
+     - 1.571 ns and 0.318 ns at the slow corner
+   * - mean clock arrival in the common band, port registers
+     - bands per corner, 0.25 ns
+     - 1.411, 0.907 and 0.608 ns, port registers within 0.065 ns
+   * - carrier loop round trip, input port to interpolator output
+     - 8 and 14 cycles
+     - 4 and 6 cycles
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.344 ns
+   * - static IR drop per rail
+     - 3%
+     - 0.029%, at the assumed feed points
+   * - outline
+     - die area 1,854,000 to 1,855,000 um\ :sup:`2`
+     - 1,854,520 um\ :sup:`2`, unchanged
+   * - standard cells
+     - at most 52,000
+     - 25,794 synthesized, 28,914 after layout
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean, with no waiver
+   * - coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20 mutants
+     - 98.9% and 98.8% by the twelve 1.0 runs, 29 of 30 and 19 of 20
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - unchanged but for the listed cells
+     - 0 changes beyond 137 removed cells and 9 new clock sinks
+   * - size of the change (goals derived from its cones)
+     - at most 321 cells added, 251 removed, 0 resized or moved, 2,080 nets
+       rerouted
+     - 280 added, 137 removed, 0 resized or moved, 769 nets rerouted
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` builds the views of 1.1 under ``build/eco/field_timeout/views``
+with the names of the 1.0 views. The LEF abstract and both SDCs are the same
+as 1.0's, byte for byte. The GDS, the netlist, the three SPEF files and the
+six Liberty views differ, and :doc:`integration`, section Taking release
+1.1, says which to take again. In the release run the views check passed on
+every 1.1 view, both of its bad cases were rejected, and the functional
+timing views agreed with the flat 1.1 layout within 3 ps at the worst port of
+every interface.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open and unchecked items of 1.0 below hold for 1.1 too, with these
+changes and additions.
+
+- The surviving mutants are numbers 5 and 91 of the 1.1 draw, the same
+  timing-loop clamp bit and segment-sync flag as 1.0's 4 and 91
+  (:doc:`../runs/mutants`).
+- The sign-off RTL check leaves 340 of 10,983 compare points to random
+  cycles. The equivalence check of the synthesized copy against the patched
+  RTL and sign-off ``equiv`` complete the proof.
+- Sign-off allows a bench twelve runs, which the 1.0 runs fill. The
+  register's four runs are a second bench, which counts for coverage and
+  mutants but not at ``--release``, and ``make signoff`` runs them in the
+  team's simulator.
+- The interface gives the outcome of a field sync and a position wrap in one
+  cycle, but the ports cannot drive that case, since a field sync acts a cycle
+  after a sample and samples are at least four cycles apart.
+- The change copies whole cones and reuses a start cell only where the same
+  cell reads the same signals, so most of the 260 copied gates repeat logic
+  that the old cones also hold.
+
 Release 1.0
 -----------
 

@@ -63,7 +63,7 @@ Change
      - 0
    * - nets rerouted
      - at most 2,080
-     - NETS_REROUTED
+     - 769
 
 The goals follow from the size of the change, before any layout. The new
 netlist's cones of the changed registers hold 283 gates and the change adds
@@ -90,11 +90,25 @@ The stage's own lines:
    antenna violations: 0
    router violations: 0
 
-The frozen check of the a423d34 run:
+The frozen check and the goals of the a423d34 run, whose other 29 checks
+passed too (its ``record`` check failed only because ``runs/signoff.csv`` had
+no row for the new configuration yet, which the release run's ``--record``
+wrote):
 
 .. code-block:: text
 
-FROZEN_LINES
+   PASS  frozen       7 of 7 items passed, 125 s
+           note: placement: frozen.except allows 137 changes
+           note: clock_tree: frozen.except allows 9 changes
+   frozen items: ports, pins, pin_order, outline, placement and clock_tree
+     0 changes each; listed: 0 frozen.except names that match no change
+   frozen figures: cells_added 280, cells_removed 137, cells_resized 0,
+     cells_moved 0, nets_rerouted 769
+   PASS  goals        8 of 8 items passed, 0 s
+
+Sign-off counts 769 nets rerouted, and the stage removed the wires of 550.
+The other 219 are nets whose wires the router changed on its own while it
+routed the touched ones.
 
 Paths through the changed logic
 -------------------------------

@@ -93,6 +93,20 @@ replaced a test. The design was not changed for any of them.
        clear whenever the later one's is. The specification's condition on
        the earlier sample is redundant.
 
+Release 1.1
+-----------
+
+The ECO's configuration draws its mutants from the patched copy of the RTL.
+In the a423d34 run, which the release run repeated, the twelve 1.0 runs
+caught 29 of 30 over all modules and 19 of 20 in control logic, one more
+replaced as equivalent, and covered 98.9% of lines and 98.8% of branches.
+With the register's runs as a second bench, coverage was 99.1% and 99.0%.
+One of the 50 mutants fell in the new logic (number 3, ``timeout_reached``
+inverted), and the ``workload`` run caught it. The survivors are number 5,
+the step clamp bit 22 of the timing loop, which is 1.0's number 4 moved by the
+new lines, and number 91, the same first-pass flag as in 1.0, for the reasons
+above. 1.0's number 29 is not in this draw.
+
 Other weaknesses
 ----------------
 
@@ -102,4 +116,6 @@ reads as well was not caught by it. The top-level bench compares the overrun
 flag in every cycle and is the covering test for that case.
 
 Clearing ``field_lock`` after 314 segments with no field sync is not
-simulated, because it takes 2.6 million cycles.
+simulated by the twelve runs, because it takes 2.6 million cycles. The run
+``field_timeout`` of ``make bench-long`` covers it on 1.0, and on 1.1 the
+same run is part of the register's second bench.

@@ -1,5 +1,256 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+Release 1.1 was rebuilt on a clean clone of commit dc21c3a beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"``, which builds the 1.0 layout to GDS and
+its views, runs the project's own scripts and sign-off with
+``signoff/piave_sync.toml``, then builds the patched copy, the ECO on the 1.0
+layout and its views, runs the same scripts and the ECO's own on the changed
+layout, and sign-off with ``signoff/piave_sync_field_timeout.toml``. It ended
+with both verdicts SIGNOFF PASS and every own script passing, in 45 minutes.
+On the same build, ``signoff run signoff/NAME.toml --release -j 7 --out
+build/signoff_release_NAME`` then judged the release bars of both
+configurations side by side, and both ended SIGNOFF PASS with nothing open.
+
+The final DEFs of 1.0 and of the ECO had the same MD5 sums as those built in
+the working tree for the a423d34 run, so the figures of
+:doc:`eco_field_timeout` hold for this run. ``--record`` wrote the ECO configuration's 14 figures to
+``runs/signoff.csv`` and left the 1.0 rows unchanged.
+
+Sign-off runs of make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 on its unchanged layout:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 22 s
+   PASS  bench        16 of 16 items passed, 52 s
+   PASS  placement    3 of 3 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 67 s
+   PASS  crossings    11 of 11 items passed, 67 s
+   PASS  antenna      1 of 1 items passed, 75 s
+   PASS  coverage     3 of 3 items passed, 102 s
+   PASS  parasitics   3 of 3 items passed, 126 s
+   PASS  electrical   19 of 19 items passed, 127 s
+   PASS  corners      12 of 12 items passed, 127 s
+   PASS  slack        39 of 39 items passed, 127 s
+   PASS  clocks       16 of 16 items passed, 190 s
+   PASS  constrained  19 of 19 items passed, 190 s
+   PASS  exceptions   3 of 3 items passed, 193 s
+   PASS  sdc          23 of 23 items passed, 194 s
+   PASS  macros       7 of 7 items passed, 221 s
+   PASS  power        4 of 4 items passed, 229 s
+   PASS  routing      6 of 6 items passed, 255 s
+   PASS  gatesim      24 of 24 items passed, 342 s
+   PASS  ir           2 of 2 items passed, 373 s
+   PASS  lvs          10 of 10 items passed, 396 s
+   PASS  rtl          7 of 7 items passed, 448 s
+   PASS  mutants      2 of 2 items passed, 463 s
+   PASS  drc          3 of 3 items passed, 928 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS piave_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.1, the ECO on the 1.0 layout:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  antenna      1 of 1 items passed, 108 s
+   PASS  crossings    11 of 11 items passed, 112 s
+   PASS  frozen       7 of 7 items passed, 117 s
+   PASS  parasitics   3 of 3 items passed, 131 s
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  corners      12 of 12 items passed, 132 s
+   PASS  slack        39 of 39 items passed, 134 s
+   PASS  macros       7 of 7 items passed, 150 s
+   PASS  constrained  19 of 19 items passed, 195 s
+   PASS  clocks       16 of 16 items passed, 195 s
+   PASS  sdc          23 of 23 items passed, 196 s
+   PASS  exceptions   3 of 3 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 212 s
+   PASS  routing      6 of 6 items passed, 217 s
+   PASS  power        4 of 4 items passed, 278 s
+   PASS  gatesim      24 of 24 items passed, 386 s
+   PASS  lvs          10 of 10 items passed, 394 s
+   PASS  ir           2 of 2 items passed, 426 s
+   PASS  rtl          7 of 7 items passed, 514 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  drc          3 of 3 items passed, 997 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS piave_sync_field_timeout: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/piave_sync.toml --release``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 27 s
+   PASS  crossings    11 of 11 items passed, 78 s
+   PASS  antenna      1 of 1 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  placement    3 of 3 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 164 s
+   PASS  macros       7 of 7 items passed, 169 s
+   PASS  bench        16 of 16 items passed, 172 s
+   PASS  parasitics   3 of 3 items passed, 183 s
+   PASS  electrical   19 of 19 items passed, 183 s
+   PASS  corners      12 of 12 items passed, 183 s
+   PASS  slack        39 of 39 items passed, 184 s
+   PASS  routing      6 of 6 items passed, 310 s
+   PASS  power        4 of 4 items passed, 329 s
+   PASS  exceptions   3 of 3 items passed, 353 s
+   PASS  clocks       16 of 16 items passed, 354 s
+   PASS  constrained  19 of 19 items passed, 354 s
+   PASS  sdc          23 of 23 items passed, 354 s
+   PASS  rtl          7 of 7 items passed, 391 s
+   PASS  drc          3 of 3 items passed, 511 s
+   PASS  gatesim      24 of 24 items passed, 527 s
+   PASS  lvs          10 of 10 items passed, 531 s
+   PASS  ir           2 of 2 items passed, 578 s
+   PASS  mutants      2 of 2 items passed, 655 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS piave_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/piave_sync_field_timeout.toml --release``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  placement    3 of 3 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  crossings    11 of 11 items passed, 145 s
+   PASS  macros       7 of 7 items passed, 145 s
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  electrical   19 of 19 items passed, 153 s
+   PASS  corners      12 of 12 items passed, 153 s
+   PASS  slack        39 of 39 items passed, 154 s
+   PASS  frozen       7 of 7 items passed, 157 s
+   PASS  antenna      1 of 1 items passed, 214 s
+   PASS  routing      6 of 6 items passed, 287 s
+   PASS  power        4 of 4 items passed, 319 s
+   PASS  exceptions   3 of 3 items passed, 374 s
+   PASS  clocks       16 of 16 items passed, 374 s
+   PASS  constrained  19 of 19 items passed, 375 s
+   PASS  sdc          23 of 23 items passed, 375 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  bench        16 of 16 items passed, 448 s
+   PASS  drc          3 of 3 items passed, 490 s
+   PASS  lvs          10 of 10 items passed, 493 s
+   PASS  gatesim      24 of 24 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  rtl          7 of 7 items passed, 652 s
+   PASS  mutants      2 of 2 items passed, 690 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS piave_sync_field_timeout: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check compared every figure with ``runs/signoff.csv`` as
+``--record`` had just written it, and the file was committed with this
+record. At a release the command runs the kit's DRC deck without its extra
+rules for a design of over 10,000 cells, as its note says. The ``make
+signoff`` runs above gave no such note, and passed. Coverage and mutants at a
+release count the design's own bench alone: 98.9% of lines, 98.8% of
+branches, 29 of 30 and 19 of 20 mutants for 1.1.
+
+Project's own scripts, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts of 1.0 passed on the 1.0 layout as in the release 1.0 run below.
+On the changed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - reset-domain crossings of the resynthesized copy
+     - 5 of 5, and the bad case rejected
+   * - proof of the synthesized copy against the patched RTL
+     - equivalent
+   * - the register's bench runs in the team's simulator
+     - 4 of 4 (``timeout``, ``timeout_off``, ``field_timeout``, and
+       ``field_timeout`` with ``+timeout=20``)
+   * - frozen exceptions against the change's record
+     - match
+   * - cases of the change (``eco_unmatched_register``,
+       ``eco_stale_except``)
+     - 2 of 2 rejected as they must be
+   * - paths into the changed registers, before and after
+     - setup 5.416 and 4.030 ns (slow), hold 0.175 and 0.181 ns (fast)
+   * - clock arrivals
+     - 13 of 13, insertion delay 1.571 ns and skew 0.318 ns (slow)
+   * - stage balance, latency, clone loads
+     - 5 of 5, 2 of 2, 3 of 3
+   * - views check, port timing of the views against the flat layout
+     - 11, 12 and 12 of each, 30 of 30 within 3 ps, both cases rejected
+   * - views against 1.0
+     - LEF and both SDCs the same, GDS, netlist, SPEF and Liberty differ
+   * - scan shift of the changed netlist
+     - 27 of 27, chain 3 with 428 flops
+   * - four-state run of the changed netlist
+     - 13 of 13
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run, on a clean clone of commit 47e909e, failed the scan
+shift of the changed netlist on chain 3 (zeros, ones and alternating, the
+first zero out after 8 shifts). The views' port-timing step starts make again
+without its ``-o`` option, and in that call the ECO's folder had two rules
+for its final database, whose prerequisites make merges. It rebuilt the 1.0
+flow from the floorplan inside the ECO's folder, and the 1.0 scan stitching
+overwrote the change's chain table with the 1.0 chains. The final database
+itself came from the change's rule and was not affected. Commit dc21c3a leaves
+the 1.0 rule out of the make calls for the ECO's folder, and a clean clone of
+it ran ``make all`` and the scan shift with chain 3 at 428 flops and no 1.0
+stage run in that folder. The run was then stopped and started again on
+dc21c3a, as recorded above.
+
 Release 1.0 run
-===============
+---------------
 
 Release 1.0 was rebuilt on a clean clone of commit 1dec824 with an empty
 ``HOME``. The clone first ran ``make signoff
@@ -12,7 +263,7 @@ minutes. The figures that ``--record`` wrote equal those in
 ``runs/signoff.csv``, so that file did not change.
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -53,7 +304,7 @@ Sign-off run
    SIGNOFF PASS piave_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Release run
------------
+~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -94,7 +345,7 @@ Release run
    SIGNOFF PASS piave_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Project's own scripts
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +373,7 @@ Project's own scripts
      - 13 of 13 checks
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +411,7 @@ Nothing of the release run was left open, and no row stands in
 :doc:`../doc/release_notes`.
 
 Handover read
--------------
+~~~~~~~~~~~~~
 
 README and :doc:`../doc/integration` were followed as a new user would, from
 a clean clone of commit 2539319 with an empty ``HOME``: ``make ci``, then

@@ -114,12 +114,32 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,045,785
+   * - :doc:`eco_field_timeout`, a423d34 run
+     - release 1.1, patched copy (25,794 cells, 3,434 registers)
+     - functional ECO on the 1.0 layout to GDS, whole sign-off
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,047,641
+   * - :doc:`release`, release 1.1 run on dc21c3a
+     - synchronized reset and release 1.1
+     - whole sign-off of both and release bars
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,047,641
 
+The ECO rows give the changed layout's figures; the release 1.1 run's figures
+for the 1.0 layout equal those of the release 1.0 run.
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
 the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloning` records
 why the clone stage makes no copy. :doc:`reset_crossings` records the
 reset-domain crossings before and after the synchronized configuration
 reset, and :doc:`clock_arrival_target` the trials of the common clock
-arrival band. :doc:`release` records the release 1.0 run and its release
-bars.
+arrival band. :doc:`release` records the release runs and their release
+bars, and :doc:`eco_field_timeout` the functional ECO of release 1.1.

@@ -13,3 +13,17 @@ piave_sync,setup_slack_ns,1.29537
 piave_sync,synth_cells,25664
 piave_sync,timed_endpoints,20817
 piave_sync,wire_length_um,1.0347e+06
+piave_sync_field_timeout,bench_cycles_per_sample,2
+piave_sync_field_timeout,cell_area_um2,486911
+piave_sync_field_timeout,core_area_um2,1.80727e+06
+piave_sync_field_timeout,die_area_um2,1.85452e+06
+piave_sync_field_timeout,excepted_endpoints,7464
+piave_sync_field_timeout,exceptions,16
+piave_sync_field_timeout,hold_slack_ns,0.075396
+piave_sync_field_timeout,max_delays_ns,9.4
+piave_sync_field_timeout,period_ns,9.434
+piave_sync_field_timeout,power_mw,11.2168
+piave_sync_field_timeout,setup_slack_ns,1.29521
+piave_sync_field_timeout,synth_cells,25794
+piave_sync_field_timeout,timed_endpoints,20871
+piave_sync_field_timeout,wire_length_um,1.05967e+06

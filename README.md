@@ -9,46 +9,62 @@ late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.0, commit 1dec824
-([doc/release_notes.rst](doc/release_notes.rst)). The design is signed off:
-on a clean clone of that commit, `make signoff` ended `SIGNOFF PASS` on the
-locked limits with the project's own scripts below passing, and
-`signoff run signoff/piave_sync.toml --release` on the same build ended
-`SIGNOFF PASS` with nothing open ([runs/release.rst](runs/release.rst)).
+This is release 1.1, commit dc21c3a
+([doc/release_notes.rst](doc/release_notes.rst)). It adds the
+`FIELD_TIMEOUT` register (0x15), which sets the field-lock timeout that was
+fixed at 314 position wraps, to the routed 1.0 layout as a functional ECO
+([runs/eco_field_timeout.rst](runs/eco_field_timeout.rst)). The design is
+signed off: on a clean clone of that commit, `make signoff` ended
+`SIGNOFF PASS` for release 1.0 on its unchanged layout
+(`signoff/piave_sync.toml`) and for the ECO on the changed layout
+(`signoff/piave_sync_field_timeout.toml`), with the project's own scripts
+below passing, and `signoff run --release` on the same build ended
+`SIGNOFF PASS` with nothing open for both ([runs/release.rst](runs/release.rst)).
+
+Release 1.0 is commit 1dec824 and stays buildable from this checkout:
+`rtl/`, `model/` and `tb/` are the 1.0 sources, `make layout views` builds
+the 1.0 layout and views under `build/layout` and `build/views`, and
+`signoff/piave_sync.toml` signs them off. The 1.1 sources are the patches in
+`eco/field_timeout`, which make applies to a copy in
+`build/eco/field_timeout/src`, and `make eco` builds the changed layout and
+its views under `build/eco/field_timeout`.
 
 ## Targets
 
-Measured in the release run on a clean clone of commit 1dec824 by `make
-signoff SIGNOFF_OPTIONS="-j 10 --record"`, which builds the layout and the
-views, runs the project's own scripts and the whole sign-off run (records in
-[runs/](runs/runs.rst)). The run on commit add3f6a gave the same figures.
+Measured on the release 1.1 layout in the release run on a clean clone of
+commit dc21c3a by `make signoff SIGNOFF_OPTIONS="-j 10 --record"`, which
+builds both layouts and their views, runs the project's own scripts and both
+sign-off runs (records in [runs/](runs/runs.rst)). The figures of release 1.0,
+which the same run reproduced on the unchanged 1.0 layout,
+are in [doc/release_notes.rst](doc/release_notes.rst).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured, release 1.1 | Source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack 1.295 ns, hold slack 0.074 ns (fast corner) | sign-off slack |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack 1.295 ns, hold slack 0.075 ns (fast corner) | sign-off slack |
 | every mode and corner | no negative slack | met in `func` and `shift` at slow, typical and fast | sign-off slack |
 | static IR drop per rail | 3% | 0.029%, at the assumed feed points | sign-off ir |
-| core clock insertion delay | 2.7 ns | 1.559 ns (slow), 1.005 (typical), 0.673 (fast) | `scripts/clock_arrivals.tcl` |
-| mean core clock arrival, common band | slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67 | 1.407 ns, 0.904, 0.606 | `scripts/clock_arrivals.tcl` |
-| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.310 ns (slow), 0.198, 0.128 | `scripts/clock_arrivals.tcl` |
-| port registers from the mean arrival | 0.25 ns | 0.069 ns (slow), 0.047, 0.030 | `scripts/clock_arrivals.tcl` |
+| core clock insertion delay | 2.7 ns | 1.571 ns (slow), 1.012 (typical), 0.679 (fast) | `scripts/clock_arrivals.tcl` |
+| mean core clock arrival, common band | slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67 | 1.411 ns, 0.907, 0.608 | `scripts/clock_arrivals.tcl` |
+| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.318 ns (slow), 0.204, 0.133 | `scripts/clock_arrivals.tcl` |
+| port registers from the mean arrival | 0.25 ns | 0.065 ns (slow), 0.045, 0.029 | `scripts/clock_arrivals.tcl` |
 | carrier loop round trip | 8 cycles | 4 | `scripts/latency.tcl` |
 | input port to interpolator output | 14 cycles | 6 | `scripts/latency.tcl` |
-| stage balance, S1 to S5 | 1.5 ns | 0.346 ns between the fastest and slowest stage | `scripts/stage_balance.tcl` |
+| stage balance, S1 to S5 | 1.5 ns | 0.344 ns between the fastest and slowest stage | `scripts/stage_balance.tcl` |
 | loads on each `mu` and strobe register | 24 | 15 (no copy needed) | `scripts/clone_loads.tcl` |
-| starting utilization | 53% | 52.93% on the frozen core | floorplan stage, `scripts/check_floorplan.tcl` |
-| outline, frozen at RTL freeze | die area 1,854,000 to 1,855,000 um2, 4:3 | 1572.48 x 1179.36 um die (1,854,520 um2), 1552.32 x 1164.24 um core | sign-off goals, `scripts/check_floorplan.tcl` |
+| outline, frozen at RTL freeze | die area 1,854,000 to 1,855,000 um2, 4:3 | 1572.48 x 1179.36 um die (1,854,520 um2), unchanged by the ECO | sign-off goals and frozen |
+| ECO keeps ports, pins, pin order, outline, placement and clock tree | no change but the listed cells | 0 changes beyond the 137 removed cells and 9 new clock sinks listed | sign-off frozen |
+| ECO size, derived from the change's cones | at most 321 cells added, 251 removed, 0 resized or moved, 2,080 nets rerouted | 280 added, 137 removed, 0 resized, 0 moved, 769 nets rerouted | sign-off frozen and goals |
 | cycles per accepted input sample | 2.0 | 2.000 | bench workload |
-| standard cells | at most 52,000 (twice the first synthesis) | 25,664 synthesized, 28,771 placed | synthesis, sign-off size and placement |
+| standard cells | at most 52,000 (twice the first synthesis) | 25,794 synthesized, 28,914 placed | synthesis, sign-off size and placement |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS matched, 0 antenna, 0 router violations | sign-off |
-| equivalence, RTL to layout | complete proof | synthesized netlist proved against the RTL, final netlist against it; the direct RTL check leaves 345 of 10,956 points to random cycles | `make equiv_synth`, sign-off equiv and rtl |
-| scan shift through every chain | all 9 | 27 of 27 patterns pass | `scripts/scan_shift.sh` |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| lines and branches covered | 90% | 98.9%, 98.8% | sign-off coverage |
+| equivalence, RTL to layout | complete proof | synthesized netlist proved against the patched RTL, final netlist against it; the direct RTL check leaves 340 of 10,983 points to random cycles | `make eco_equiv_synth`, sign-off equiv and rtl |
+| scan shift through every chain | all 9 | 27 of 27 patterns pass, the new flops in chain 3 | `scripts/scan_shift.sh` |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| lines and branches covered | 90% | 98.9%, 98.8% by the twelve 1.0 runs; 99.1%, 99.0% with the register's runs | sign-off coverage |
 | no unknown control output after reset | none | 13 of 13 checks pass | `scripts/four_state.sh` |
 | reset-domain crossings outside the listed ones | none | none (5 of 5 checks pass) | `scripts/reset_crossings.tcl` |
-| field-lock timeout | 314 segments | lock falls at the 314th position wrap | bench run `field_timeout` |
-| hand-off views | all modes and corners | 11, 12 and 12 view checks pass; views within 3 ps of the flat layout at every port | `make views` |
+| field-lock timeout | `FIELD_TIMEOUT` wraps, 314 at reset | lock falls at the 314th wrap at the reset value and at the 20th at 20, and holds past 520 wraps at 0 | bench runs `field_timeout`, `timeout`, `timeout_off` |
+| hand-off views | all modes and corners | 11, 12 and 12 view checks pass; views within 3 ps of the flat layout at every port | `make eco_views` |
 
 ## RTL freeze
 
@@ -73,17 +89,24 @@ missing and calls the test command
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the unit benches, synthesis, the reset-domain crossing check, the
-layout through global placement and scan stitching, the equivalence check of
-that netlist against the RTL, the early sign-off on the placed DEF, and the
+checks for release 1.0 and for the ECO's configuration on the patched copy,
+the unit benches, synthesis, the reset-domain crossing check, the layout
+through global placement and scan stitching, the equivalence check of that
+netlist against the RTL, the early sign-off on the placed DEF, and the
 floorplan check with its two bad cases, and ends with a `N passed, N failed`
-line. `make` rebuilds the synthesized netlist, the layout to GDS and the
+line. The layout ECO stays outside CI.
+
+`make` rebuilds the synthesized netlist, the 1.0 layout to GDS and its
 hand-off views in `build/views` (GDS, netlist, LEF abstract, SDC for each
-mode, and SPEF and Liberty for each corner), and checks the views.
-`make signoff` adds the reset-domain crossing check, the proof of the
-synthesized netlist, the field-lock timeout run, the scan shift and
-four-state runs and the whole sign-off. `make bench` runs the testbench and
-`make unit` the unit benches, both in the simulator named in
+mode, and SPEF and Liberty for each corner), then the ECO: the patched copy,
+its synthesis, the change on the 1.0 layout, its GDS, measurements and views
+in `build/eco/field_timeout/views`, and checks the views. `make signoff` adds,
+for each level, the reset-domain crossing check, the proof of the synthesized
+netlist, the long bench runs, the scan shift and four-state runs and the
+whole sign-off, and for the ECO its own cases, the paths into the changed
+registers before and after, and the comparison of its views with 1.0's.
+`make bench` and `make eco_bench` run the testbench on 1.0 and 1.1, and
+`make unit` the unit benches, all in the simulator named in
 [tools/README.rst](tools/README.rst). Put `build/` where you like; it is never
 committed.
 
@@ -98,7 +121,7 @@ You need:
 - OpenROAD, for the layout picture, and KLayout, for the GDS merge
 - the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` and the OpenROAD flow
   platform in `$FLOW_HOME/platforms/ihp-sg13g2`
-- GNU make, Tcl 8.6, Python 3 and bc
+- GNU make, patch, Tcl 8.6, Python 3 and bc
 
 ## Documents
 
@@ -110,8 +133,10 @@ something are recorded in [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
-| mutants 4, 29 and 91 | survive, and no input can show them; the reasons are in [runs/mutants.rst](runs/mutants.rst) |
-| direct RTL proof | the sign-off `rtl` check leaves 345 of 10,956 compare points (radix-4 multipliers and compressor-tree population counts) to 20,000 random cycles; the proof through the synthesized netlist is complete ([runs/signoff.rst](runs/signoff.rst)) |
+| surviving mutants | release 1.0: mutants 4, 29 and 91; release 1.1: mutants 5 and 91, the same timing-loop clamp bit and segment-sync flag as 1.0's 4 and 91. No input can show them; the reasons are in [runs/mutants.rst](runs/mutants.rst) |
+| direct RTL proof | the sign-off `rtl` check leaves 340 of 10,983 compare points of 1.1 (345 of 10,956 of 1.0), radix-4 multipliers and compressor-tree population counts, to 20,000 random cycles; the proof through the synthesized netlist is complete ([runs/signoff.rst](runs/signoff.rst)) |
+| the register's runs at a release | sign-off allows a bench twelve runs, and the twelve 1.0 runs fill it, so the register's four runs form a second bench, which counts for coverage and mutants but not at `--release`; `make eco_bench_long` runs them in `make signoff`, and the release figures above that bind come from the twelve runs |
+| same-cycle field sync and wrap | the interface gives the outcome, but a field sync acts a cycle after a sample and samples are at least four cycles apart, so the case cannot be driven at the ports |
 | feed points | the IR figure assumes the chip's TopMetal2 straps cross every 302.4 um, as the integration notes state |
 | neighbours' clock trees | the down-converter and the equalizer must be built to the same mean-arrival bands; the integration notes give the rule, and this project cannot check it |
 | core reset met by an access | the `reset_access` run shows the rule in zero-delay simulation; an access performed inside the last period before `rst_n` falls, which the rule allows, does not occur there |
