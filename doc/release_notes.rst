@@ -45,8 +45,10 @@ The release run rebuilt both releases on a clean clone of commit dc21c3a with
 an empty ``HOME`` (:doc:`../runs/release`). ``make signoff
 SIGNOFF_OPTIONS="-j 10 --record"`` built the 1.0 layout and the ECO with
 their views, ran the project's own scripts on both and both sign-off runs,
-and each ended SIGNOFF PASS. On the same build, ``signoff run --release``
-ended SIGNOFF PASS with nothing open for each configuration.
+and each ended SIGNOFF PASS, with 29 checks passed for 1.0 and 30 for the
+ECO. On the same build, ``signoff run --release`` ended SIGNOFF PASS with
+nothing open for each configuration, with 30 and 31 checks passed, the record
+check among them.
 
 .. list-table:: Targets of the specification against the release run, release 1.1
    :header-rows: 1
