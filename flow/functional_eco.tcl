@@ -435,7 +435,8 @@ foreach register $changed {
 }
 
 # Sweep the gates that nothing reads any more
-# Antenna diodes count as no reader, and go with their net.
+# Antenna diodes count as no reader, and go with their net. Spare cells are
+# marked dont_touch and stay, although nothing reads them.
 set swept 0
 proc has_reader {net} {
   if {[$net getBTermCount] > 0} {
@@ -463,7 +464,7 @@ proc sweep_net {name} {
       set driver_inst $inst
     }
   }
-  if {$driver_inst eq "" || [is_boundary [[$driver_inst getMaster] getName]]} {
+  if {$driver_inst eq "" || [is_boundary [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch]} {
     return
   }
   foreach iterm [$driver_inst getITerms] {
