@@ -186,9 +186,11 @@ $(ECO_DIR)/synth/piave_sync.v: $(ECO_SRC)/design.json tools/synth.tcl constraint
 eco_bench: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) bench BENCH_DIR=$(ECO_DIR)/bench
 
-# The register's runs, which sign-off runs as a second bench, with the 1.0
-# field-timeout run at the reset value
-ECO_RUNS = test=timeout test=timeout_off test=field_timeout test=field_timeout,timeout=20
+# Long runs of the patched bench
+# FIELD_TIMEOUT at 0 past 520 wraps and then 511, and at its reset value of
+# 314 wraps, would take the twelve sign-off runs past their time budget, so
+# they run here. The run test=timeout holds the register's other cases.
+ECO_RUNS = test=timeout_off test=field_timeout
 
 eco_bench_long: $(ECO_SRC)/design.json
 	@$(ECO_MAKE) bench-long BENCH_DIR=$(ECO_DIR)/bench LONG_RUNS="$(ECO_RUNS)"

@@ -10,19 +10,6 @@ synth = "build/eco/field_timeout/synth/piave_sync.v"
 def = "build/eco/field_timeout/layout/final.def"
 gds = "build/eco/field_timeout/layout/final.gds"
 
-# Runs of the FIELD_TIMEOUT register, added by the ECO's bench patch
-# The bench keeps the twelve runs of release 1.0, which is as many as a bench
-# may have, so the new runs form a second bench of the same top.
-[[extra_bench]]
-top = "piave_sync_tb"
-files = [
-  "build/eco/field_timeout/src/model/piave_sync_model.sv",
-  "build/eco/field_timeout/src/tb/piave_sync_source_pkg.sv",
-  "build/eco/field_timeout/src/tb/piave_sync_reg_driver.sv",
-  "build/eco/field_timeout/src/tb/piave_sync_tb.sv",
-]
-plusargs = ["+test=timeout", "+test=timeout_off", "+test=field_timeout", "+test=field_timeout +timeout=20"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

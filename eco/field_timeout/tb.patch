@@ -1,3 +1,23 @@
+--- a/design.json
++++ b/design.json
+@@ -63,14 +63,14 @@
+       "+test=core_reset",
+       "+test=cfg_reset_write",
+       "+test=reset_access",
+-      "+test=overrun",
+-      "+test=comb_switch",
++      "+test=overrun_comb",
+       "+test=relock",
+       "+test=collisions",
+       "+test=registers",
+       "+test=workload +seed=2",
+       "+test=relock +seed=7",
+-      "+test=limits"
++      "+test=limits",
++      "+test=timeout"
+     ]
+   },
+   "spec": "doc/specification.rst",
 --- a/tb/piave_sync_tb.sv
 +++ b/tb/piave_sync_tb.sv
 @@ -12,7 +12,7 @@
@@ -89,7 +109,33 @@
      void'($value$plusargs("watchdog_ms=%f", limit_ms));
      #(limit_ms * 1.0e6);
      $display("BENCH FAIL %s: watchdog", test_name);
-@@ -1720,7 +1765,7 @@
+@@ -600,6 +645,25 @@
+     $display("[%0d] reset released, clk period %0.3f ns", cycle, period_ns);
+   endtask
+ 
++  // Reset both domains and restart the source, so that a second test in one
++  // run starts as it does alone. The SRAM words stay, behind the first-pass
++  // flags that the core reset sets, and cfg_clk meets the test at another
++  // phase.
++  task automatic restart_run(string next_test);
++    stop_stream();
++    set_resets(1'b0, 1'b0);
++    wait_cfg_cycles(6);
++
++    // Restart the source and the sample count
++    source = new(seed);
++    timing_offset = 0.05 + 0.3 * source.uniform();
++    samples_accepted = 0;
++    samples_dropped = 0;
++
++    set_resets(1'b1, 1'b1);
++    $display("[%0d] reset released for %s", cycle, next_test);
++  endtask
++
+   // Tests
+ 
+   task automatic test_workload();
+@@ -1720,7 +1784,7 @@
    task automatic test_registers();
      bit [15:0] data;
      bit [31:0] value;
@@ -98,7 +144,7 @@
  
      // Reset values
      $display("[%0d] reset values", cycle);
-@@ -1731,6 +1776,7 @@
+@@ -1731,6 +1795,7 @@
      expect_register(TIMING_GAIN, 16'h0063);
      expect_register(LOCK_CFG, 16'h0004);
      expect_register(FIELD_THR, 16'h01C0);
@@ -106,7 +152,7 @@
      read32(CARRIER_NOMINAL, value);
      expect_equal("CARRIER_NOMINAL", value, 0);
      read32(TIMING_NOMINAL, value);
-@@ -1769,6 +1815,10 @@
+@@ -1769,6 +1834,10 @@
      expect_register(FIELD_THR, 16'h01FF);
      write_register(FIELD_THR, 16'h0055);
      expect_register(FIELD_THR, 16'h0055);
@@ -117,7 +163,7 @@
  
      // Read-only registers ignore writes
      write_register(ID, 16'h1234);
-@@ -1836,6 +1886,7 @@
+@@ -1836,6 +1905,7 @@
      expect_register(CARRIER_GAIN, 16'h006E);
      expect_register(TIMING_GAIN, 16'h0063);
      expect_register(FIELD_THR, 16'h01C0);
@@ -125,7 +171,7 @@
      read32(SAMPLES, value);
      if (value > 1000)
        fail("SAMPLES not cleared by core reset");
-@@ -1943,16 +1994,16 @@
+@@ -1943,16 +2013,16 @@
      wait_cycles(SEGMENT_CYCLES + 400);
    endtask
  
@@ -147,7 +193,7 @@
      int lock_segment;
      int last_field_segment;
      int reported_segment;
-@@ -1961,10 +2012,14 @@
+@@ -1961,10 +2031,14 @@
      int wraps;
      int reads_locked;
      int reads_unlocked;
@@ -163,7 +209,7 @@
      // Lock, and note how far the source runs ahead of a field sync found.
      // The last symbol of the middle PN63 is the 126th after the last PN511
      // symbol, and the field sync is found just after it.
-@@ -1995,7 +2050,7 @@
+@@ -1995,7 +2069,7 @@
      // last field sync is the first to count.
      read_register(SEG_PEAK, peak);
      wrap_symbol = (834 - int'(peak)) % SEGMENT_SYMBOLS;
@@ -172,7 +218,7 @@
      expected_symbol = longint'(drop_segment) * SEGMENT_SYMBOLS + wrap_symbol + found_lag;
      $display("[%0d] field syncs stop after segment %0d, peak %0d, wraps after symbol %0d, field lock to fall in segment %0d",
               cycle, last_field_segment, peak, wrap_symbol, drop_segment);
-@@ -2067,7 +2122,7 @@
+@@ -2067,7 +2141,7 @@
                 cycle, drop_cycle, drop_symbol / SEGMENT_SYMBOLS, drop_symbol % SEGMENT_SYMBOLS, wraps);
        if (drop_symbol < expected_symbol - 1 || drop_symbol > expected_symbol + 2)
          fail($sformatf("field lock fell at source segment %0d symbol %0d, expected at the wrap %0d, segment %0d symbol %0d",
@@ -181,7 +227,7 @@
                         expected_symbol / SEGMENT_SYMBOLS, expected_symbol % SEGMENT_SYMBOLS));
      end
      if (seg_lock_lost)
-@@ -2084,8 +2139,567 @@
+@@ -2084,8 +2158,567 @@
      wait_for_lock(1'b1, 8);
    endtask
  
@@ -749,7 +795,17 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      void'($value$plusargs("seed=%d", seed));
-@@ -2110,7 +2724,18 @@
+@@ -2105,12 +2738,28 @@
+         test_cfg_reset_write();
+       end
+       "overrun":      test_overrun();
++      "overrun_comb": begin
++        test_overrun();
++        restart_run("comb_switch");
++        test_comb_switch();
++      end
+       "comb_switch":  test_comb_switch();
+       "relock":       test_relock();
        "collisions":   test_collisions();
        "registers":    test_registers();
        "limits":       test_limits();
