@@ -18,6 +18,9 @@ ECO_SOURCES = design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/cells/*.v) $
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_SRC)/design.json
 ECO_CONFIG = signoff/piave_sync_$(ECO).toml
 
+# Spare cells on the 1.1 layout
+SPARE_DIR = build/spare_cells
+
 .DEFAULT_GOAL := all
 
 # Point at the kit and the flow platform before anything else
@@ -34,9 +37,9 @@ include tools/netsim.mk
 include flow/stages.mk
 
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
-  eco_signoff eco-signoff-ci
+  eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage
 
-all: synth layout views eco
+all: synth layout views eco spares
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -78,7 +81,8 @@ EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-# Full sign-off of release 1.0 and of the ECO on its layout
+# Full sign-off of release 1.0, of the ECO on its layout and of the spare
+# cells on the ECO's layout
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
@@ -97,6 +101,7 @@ signoff: layout
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	$(MAKE) --no-print-directory spare_signoff || status=1; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -113,6 +118,27 @@ eco_signoff: eco_source
 	signoff run $(ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
+# The spare cells keep the function, RTL and bench of the ECO, whose proof,
+# bench and crossing checks above stand for them too
+spare_signoff: eco_source
+	@status=0; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	$(MAKE) --no-print-directory spare_views_compare || status=1; \
+	$(MAKE) --no-print-directory spare_scan_shift || status=1; \
+	$(MAKE) --no-print-directory spare_four_state || status=1; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory spare_leakage || status=1; \
+	exit $$status
+
+# Leakage of the spare cells in sign-off's power report
+SPARE_POWER = build/signoff/piave_sync_spare_cells/power/instances.tsv
+
+spare_leakage:
+	@test -f $(SPARE_POWER) || { echo "spares: $(SPARE_POWER) not found; run sign-off of $(SPARE_CONFIG)"; exit 1; }
+	@awk -F '\t' 'NR > 1 { total += $$5; if ($$1 ~ /^spare_/) { spare += $$5; count++ } } \
+	  END { if (count == 0) { print "spares: no spare cell in the power report"; exit 1 } \
+	  printf "spares: %d cells leak %.3f uW of %.3f uW in all (%.2f%%)\n", count, spare * 1e6, total * 1e6, 100 * spare / total }' $(SPARE_POWER)
+
 # Sign-off checks that CI runs on every landing
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -123,9 +149,14 @@ signoff-ci:
 eco-signoff-ci: eco_source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_eco_ci
 
+# The spare cells' configuration names the same sources, so its coverage and
+# mutants are the ECO's
+spare-signoff-ci: eco_source
+	signoff run $(SPARE_CONFIG) --only lock,design,bench --out build/signoff_spare_ci
+
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: eco-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
+CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains \
   layout_check_test:layout_scan_chains
 

@@ -143,10 +143,10 @@ $(LAYOUT_DIR)/13_antennas.odb: flow/antennas.tcl $(BACK_END) $(LAYOUT_DIR)/12_de
 $(LAYOUT_DIR)/14_fill.odb: flow/fill.tcl $(BACK_END) $(LAYOUT_DIR)/13_antennas.odb | layout_tool
 	$(call late_stage,fill,14_fill)
 
-# In the make calls that the ECO starts for its own folder, the final database
-# is the change's alone. A second rule there would add the 1.0 stages to its
-# prerequisites and rebuild the 1.0 flow in the ECO's folder.
-ifneq ($(LAYOUT_DIR),$(ECO_DIR)/layout)
+# In the make calls that the ECO and the spare cells start for their own
+# folders, the final database is theirs alone. A second rule there would add
+# the 1.0 stages to its prerequisites and rebuild the 1.0 flow in that folder.
+ifeq ($(filter $(LAYOUT_DIR),$(ECO_DIR)/layout $(SPARE_DIR)/layout),)
 $(LAYOUT_DIR)/final.odb: flow/final.tcl $(BACK_END) $(LAYOUT_DIR)/14_fill.odb | layout_tool
 	$(call late_stage,final,15_final)
 endif
@@ -384,18 +384,24 @@ eco_cases: eco_layout | layout_tool
 	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Compare each hand-off view of the change with the 1.0 view, to tell the
+# Compare each hand-off view of a release with the one before, to tell the
 # chip which files to take again
-eco_views_compare: $(VIEW_FILES)
-	@echo "eco: views of the change against the 1.0 views"
+define compare_views
+	@echo "$(3): views in $(2) against $(1)"
 	@status=0; for view in $(notdir $(VIEW_FILES)); do \
-	  old=$(VIEWS_DIR)/$$view; new=$(ECO_VIEWS)/$$view; \
-	  if [ ! -f $$new ]; then echo "eco: $$new missing; run make eco_views"; status=1; continue; fi; \
+	  old=$(1)/$$view; new=$(2)/$$view; \
+	  for file in $$old $$new; do \
+	    [ -f $$file ] || { echo "$(3): $$file missing; run make $(4)"; status=1; continue 2; }; \
+	  done; \
 	  if cmp -s $$old $$new; then printf '%-28s same\n' $$view; \
 	  elif [ $${view##*.} = gds ]; then printf '%-28s differs\n' $$view; \
 	  else printf '%-28s differs, %s of %s lines\n' $$view \
 	    "$$(diff -a $$old $$new | grep -c '^>')" "$$(wc -l < $$new)"; fi; \
 	done; exit $$status
+endef
+
+eco_views_compare: $(VIEW_FILES)
+	$(call compare_views,$(VIEWS_DIR),$(ECO_VIEWS),eco,eco_views)
 
 # Picture of the changed layout, which runs/layout.png copies
 eco_picture: eco_layout
@@ -403,3 +409,91 @@ eco_picture: eco_layout
 
 # The change, its measurements and its views
 eco: eco_gds eco_except_check eco_measure eco_views
+
+# Spare cells on the 1.1 layout
+# The set is added to the final database of the functional change with every
+# start cell in place. Its own folder then gets the GDS, the measurements and
+# the views as 1.0 and 1.1 do.
+SPARE_LAYOUT = $(SPARE_DIR)/layout
+SPARE_START = $(ECO_LAYOUT)/final.odb
+SPARE_VIEWS = $(SPARE_DIR)/views
+SPARE_CONFIG = signoff/piave_sync_spare_cells.toml
+SPARE_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_LAYOUT) VIEWS_DIR=$(SPARE_VIEWS)
+
+.PHONY: spares spare_layout spare_gds spare_measure spare_views spare_scan_shift spare_four_state \
+  spare_inventory spare_cases spare_views_compare spare_picture spare_plan
+
+# Place the clusters, route their tie nets with the start's wiring held in a
+# session of its own, then join them to the start's wiring
+define spare_stage
+	@mkdir -p $(SPARE_LAYOUT)
+	@echo "layout: $(1)"
+	@LAYOUT_DIR=$(SPARE_LAYOUT) SPARE_START=$(SPARE_START) $(PNR) flow/$(1).tcl > $(SPARE_LAYOUT)/$(2).log 2>&1 || \
+	  { tail -n 30 $(SPARE_LAYOUT)/$(2).log; echo "layout: $(1) failed, see $(SPARE_LAYOUT)/$(2).log"; exit 1; }
+	@grep -E '^(region|cells|fill|ties|distance|spares|held|round|moved|splice|marked|nets|check:|(router|antenna) violations|saved)' \
+	  $(SPARE_LAYOUT)/$(2).log
+endef
+
+$(SPARE_LAYOUT)/20_spare_place.odb: flow/spare_cells.tcl flow/spare_set.tcl $(BACK_END) $(SPARE_START) | layout_tool
+	$(call spare_stage,spare_cells,20_spare_place)
+
+$(SPARE_LAYOUT)/21_spare_route.def: flow/spare_route.tcl flow/spare_set.tcl $(BACK_END) $(SPARE_LAYOUT)/20_spare_place.odb | layout_tool
+	$(call spare_stage,spare_route,21_spare_route)
+
+$(SPARE_LAYOUT)/22_spare_cells.odb: flow/spare_splice.tcl flow/spare_set.tcl $(BACK_END) $(SPARE_LAYOUT)/21_spare_route.def | layout_tool
+	$(call spare_stage,spare_splice,22_spare_cells)
+
+$(SPARE_LAYOUT)/final.odb: flow/final.tcl $(BACK_END) $(SPARE_LAYOUT)/22_spare_cells.odb | layout_tool
+	@echo "layout: final views with the spare cells"
+	@FINAL_FROM=22_spare_cells LAYOUT_DIR=$(SPARE_LAYOUT) $(PNR) flow/final.tcl > $(SPARE_LAYOUT)/23_final.log 2>&1 || \
+	  { tail -n 30 $(SPARE_LAYOUT)/23_final.log; echo "layout: final failed, see $(SPARE_LAYOUT)/23_final.log"; exit 1; }
+	@grep -E '^check:|^(slow|typ|fast) |^(router|antenna) violations|^slew|^final views' $(SPARE_LAYOUT)/23_final.log
+
+spare_layout: $(SPARE_LAYOUT)/final.odb
+
+spare_gds: spare_layout
+	@$(SPARE_LAYOUT_MAKE) layout_gds
+
+spare_measure: spare_layout
+	@$(SPARE_LAYOUT_MAKE) layout_measure
+
+spare_views: spare_gds
+	@$(SPARE_LAYOUT_MAKE) views
+
+spare_scan_shift: spare_layout
+	scripts/scan_shift.sh $(SPARE_LAYOUT)/final.v $(SPARE_LAYOUT)/scan_chains.tsv $(SPARE_DIR)/netsim/scan
+
+spare_four_state: spare_layout
+	scripts/four_state.sh $(SPARE_LAYOUT)/final.v $(SPARE_DIR)/netsim/four_state
+
+# Inventory of the set in the final DEF, against the distance bound
+spare_inventory: spare_layout | layout_tool
+	@echo "spares: inventory of $(SPARE_LAYOUT)/final.def"
+	@SPARE_DEF=$(SPARE_LAYOUT)/final.def $(PNR) scripts/spare_inventory.tcl > $(SPARE_LAYOUT)/spare_inventory.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|type|cluster|inventory|[0-9]+ passed)' $(SPARE_LAYOUT)/spare_inventory.log; \
+	  grep -qE '^[0-9]+ passed' $(SPARE_LAYOUT)/spare_inventory.log || { echo "spares: the inventory stopped early, see $(SPARE_LAYOUT)/spare_inventory.log"; status=1; }; \
+	  exit $$status
+
+# The inventory must fail without one cluster and with a spare wired into
+# the design
+SPARE_CASES = spare_inventory_missing_cluster spare_inventory_connected
+
+spare_cases: spare_layout | layout_tool
+	@passed=0; failed=0; for case in $(SPARE_CASES); do \
+	  echo "spares: case $$case"; \
+	  if PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+spare_views_compare:
+	$(call compare_views,$(ECO_VIEWS),$(SPARE_VIEWS),spares,spare_views)
+
+spare_picture: spare_layout
+	@$(SPARE_LAYOUT_MAKE) layout_final_picture
+
+# Cell use of the 1.1 netlist and the reach of each spare, for the floorplan
+spare_plan: $(ECO_DIR)/synth/piave_sync.v
+	python3 scripts/spare_plan.py $(ECO_DIR)/synth/piave_sync.v $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib flow/spare_set.tcl $(PLATFORM_DIR)/setRC.tcl
+
+# The spare cells, their measurements, views and inventory
+spares: spare_gds spare_measure spare_views spare_inventory spare_cases
