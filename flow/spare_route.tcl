@@ -168,7 +168,7 @@ for {set round 1} {$round <= 30} {incr round} {
       puts $text
       stop_flow "the router stopped with $message"
     }
-    puts "round $round: [llength $names] spares shut in by the held wiring"
+    puts "round $round: cells shut in by the held wiring: [llength $names]"
   } else {
     # A violation left against the held wiring moves the tie net's pin
     # nearest to it
@@ -201,7 +201,7 @@ for {set round 1} {$round <= 30} {incr round} {
     if {[llength $names] == 0} {
       stop_flow "the router left $drc violations that name no net"
     }
-    puts "round $round: [llength $names] spares beside $drc violations against the held wiring"
+    puts "round $round: cells beside violations against the held wiring: [llength $names]"
   }
 
   # Move each to the nearest free spot of its window
