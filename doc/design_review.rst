@@ -418,16 +418,22 @@ of the 1.1 release commit, called the 1.1 release run (:doc:`../runs/release`).
      - Closed. Passes on 1.1, and fails on the 1.0 RTL.
    * - R24
      - Sign-off allows twelve bench runs and release 1.0 uses twelve, so a
-       new run would push out a 1.0 run, and the 1.0 runs would no longer
-       all run on the changed design.
+       new run would push out a 1.0 run. Release 1.1 therefore ran the
+       register's four runs as a second bench, which counts for coverage and
+       mutants but not at ``--release``, and gate simulation of the 1.1
+       netlists ran only the twelve 1.0 runs, so sign-off never simulated the
+       new function on a netlist.
      - minor
-     - The ECO's configuration keeps the twelve 1.0 runs as its bench and
-       runs the register's runs as a second bench of the same top, which
-       counts for coverage and mutants. ``make eco_bench_long`` runs the
-       same four runs in the team's simulator, in ``make signoff``.
-     - sign-off ``bench``, ``coverage`` and ``mutants`` of the ECO
-       configuration, ``make eco_bench_long``
-     - Closed. See :doc:`../runs/eco_field_timeout`.
+     - From release 1.2 the patched bench joins the 1.0 runs ``overrun`` and
+       ``comb_switch`` into ``overrun_comb``, which resets both domains and
+       restarts the source between them, and its twelfth run, ``timeout``,
+       drives the register's cases. The cases of several hundred wraps (0
+       past 520 wraps, the reset value of 314) would take the twelve runs
+       past their 40 s budget and stay in ``make eco_bench_long``. The 1.0
+       bench is unchanged.
+     - sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` of the
+       1.1 and 1.2 configurations, ``make eco_bench_long``
+     - Closed in release 1.2. See :doc:`../runs/spare_cells`.
    * - R25
      - The nine new flops hang on the bank clock, whose leaves carry six to
        eight sinks against the kit's fanout limit of eight, so a flop put on
@@ -462,6 +468,108 @@ of the 1.1 release commit, called the 1.1 release run (:doc:`../runs/release`).
      - Closed. The LEF and both SDCs are the same as 1.0's, and the worst
        port of every interface moved by at most 0.078 ns from 1.0
        (:doc:`integration`, section Taking release 1.1).
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds a set of spare cells to the 1.1 layout. The plan of the set
+(:doc:`floorplan`, section Spare cells) was reviewed alone, against the
+requirements and the kit's Liberty and LEF, before the set's final layout,
+and gave eight findings. The first layout of the set, with 18 clusters and a
+400 um bound, came before the review and is the one that the findings name.
+The results are those of the release 1.2 run (:doc:`../runs/release`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the 1.2 release run
+   * - R28
+     - The bound of 400 um was half the weakest spare's reach of 805 um,
+       measured to the cluster's centre. A spare may stand 100 um from the
+       centre, and with its two loads 400 um to either side of the centre the
+       shortest tree is 850 um, above the reach before any detour.
+     - serious
+     - The bound takes the route factor of 1.5 that the 1.1 change's own
+       wires show, subtracts the spare's offset of 100 um, and assumes the
+       fix's two loads together at the cell it is measured to. Loads apart
+       take a spare buffer. The bound is now 350 um.
+     - ``make spare_plan``, ``make spare_inventory`` (bound and cluster
+       spread)
+     - Closed. Registers within 239.0 um and logic cells within 320.7 um of
+       a cluster, every cell within 47.4 um of its cluster's centre.
+   * - R29
+     - The reach was read at an input slew of 0.64 ns, but a spare fed over
+       a wire at the bound can see the 2.507 ns limit, where the OAI21
+       reaches 715 um, not 805 um.
+     - serious
+     - The tables are read at the limit.
+     - ``make spare_plan``
+     - Closed. The bound of 350 um rests on the 715 um reach.
+   * - R30
+     - The clock gate's reach was taken from data limits. Sign-off holds
+       clock pins to 150 ps of slew at the typical corner, where the spare
+       clock gate reaches two flops over 195 um, and at 400 um their slew is
+       0.28 to 0.32 ns.
+     - serious
+     - A clock reach of 150 um: each cluster's clock gate lies within it of
+       the cluster's flops, and each centre within it of a leaf of the clock
+       tree with room for another sink.
+     - ``make spare_inventory``
+     - Closed. At most 51.2 um from a gate to its flops and 144.4 um from a
+       centre to a leaf with room.
+   * - R31
+     - The first layout routed the tie nets with the router's incremental
+       route on the 1.1 database, which moved the wires of neighbouring
+       nets. Sign-off counted 297 nets rerouted for 162 tie nets, so 135
+       nets of the signed-off 1.1 wiring changed.
+     - serious
+     - The tie nets are routed in a session of their own with every 1.1 net
+       held as special wiring. A spare whose pin the held wiring covers moves
+       within its window, and the stage stops if any 1.1 wire differs from
+       the start. The goal on ``nets_rerouted`` is the number of tie nets.
+     - stage ``22_spare_cells``, sign-off ``frozen`` and ``goals``
+     - Closed. No wire of the 31,539 nets of the 1.1 layout changed.
+   * - R32
+     - The 2% share of about 600 cells was met only with the tie cells,
+       which cannot serve a fix: 18 clusters held 432 spares, 1.49% of the
+       placed cells.
+     - serious
+     - 24 clusters of 24 spares, 576 spares (1.99%), 792 cells with ties.
+     - ``make spare_inventory`` (counts)
+     - Closed.
+   * - R33
+     - The channel holds nearly half of the registers but gets a third of
+       the spare flops, one for every 103 registers against one for every 56
+       in the west.
+     - minor
+     - None to the mix. Every cluster holds the same cells, so a fix script
+       can count on each, and a fix that needs more than two flops takes
+       them from a second cluster within the bound. :doc:`floorplan` states
+       the share.
+     - ``make spare_inventory`` (register distance)
+     - Open by design. Every register lies within 239.0 um of a cluster with
+       spare flops.
+   * - R34
+     - The west region ended at x = 669.12 and the channel began at 699.12,
+       so the cells between them belonged to neither region, and the plan's
+       tables counted cells with two definitions.
+     - minor
+     - Both regions meet at the SRAM halo line, x = 669.12, and every table
+       counts registers and logic cells the same way.
+     - spare stage log
+     - Closed. No register or logic cell lies outside both regions.
+   * - R35
+     - The plan's example fix named an AO22, which the kit lacks.
+     - minor
+     - The fix takes an AOI22 and an inverter, or a 2:1 mux.
+     - :doc:`floorplan`
+     - Closed.
 
 Runs and checks
 ---------------

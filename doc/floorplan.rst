@@ -105,7 +105,9 @@ The final layout holds 28,771 standard cells with 485,054 um\ :sup:`2`,
 22.5% more than the synthesized netlist. Release 1.1 adds 280 cells and
 removes 137 on the same outline, placed in free rows with every 1.0 cell in
 place, which gives 28,914 cells with 486,911 um\ :sup:`2`
-(:doc:`../runs/eco_field_timeout`).
+(:doc:`../runs/eco_field_timeout`). Release 1.2 adds 792 spare and tie cells
+in the same way (section Spare cells), which gives 29,706 cells with
+497,318 um\ :sup:`2`.
 
 Outline
 -------
@@ -513,6 +515,259 @@ belongs to the chip, and the block draws nothing on it.
 In the add3f6a run the router reported no violation, and the antenna check of
 the final layout found none. In the b659780 run sign-off found no open, short
 or antenna violation, and its DRC and LVS decks found no error.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries a set of spare cells, so that a small
+functional fix after this spin can be made in metal alone. The set is added
+to the routed 1.1 layout by its own stages (``flow/spare_cells.tcl``,
+``flow/spare_route.tcl`` and ``flow/spare_splice.tcl``) and is defined in
+``flow/spare_set.tcl``. Each of 24 clusters holds the same 24 spares and the
+9 tie cells that hold their inputs. The figures below come from
+``make spare_plan``, which counts the cell functions of the 1.1 synthesized
+netlist and reads the kit's Liberty, and from the spare stages' logs and
+``make spare_inventory`` in the release 1.2 run.
+
+Cell mix
+~~~~~~~~
+
+The mix follows the 1.1 synthesized netlist, whose 25,794 cells are counted
+by function, with every size of a function folded together. A NAND2 or NOR2
+with one inverted input is served by the plain gate and a spare inverter.
+Every spare has the smallest size. A status flag with its
+register, its set and clear logic and a read-mux bit takes a flop, a NAND2,
+an AOI21, an inverter and a 2:1 mux (or an AOI22 and an inverter), so a
+cluster holds two such fixes.
+
+.. list-table:: Cell mix of one cluster
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+     - Count
+     - Share of the 1.1 netlist
+   * - flip-flop with asynchronous reset and scan
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - 13.3% (3,434 registers)
+   * - clock gate with test enable
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 0.2% (41)
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 3
+     - 12.3%
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 3
+     - 11.1%
+   * - NAND2, NAND2 with one inverted input
+     - ``sg13g2_nand2_1``
+     - 3
+     - 9.3% and 3.9%
+   * - NOR2, NOR2 with one inverted input
+     - ``sg13g2_nor2_1``
+     - 3
+     - 9.8% and 2.8%
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 2
+     - 9.9%
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - 3.7%
+   * - AOI22, the read multiplexer's cell
+     - ``sg13g2_a22oi_1``
+     - 2
+     - 8.9%
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - 7 cells
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 6.1%
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+     - 1.3%
+   * - spares in all
+     -
+     - 24
+     -
+
+Synthesis uses the 2:1 mux only 7 times, but a fix of a read-mux bit or a
+bypass is simplest with one. The flops' clock, data, scan data and scan
+enable, and the clock gate's clock, enable and test enable, are held low,
+which leaves each of them inactive. The flops' active-low reset is held high.
+That gives 61 pins held low and 2 held high per cluster, which take 8
+``sg13g2_tielo`` and 1 ``sg13g2_tiehi`` at the kit's fanout limit of 8. A
+cluster therefore has 33 cells with 433.6 um\ :sup:`2`.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+Two percent of the 28,914 placed cells of release 1.1 is 578 spares, or 24
+clusters of 24, since tie cells cannot serve a fix. The set has 576 spares
+(1.99%) and 216 ties, 792 cells with 10,406 um\ :sup:`2`. The standard cells
+stand in two regions. The west region runs from the core's west edge to the
+SRAM halo (x = 10.08 to 669.12). The channel lies between the south and north
+SRAM rows (y = 344.02 to 835.34), east of the same line. Both regions hold
+about the same cell area per um\ :sup:`2`, so the clusters are shared out by
+the cell area of their registers and logic. A register has 7.2 times the area
+of an average logic cell (69.0 against 9.56 um\ :sup:`2`), so registers weigh
+in as the larger cells that a fix needs. Logic cells here are every cell but
+registers, fill, ties, antenna diodes, clock gates and the clock tree's
+buffers.
+
+.. list-table:: Clusters by region, 1.1 layout
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Logic cells
+     - Their area (um\ :sup:`2`)
+     - Share
+     - Clusters
+   * - west
+     - 1,785
+     - 19,130
+     - 304,407
+     - 65.0% (15.6 clusters)
+     - 16
+   * - channel
+     - 1,649
+     - 5,106
+     - 164,208
+     - 35.0% (8.4 clusters)
+     - 8
+
+Within each region the cluster centres are placed by k-means over the
+registers and logic cells, each weighted by its area, so the centres settle
+where the cell area is densest rather than on a grid. The channel holds 48%
+of the registers and gets 16 of the 48 spare flops, one for every 103
+registers against one for every 56 in the west. A fix there that needs more
+than two flops takes the rest from a second cluster within the distance
+bound.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A spare that serves a fix drives a wire from its cluster to the fix's loads,
+so the bound follows from the longest wire that the weakest spare drives at
+the slow corner within the kit's limits. The slow Liberty limits every output
+to 0.3 pF and every transition to 2.507 ns. The wire takes the platform's
+signal wire resistance of 2.07 ohm/um and its capacitance with the 12% that
+sign-off adds at the slow corner, 0.194 fF/um. The spare's input may carry
+any slew that the limit allows, so the tables are read at 2.507 ns, and two
+loads of 5.3 fF, the largest input pin of the set, stand at the far end.
+
+.. list-table:: Longest wire of each spare at the slow corner, two loads
+   :header-rows: 1
+
+   * - Spare
+     - Wire (um)
+     - Bound by
+   * - ``sg13g2_o21ai_1``
+     - 715
+     - transition
+   * - ``sg13g2_a22oi_1``
+     - 830
+     - transition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``
+     - 835
+     - transition
+   * - ``sg13g2_nor2_1``
+     - 845
+     - transition
+   * - ``sg13g2_xor2_1``
+     - 875
+     - transition
+   * - ``sg13g2_nand2_1``
+     - 1,130
+     - transition
+   * - ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_sdfrbp_1``, ``sg13g2_slgcp_1``
+     - 1,490
+     - capacitance
+
+The OAI21 reaches 715 um. The 250 nets longer than 20 um that the 1.1 change
+routed into this layout ran up to 1.51 times the half perimeter of their pins,
+so a spare's wire is taken as 1.5 times the distance it spans. A spare stands
+within its cluster's window, at most 50 um each way from the centre, so up to
+100 um from it. The bound is therefore 715 / 1.5 - 100 = 377 um, rounded
+down to 350 um: every register lies within 350 um (Manhattan distance) of the
+centre of a cluster that holds spare flops, and every logic cell within
+350 um of some cluster's centre. Every cluster holds flops, so both are
+taken to the nearest cluster. The bound assumes that the fix's two loads lie
+together at the cell that the bound is measured to. Loads further apart take
+a spare buffer.
+
+The clock has a tighter limit. Sign-off holds the slew at every register's
+clock pin to 150 ps at the typical corner, and the spare clock gate drives the
+clock pins of two spare flops over 195 um of clock wire within it. Each
+cluster's clock gate therefore lies within 150 um of its cluster's flops, and
+each cluster's centre within 150 um of a leaf of the clock tree that has fewer
+than 8 sinks, from which a spare flop or the spare clock gate takes its clock.
+
+.. list-table:: Distances in the release 1.2 layout
+   :header-rows: 1
+
+   * - Distance
+     - Largest (um)
+     - Bound (um)
+   * - register to the nearest cluster, 3,434 registers
+     - 239.0
+     - 350
+   * - logic cell to the nearest cluster, 24,236 cells
+     - 320.7
+     - 350
+   * - spare or tie cell to its cluster's centre
+     - 47.4
+     - 100
+   * - clock gate to a spare flop of its cluster
+     - 51.2
+     - 150
+   * - cluster centre to a clock leaf with room, 273 such leaves
+     - 144.4
+     - 150
+
+``make spare_inventory`` measures every distance in the table on the final
+DEF and fails above a bound. The layout keeps the bound without
+``spare_c17`` or ``spare_c19``, but not without ``spare_c18`` at the east end
+of the channel's north half, which a case in ``tests/cases`` shows.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill is taken out of a 100 by 100 um window around each centre, and the
+cluster's cells are legalized into that window with every cell of the 1.1
+layout locked. The router moves the wires of neighbouring nets when it routes
+new ones, and no mark on a net stops it, so the tie nets are routed in a
+session of their own. It reads the placed DEF, turns every routed net of the
+1.1 layout into special wiring, which the router only avoids, and routes the
+216 tie nets alone. Where the held wiring covers a spare's pin, the router
+finds no access point, and that cell moves to the free spot of its window
+nearest the centre. The tie nets' wiring and the spares' places are then
+joined to the start's DEF, the windows are filled again, and the stage stops
+if any wire of the 1.1 layout differs from the start.
+
+Spares in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+Each spare is named ``spare_cNN_FUNCTION_K`` (for example
+``spare_c07_nand2_1``), each tie ``spare_cNN_tielow_K`` or
+``spare_cNN_tiehigh_K``, and each tie net ``spare_cNN_low_K`` or
+``spare_cNN_high_K``. Every spare and tie cell and every tie net is marked
+dont_touch in the database. The spares' outputs are left open, no spare flop
+is on a clock tree or a scan chain, and nothing else of the design connects
+to a spare. The flow's endpoint check allows unclocked registers only where
+they are marked dont_touch, and the functional change's sweep of dead gates
+keeps dont_touch cells.
 
 Figures that rest on the SRAM views
 -----------------------------------

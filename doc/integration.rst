@@ -53,10 +53,93 @@ At the worst port of each interface, the 1.1 timing views moved by at most
 0.078 ns from 1.0's: the hold slack of ``sts_field_lock`` at the slow corner
 fell from 2.419 to 2.341 ns, and no setup slack fell by more than 0.048 ns
 (``reg_wdata[13]``, with 20.6 ns left). The 1.1 views agree with the flat 1.1
-layout within 3 ps at every corner and interface. The pin, supply, routing, clock and reset sections below hold
-for both releases. The figures that name the add3f6a run are those of 1.0;
+layout within 3 ps at every corner and interface. The pin, supply, routing,
+clock and reset sections below hold for every release. The figures that name the add3f6a run are those of 1.0;
 the ones that the change moved are given for 1.1 in
 :doc:`../runs/eco_field_timeout` and :doc:`release_notes`.
+
+Taking release 1.2
+------------------
+
+Release 1.2 adds 24 clusters of spare cells to the release 1.1 layout
+(:doc:`../runs/spare_cells`). The spares have no function, and the block's
+function, ports and registers are those of release 1.1. No port, pin,
+blockage or start cell moved, no wire of 1.1 changed, the clock tree and the
+scan chains are unchanged, and the only new nets are the spares' tie nets.
+``make spares`` builds the 1.2 views under ``build/spare_cells/views``, and
+``make spare_views_compare`` compares each with the 1.1 view of the same
+name.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Against 1.1
+     - What you do
+   * - ``piave_sync.lef``
+     - the same pins, shapes, antenna figures and blockages, with the
+       ``VDD`` and ``VSS`` pins listed first instead of last
+     - nothing, unless your flow compares the file byte for byte
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - the same, byte for byte
+     - nothing
+   * - ``piave_sync.gds``
+     - differs
+     - take it again, for the chip's GDS, DRC and LVS
+   * - ``piave_sync.v``
+     - differs (792 cells and 216 tie nets added)
+     - take it again, for the chip's netlist and LVS
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - differ
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - differ by at most 0.011 ns at the worst port of each interface
+       (setup of ``in_valid`` at the slow corner, 5.537 to 5.526 ns)
+     - take them again, so that the views match the netlist
+
+Spare cells for a metal-only change
+-----------------------------------
+
+A later fix of the block's function can use the spare cells and change only
+the metal and via layers, so that the chip keeps its base masks. The set is
+derived in :doc:`floorplan`. Each cluster holds two scan flops with
+asynchronous reset, a clock gate, AOI21, OAI21, AOI22, NAND2, NOR2, XNOR2,
+XOR2, 2:1 mux, inverter and buffer cells of the smallest size, and its own
+tie cells. Every register and logic cell lies within 350 um of a cluster's
+centre, and every cluster's centre within 150 um of a leaf of the clock tree
+with room for another sink.
+
+You find the spares in the database by name or by their mark. Every spare,
+tie cell and tie net begins with ``spare_`` and its cluster (for example
+``spare_c07_nand2_1`` and its tie net ``spare_c07_low_3``), and every one is
+marked dont_touch. ``build/spare_cells/layout/spare_cells.tsv`` lists each
+cell with its cluster, region and place, and ``make spare_inventory`` prints
+each cluster's centre.
+
+A metal-only change must keep these:
+
+- the base layers: the active, poly, implant and contact layers, which means
+  that every cell, fill cell and tie cell keeps its master, place and
+  orientation, and no cell is added, removed or resized
+- TopMetal2, which belongs to the chip
+- the clock tree's cells and the scan chains, unless the fix itself needs a
+  new clock sink or a chain change, which it then states
+- the dont_touch mark of every spare that the fix does not use
+
+A change may rewire Metal1 to TopMetal1 and Via1 to TopVia1. For each spare
+that it uses, it disconnects the inputs from their tie net (the tie cell keeps
+its other pins), connects the inputs and the output to the fix's nets and
+clears the spare's dont_touch mark. A spare flop takes its clock from a clock
+leaf net of the tree with fewer than 8 sinks, or from the cluster's spare
+clock gate, and its reset and scan enable from a nearby register. It stays
+off the scan chains unless the change splices it in. Only the nets whose pins
+changed are rerouted. The router moves neighbouring wires when it routes, so
+to keep every other wire, route the changed nets as ``flow/spare_route.tcl``
+routes the tie nets, from the DEF with every other net held as special
+wiring, and join them as ``flow/spare_splice.tcl`` does. Its sign-off
+configuration keeps ``base_layers`` and
+``placement`` in ``[frozen]`` with this release's final DEF as the start, so
+that sign-off proves that no base layer changed.
 
 Outline and pins
 ----------------

@@ -11,6 +11,13 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 1.2
+     - 392c619
+     - release 1.1 with 24 clusters of spare cells added to its layout, for
+       metal-only fixes
+     - SIGNOFF PASS for ``signoff/piave_sync.toml``,
+       ``signoff/piave_sync_field_timeout.toml`` and
+       ``signoff/piave_sync_spare_cells.toml``, and with ``--release``
    * - 1.1
      - dc21c3a
      - release 1.0 with the ``FIELD_TIMEOUT`` register, added to the 1.0
@@ -21,6 +28,117 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 1.2
+-----------
+
+Release 1.2 of Piave-SYNC is commit 392c619. It adds a set of spare cells to
+the routed 1.1 layout, so that a small fix after this spin can be made in
+metal alone, and keeps the function, ports and registers of 1.1. The set is
+derived in :doc:`floorplan`, section Spare cells: 24 clusters of 24 spares of
+the smallest size (two scan flops with asynchronous reset, a clock gate,
+AOI21, OAI21, AOI22, NAND2, NOR2, XNOR2, XOR2, 2:1 mux, inverter and buffer)
+with their own tie cells, 792 cells in all, placed where the registers and
+logic are densest. Every register and logic cell lies within 350 um of a
+cluster. :doc:`integration` says which views to take again and how a later
+metal-only change uses the set.
+
+``make spares`` places the clusters in the final 1.1 database with every
+start cell locked, routes their tie nets in a session of their own with every
+1.1 wire held, joins them to the 1.1 layout and writes the final views, the
+GDS, the measurements, the hand-off views and the inventory of the set
+(:doc:`../runs/spare_cells`). No wire of the 1.1 layout changed.
+``signoff/piave_sync_spare_cells.toml`` signs it off with the same locked
+limits, the RTL, bench and synthesized netlist of 1.1, a ``[frozen]`` table
+whose start is the 1.1 layout, and goals on the size of the set.
+
+Release 1.2 also brings the ``FIELD_TIMEOUT`` register's runs into the
+twelve runs of the patched bench (:doc:`design_review`, R24), so sign-off
+simulates the register on the 1.1 and 1.2 netlists and counts its runs at
+``--release``. The 1.0 bench is unchanged.
+
+The release run rebuilt all three releases on a clean clone of commit
+392c619 with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"`` built the 1.0 layout, the ECO and the
+spare cells with their views, ran the project's own scripts on all three and
+the three sign-off runs, and each ended SIGNOFF PASS, with 29 checks passed
+for 1.0 and 30 for each of the others. On the same build,
+``signoff run --release`` ended SIGNOFF PASS with nothing open for each
+configuration, with 30, 31 and 31 checks passed, the record check among
+them.
+
+.. list-table:: Targets of the specification against the release run, release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - core clock at the slow corner (1.08 V, 125 C), 5% OCV
+     - 9.434 ns
+     - setup slack 1.295 ns, hold slack 0.075 ns at the fast corner, in
+       both modes at all three corners
+   * - core clock insertion delay and skew, every corner
+     - 2.7 ns and 0.6 ns
+     - 1.571 ns and 0.318 ns at the slow corner
+   * - mean clock arrival in the common band, port registers
+     - bands per corner, 0.25 ns
+     - 1.412, 0.907 and 0.608 ns, port registers within 0.066 ns
+   * - carrier loop round trip, input port to interpolator output
+     - 8 and 14 cycles
+     - 4 and 6 cycles
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.341 ns
+   * - static IR drop per rail
+     - 3%
+     - 0.029%, at the assumed feed points
+   * - outline
+     - die area 1,854,000 to 1,855,000 um\ :sup:`2`
+     - 1,854,520 um\ :sup:`2`, unchanged
+   * - standard cells
+     - at most 52,000
+     - 25,794 synthesized, 29,706 after layout, 792 of them spares and ties
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean, with no waiver
+   * - coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20 mutants
+     - 99.1% and 99.0% by the twelve runs, 29 of 30 and 19 of 20
+   * - frozen: ports, pins, pin order, outline, placement, netlist, logic,
+       clock tree
+     - unchanged but for the listed spare and tie cells
+     - 0 changes beyond the 792 spare and tie cells
+   * - size of the set (goals from its design)
+     - 792 cells added, 0 removed, resized or moved, at most 216 nets
+       rerouted
+     - 792 added, 0 removed, resized or moved, 216 nets rerouted (the tie
+       nets)
+   * - distance bound of the set
+     - 350 um from every register and logic cell to a cluster, 150 um for
+       the clock
+     - 239.0 um and 320.7 um, clock at most 144.4 um
+
+Power at the typical corner on the workload run is 11.220 mW against 11.217
+mW for 1.1. Leakage is 8.0 uW, of which the 792 spare and tie cells leak
+0.106 uW (1.3%).
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open and unchecked items of 1.1 and 1.0 below hold for 1.2 too, with
+these changes and additions.
+
+- The register's runs now count at ``--release``. The cases of several
+  hundred wraps (0 past 520 wraps and then 511, and the reset value of 314)
+  run only in ``make eco_bench_long``, in the team's simulator, since the
+  sign-off bench allows 40 s for all twelve runs.
+- The spares' output pins are not routed, so nothing shows that each has an
+  access point under the held wiring. A later change may have to move a 1.1
+  wire to reach one, which a metal-only change may do.
+- The distance bound assumes that a fix's loads lie together. Loads apart
+  take a spare buffer.
+- The channel holds 48% of the registers but a third of the spare flops
+  (:doc:`design_review`, R33).
 
 Release 1.1
 -----------

@@ -107,6 +107,19 @@ the step clamp bit 22 of the timing loop, which is 1.0's number 4 moved by the
 new lines, and number 91, the same first-pass flag as in 1.0, for the reasons
 above. 1.0's number 29 is not in this draw.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the 1.1 layout, and its configuration names
+the same patched RTL and bench, so it draws the same mutants. The bench now
+holds the register's run ``timeout`` among its twelve, in place of the 1.0
+runs ``overrun`` and ``comb_switch``, which one run ``overrun_comb`` performs
+in sequence. In the 5d9c9fd run the twelve runs caught 29 of 30 and 19 of 20,
+with the same survivors 5 and 91, and covered 99.1% of lines and 99.0% of
+branches. Both parts of ``overrun_comb`` were seen to catch a mutant of their
+own: number 19 fails the ``overrun`` part and number 1 the ``comb_switch``
+part, after the reset between them.
+
 Other weaknesses
 ----------------
 
@@ -117,5 +130,6 @@ flag in every cycle and is the covering test for that case.
 
 Clearing ``field_lock`` after 314 segments with no field sync is not
 simulated by the twelve runs, because it takes 2.6 million cycles. The run
-``field_timeout`` of ``make bench-long`` covers it on 1.0, and on 1.1 the
-same run is part of the register's second bench.
+``field_timeout`` of ``make bench-long`` covers it on 1.0, and
+``make eco_bench_long`` runs it and ``timeout_off`` (0 past 520 wraps) on the
+patched copy, since neither fits the sign-off bench's 40 s budget.

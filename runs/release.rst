@@ -1,6 +1,66 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+Release 1.2 was rebuilt on a clean clone of commit 392c619 beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"``, which builds the 1.0 layout, the ECO of
+1.1 and the spare cells of 1.2, each to GDS with its views, runs the
+project's own scripts on each, and sign-off with ``signoff/piave_sync.toml``,
+``signoff/piave_sync_field_timeout.toml`` and
+``signoff/piave_sync_spare_cells.toml``. It ended with all three verdicts
+SIGNOFF PASS and every own script passing, in 58 minutes. On the same build,
+``signoff run signoff/NAME.toml --release -j 5 --out
+build/signoff_release_NAME`` then judged the release bars of the three
+configurations side by side. All three ended SIGNOFF PASS with nothing open, with 30, 31
+and 31 checks passed, the record check among them. Each configuration's
+DRC noted that the kit's extra rules were not run, since the release has over
+10,000 cells.
+
+The final DEFs of all three layouts had the same MD5 sums as those built in
+the working tree (``d09770fa`` for 1.0, ``12bed9a4`` for 1.1 and
+``e952a330`` for 1.2), so the figures of :doc:`spare_cells` hold for this
+run. ``--record`` wrote the spare configuration's 14 figures to
+``runs/signoff.csv`` and left the other rows unchanged.
+
+The spare cells' stages and checks in ``make signoff``:
+
+.. code-block:: text
+
+   layout: spare_cells
+   spares: 792 cells added, 216 tie nets to route
+   layout: spare_route
+   moved: 221 moves of 134 spares in 16 rounds
+   layout: spare_splice
+   nets: 0 of 31539 start nets changed, 0 lost, 216 added
+   measurements: 4 passed, 0 failed
+   spares: inventory of build/spare_cells/layout/final.def
+   99 passed, 0 failed
+   cases: 2 passed, 0 failed
+   scan: 27 passed, 0 failed
+   xprop: 13 passed, 0 failed
+   SIGNOFF PASS piave_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS piave_sync_field_timeout: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS piave_sync_spare_cells: 30 passed; not applicable: rebuilt, levels, faults, record
+   spares: 792 cells leak 0.106 uW of 8.008 uW in all (1.32%)
+
+The spare configuration's run in ``make signoff``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  gatesim      24 of 24 items passed, 475 s
+   PASS  ir           2 of 2 items passed, 550 s
+   PASS  mutants      2 of 2 items passed, 592 s
+   PASS  drc          3 of 3 items passed, 950 s
+   PASS  lvs          10 of 10 items passed, 448 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS piave_sync_spare_cells: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Release 1.1 run
 ---------------
 

@@ -132,9 +132,39 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,047,641
+   * - :doc:`spare_cells`, first layout of the set
+     - release 1.1, patched copy
+     - 18 spare clusters on the 1.1 layout to GDS, whole sign-off; 135 wires
+       of 1.1 moved
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,055,447
+   * - :doc:`spare_cells`, 5d9c9fd run
+     - release 1.1, patched copy
+     - 24 spare clusters on the 1.1 layout with its wiring held, to GDS,
+       whole sign-off
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,058,049
+   * - :doc:`release`, release 1.2 run on 392c619
+     - synchronized reset and releases 1.1 and 1.2
+     - whole sign-off of all three and release bars
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,058,049
 
-The ECO rows give the changed layout's figures; the release 1.1 run's figures
-for the 1.0 layout equal those of the release 1.0 run.
+The ECO and spare rows give the changed layout's figures; the release 1.1 and
+1.2 runs' figures for the earlier layouts equal those of the earlier release
+runs.
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
 the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloning` records
@@ -142,4 +172,5 @@ why the clone stage makes no copy. :doc:`reset_crossings` records the
 reset-domain crossings before and after the synchronized configuration
 reset, and :doc:`clock_arrival_target` the trials of the common clock
 arrival band. :doc:`release` records the release runs and their release
-bars, and :doc:`eco_field_timeout` the functional ECO of release 1.1.
+bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
+:doc:`spare_cells` the spare cells of release 1.2.

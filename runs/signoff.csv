@@ -27,3 +27,17 @@ piave_sync_field_timeout,setup_slack_ns,1.29521
 piave_sync_field_timeout,synth_cells,25794
 piave_sync_field_timeout,timed_endpoints,20871
 piave_sync_field_timeout,wire_length_um,1.05967e+06
+piave_sync_spare_cells,bench_cycles_per_sample,2
+piave_sync_spare_cells,cell_area_um2,497318
+piave_sync_spare_cells,core_area_um2,1.80727e+06
+piave_sync_spare_cells,die_area_um2,1.85452e+06
+piave_sync_spare_cells,excepted_endpoints,7464
+piave_sync_spare_cells,exceptions,16
+piave_sync_spare_cells,hold_slack_ns,0.075433
+piave_sync_spare_cells,max_delays_ns,9.4
+piave_sync_spare_cells,period_ns,9.434
+piave_sync_spare_cells,power_mw,11.22
+piave_sync_spare_cells,setup_slack_ns,1.29521
+piave_sync_spare_cells,synth_cells,25794
+piave_sync_spare_cells,timed_endpoints,20871
+piave_sync_spare_cells,wire_length_um,1.06952e+06
