@@ -21,6 +21,17 @@ ECO_CONFIG = signoff/piave_sync_$(ECO).toml
 # Spare cells on the 1.1 layout
 SPARE_DIR = build/spare_cells
 
+# Metal-only change on the 1.2 layout
+# Its patches in eco/MECO apply on top of the 1.1 patches, to a copy of its own
+# under build/eco/MECO/src, so that the 1.0 sources and the 1.1 patches stay as
+# released.
+MECO ?= timeout_status
+MECO_DIR = build/eco/$(MECO)
+MECO_SRC = $(MECO_DIR)/src
+MECO_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/$(MECO)/*.patch))
+MECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(MECO_SRC)/design.json
+MECO_CONFIG = signoff/piave_sync_$(MECO).toml
+
 .DEFAULT_GOAL := all
 
 # Point at the kit and the flow platform before anything else
@@ -184,27 +195,41 @@ ci:
 # These rules belong to the top make alone: the make calls that they start
 # read the copy's design file and build into the ECO's folders.
 ifeq ($(DESIGN_JSON),design.json)
-.PHONY: eco_source eco_synth eco_bench eco_bench_long eco_reset_crossings eco_equiv_synth
+.PHONY: eco_source eco_synth eco_bench eco_bench_long eco_reset_crossings eco_equiv_synth \
+  meco_source meco_synth meco_bench meco_bench_long meco_reset_crossings meco_equiv_synth
 
-# Rebuild the copy when the list of patches changes
-$(ECO_DIR)/patches.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(ECO_PATCHES) | cmp -s - $@ || echo $(ECO_PATCHES) > $@
-
-$(ECO_SRC)/design.json: $(ECO_SOURCES) $(ECO_DIR)/patches.txt
-	@echo "eco: $(ECO) patches into $(ECO_SRC)"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
+# Copy the sources into $(1) and apply the patches $(2) in order, then point
+# the copy's design file into it
+define patch_copy
+	@echo "eco: patches into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl model tb design.json $(1)/
+	@for patch in $(2); do \
 	  echo "eco: apply $$patch"; \
-	  patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; rm -f $@; exit 1; }; \
+	  patch --no-backup-if-mismatch -s -p1 -d $(1) < $$patch || { echo "eco: $$patch does not apply"; rm -f $(1)/design.json; exit 1; }; \
 	done
 	@python3 -c 'import json, sys; \
 	  path = sys.argv[1]; prefix = sys.argv[2] + "/"; design = json.load(open(path)); \
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SRC)
+	  json.dump(design, open(path, "w"), indent=2)' $(1)/design.json $(1)
+endef
+
+# Rebuild a copy when its list of patches changes
+$(ECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_PATCHES) | cmp -s - $@ || echo $(ECO_PATCHES) > $@
+
+$(ECO_SRC)/design.json: $(ECO_SOURCES) $(ECO_DIR)/patches.txt
+	$(call patch_copy,$(ECO_SRC),$(ECO_PATCHES))
+
+$(MECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(MECO_PATCHES) | cmp -s - $@ || echo $(MECO_PATCHES) > $@
+
+$(MECO_SRC)/design.json: $(ECO_SOURCES) $(MECO_PATCHES) $(MECO_DIR)/patches.txt
+	$(call patch_copy,$(MECO_SRC),$(MECO_PATCHES))
 
 eco_source: $(ECO_SRC)/design.json
 
@@ -231,4 +256,25 @@ eco_reset_crossings: eco_synth
 
 eco_equiv_synth: eco_synth
 	@$(ECO_MAKE) equiv_synth SYNTH_DIR=$(ECO_DIR)/synth EQ_SYNTH_DIR=$(ECO_DIR)/eqcheck/synth
+
+# The same for the metal-only change's copy
+meco_source: $(MECO_SRC)/design.json
+
+meco_synth: $(MECO_SRC)/design.json
+	@$(MECO_MAKE) synth SYNTH_DIR=$(MECO_DIR)/synth
+
+$(MECO_DIR)/synth/piave_sync.v: $(MECO_SRC)/design.json tools/synth.tcl constraints/func.sdc
+	@$(MECO_MAKE) synth SYNTH_DIR=$(MECO_DIR)/synth
+
+meco_bench: $(MECO_SRC)/design.json
+	@$(MECO_MAKE) bench BENCH_DIR=$(MECO_DIR)/bench
+
+meco_bench_long: $(MECO_SRC)/design.json
+	@$(MECO_MAKE) bench-long BENCH_DIR=$(MECO_DIR)/bench LONG_RUNS="$(ECO_RUNS)"
+
+meco_reset_crossings: meco_synth
+	@$(MECO_MAKE) reset_crossings SYNTH_DIR=$(MECO_DIR)/synth
+
+meco_equiv_synth: meco_synth
+	@$(MECO_MAKE) equiv_synth SYNTH_DIR=$(MECO_DIR)/synth EQ_SYNTH_DIR=$(MECO_DIR)/eqcheck/synth
 endif
