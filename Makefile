@@ -48,9 +48,9 @@ include tools/netsim.mk
 include flow/stages.mk
 
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
-  eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage
+  eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage meco_signoff meco-signoff-ci
 
-all: synth layout views eco spares
+all: synth layout views eco spares meco
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -92,8 +92,8 @@ EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-# Full sign-off of release 1.0, of the ECO on its layout and of the spare
-# cells on the ECO's layout
+# Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
+# on the ECO's layout and of the metal-only change on the spares' layout
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
@@ -113,6 +113,7 @@ signoff: layout
 	signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory spare_signoff || status=1; \
+	$(MAKE) --no-print-directory meco_signoff || status=1; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -141,6 +142,20 @@ spare_signoff: eco_source
 	$(MAKE) --no-print-directory spare_leakage || status=1; \
 	exit $$status
 
+# The metal-only change has RTL, a bench and a netlist of its own, so it gets
+# the proof, bench and crossing checks as well as the layout's
+meco_signoff: meco_source
+	@status=0; \
+	$(MAKE) --no-print-directory meco || status=1; \
+	$(MAKE) --no-print-directory meco_reset_crossings || status=1; \
+	$(MAKE) --no-print-directory meco_equiv_synth || status=1; \
+	$(MAKE) --no-print-directory meco_bench_long || status=1; \
+	$(MAKE) --no-print-directory meco_views_compare || status=1; \
+	$(MAKE) --no-print-directory meco_scan_shift || status=1; \
+	$(MAKE) --no-print-directory meco_four_state || status=1; \
+	signoff run $(MECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	exit $$status
+
 # Leakage of the spare cells in sign-off's power report
 SPARE_POWER = build/signoff/piave_sync_spare_cells/power/instances.tsv
 
@@ -165,9 +180,13 @@ eco-signoff-ci: eco_source
 spare-signoff-ci: eco_source
 	signoff run $(SPARE_CONFIG) --only lock,design,bench --out build/signoff_spare_ci
 
+# The metal-only change's copy, with its own bench, coverage and mutants
+meco-signoff-ci: meco_source
+	signoff run $(MECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_meco_ci
+
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
+CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains \
   layout_check_test:layout_scan_chains
 

@@ -143,10 +143,11 @@ $(LAYOUT_DIR)/13_antennas.odb: flow/antennas.tcl $(BACK_END) $(LAYOUT_DIR)/12_de
 $(LAYOUT_DIR)/14_fill.odb: flow/fill.tcl $(BACK_END) $(LAYOUT_DIR)/13_antennas.odb | layout_tool
 	$(call late_stage,fill,14_fill)
 
-# In the make calls that the ECO and the spare cells start for their own
-# folders, the final database is theirs alone. A second rule there would add
-# the 1.0 stages to its prerequisites and rebuild the 1.0 flow in that folder.
-ifeq ($(filter $(LAYOUT_DIR),$(ECO_DIR)/layout $(SPARE_DIR)/layout),)
+# In the make calls that the ECO, the spare cells and the metal-only change
+# start for their own folders, the final database is theirs alone. A second
+# rule there would add the 1.0 stages to its prerequisites and rebuild the 1.0
+# flow in that folder.
+ifeq ($(filter $(LAYOUT_DIR),$(ECO_DIR)/layout $(SPARE_DIR)/layout $(MECO_DIR)/layout),)
 $(LAYOUT_DIR)/final.odb: flow/final.tcl $(BACK_END) $(LAYOUT_DIR)/14_fill.odb | layout_tool
 	$(call late_stage,final,15_final)
 endif
@@ -497,3 +498,106 @@ spare_plan: $(ECO_DIR)/synth/piave_sync.v
 
 # The spare cells, their measurements, views and inventory
 spares: spare_gds spare_measure spare_views spare_inventory spare_cases
+
+# Metal-only change on the 1.2 layout
+# The patch in eco/MECO/connections.tsv moves spare pins onto design nets.
+# Only its nets are routed, with every other wire of the 1.2 layout held, and
+# the result is joined to the 1.2 DEF. Its own folder then gets the GDS, the
+# measurements and the views as the releases before it do.
+MECO_LAYOUT = $(MECO_DIR)/layout
+MECO_START = $(SPARE_LAYOUT)/final.def
+MECO_PATCH = eco/$(MECO)/connections.tsv
+MECO_VIEWS = $(MECO_DIR)/views
+MECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(MECO_LAYOUT) VIEWS_DIR=$(MECO_VIEWS)
+
+.PHONY: meco meco_plan meco_layout meco_gds meco_measure meco_views meco_scan_shift meco_four_state \
+  meco_inventory meco_views_compare meco_picture meco_masks meco_paths
+
+define meco_stage
+	@mkdir -p $(MECO_LAYOUT)
+	@echo "layout: $(1)"
+	@LAYOUT_DIR=$(MECO_LAYOUT) METAL_START=$(MECO_START) METAL_PATCH=$(MECO_PATCH) $(3) \
+	  $(PNR) flow/$(1).tcl > $(MECO_LAYOUT)/$(2).log 2>&1 || \
+	  { tail -n 30 $(MECO_LAYOUT)/$(2).log; echo "layout: $(1) failed, see $(MECO_LAYOUT)/$(2).log"; exit 1; }
+	@grep -E '^(patch|net |distance|plan|held|layers|splice|marked|check:|cells|nets|scan|chain|(router|antenna) violations|saved)' \
+	  $(MECO_LAYOUT)/$(2).log
+endef
+
+# The patch's nets, fanouts and spans against the distance bound, before any
+# routing
+meco_plan: $(MECO_START) | layout_tool
+	$(call meco_stage,metal_eco,24_patch_plan,METAL_PLAN_ONLY=1)
+
+$(MECO_LAYOUT)/24_patch_route.def: flow/metal_eco.tcl flow/spare_set.tcl $(BACK_END) $(MECO_PATCH) $(SPARE_LAYOUT)/final.odb | layout_tool
+	$(call meco_stage,metal_eco,24_patch_route)
+
+$(MECO_LAYOUT)/25_timeout_status.odb: flow/metal_eco_splice.tcl flow/spare_set.tcl $(BACK_END) $(MECO_LAYOUT)/24_patch_route.def | layout_tool
+	$(call meco_stage,metal_eco_splice,25_timeout_status)
+
+$(MECO_LAYOUT)/final.odb: flow/final.tcl $(BACK_END) $(MECO_LAYOUT)/25_timeout_status.odb | layout_tool
+	@echo "layout: final views of the metal-only change"
+	@FINAL_FROM=25_timeout_status LAYOUT_DIR=$(MECO_LAYOUT) $(PNR) flow/final.tcl > $(MECO_LAYOUT)/26_final.log 2>&1 || \
+	  { tail -n 30 $(MECO_LAYOUT)/26_final.log; echo "layout: final failed, see $(MECO_LAYOUT)/26_final.log"; exit 1; }
+	@grep -E '^check:|^(slow|typ|fast) |^(router|antenna) violations|^slew|^final views' $(MECO_LAYOUT)/26_final.log
+
+meco_layout: $(MECO_LAYOUT)/final.odb
+
+meco_gds: meco_layout
+	@$(MECO_LAYOUT_MAKE) layout_gds
+
+meco_measure: meco_layout
+	@$(MECO_LAYOUT_MAKE) layout_measure
+
+meco_views: meco_gds
+	@$(MECO_LAYOUT_MAKE) views
+
+meco_scan_shift: meco_layout
+	scripts/scan_shift.sh $(MECO_LAYOUT)/final.v $(MECO_LAYOUT)/scan_chains.tsv $(MECO_DIR)/netsim/scan
+
+meco_four_state: meco_layout
+	scripts/four_state.sh $(MECO_LAYOUT)/final.v $(MECO_DIR)/netsim/four_state
+
+meco_views_compare:
+	$(call compare_views,$(SPARE_VIEWS),$(MECO_VIEWS),meco,meco_views)
+
+meco_picture: meco_layout
+	@$(MECO_LAYOUT_MAKE) layout_final_picture
+
+# The change, its measurements, views, inventory and mask list
+meco: meco_gds meco_measure meco_views meco_inventory meco_masks
+
+# Inventory of the spares that the patch leaves
+meco_inventory: meco_layout | layout_tool
+	@echo "spares: inventory of $(MECO_LAYOUT)/final.def after the patch"
+	@SPARE_DEF=$(MECO_LAYOUT)/final.def SPARE_PATCH=$(MECO_PATCH) $(PNR) scripts/spare_inventory.tcl > $(MECO_LAYOUT)/spare_inventory.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|type|cluster|inventory|used|remain|access|[0-9]+ passed)' $(MECO_LAYOUT)/spare_inventory.log; \
+	  grep -qE '^[0-9]+ passed' $(MECO_LAYOUT)/spare_inventory.log || { echo "spares: the inventory stopped early, see $(MECO_LAYOUT)/spare_inventory.log"; status=1; }; \
+	  exit $$status
+
+# Mask layers that differ between the 1.2 and 1.3 GDS, which must agree with
+# the frozen layers of the configuration
+meco_masks: $(MECO_LAYOUT)/final.gds $(SPARE_LAYOUT)/final.gds
+	@echo "masks: per-layer comparison of $(MECO_LAYOUT)/final.gds with $(SPARE_LAYOUT)/final.gds"
+	@$(KLAYOUT) -zz -r scripts/mask_layers.py -rd old_gds=$(SPARE_LAYOUT)/final.gds -rd new_gds=$(MECO_LAYOUT)/final.gds \
+	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out_file=$(MECO_LAYOUT)/mask_layers.tsv > $(MECO_LAYOUT)/mask_layers.log 2>&1 || \
+	  { tail -n 20 $(MECO_LAYOUT)/mask_layers.log; echo "masks: comparison failed, see $(MECO_LAYOUT)/mask_layers.log"; exit 1; }
+	@grep -E '^(masks|ERROR)' $(MECO_LAYOUT)/mask_layers.log
+	@python3 scripts/mask_check.py $(MECO_LAYOUT)/mask_layers.tsv $(MECO_CONFIG)
+	@echo "masks: case mask_list_frozen_metal"
+	@bash tests/cases/mask_list_frozen_metal.sh
+
+# Worst paths into the registers that the patch touches, on 1.2 and on 1.3, in
+# functional mode and at the scan inputs in shift mode
+MECO_REGISTERS = eco/$(MECO)/registers.txt
+
+meco_paths: meco_layout | layout_tool
+	@status=0; for entry in before:$(SPARE_LAYOUT) after:$(MECO_LAYOUT); do \
+	  side=$${entry%%:*}; layout=$${entry#*:}; \
+	  for mode in func:D shift:SCD; do \
+	    sdc=$${mode%%:*}; pin=$${mode#*:}; \
+	    echo "meco: paths into $$pin of the touched registers $$side the change, $$layout/final.odb, $$sdc mode"; \
+	    LAYOUT_DIR=$$layout SDC_FUNC=constraints/$$sdc.sdc PATHS_PIN=$$pin PATHS_REPORT=$(MECO_LAYOUT)/paths_$${side}_$$sdc.rpt \
+	      ECO_REGISTERS=$(MECO_REGISTERS) $(PNR) scripts/eco_paths.tcl > $(MECO_LAYOUT)/paths_$${side}_$$sdc.log 2>&1 || status=1; \
+	    grep -E '^(slow|fast|ERROR)' $(MECO_LAYOUT)/paths_$${side}_$$sdc.log; \
+	  done; \
+	done; exit $$status

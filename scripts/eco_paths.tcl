@@ -26,6 +26,7 @@ read_spef $spef
 puts "paths: $database with $spef"
 
 # Collect the data pins of the listed registers
+# PATHS_PIN names another input, such as SCD for the scan paths of shift mode.
 set patterns {}
 set listed [open $register_file r]
 while {[gets $listed line] >= 0} {
@@ -35,16 +36,17 @@ while {[gets $listed line] >= 0} {
   }
 }
 close $listed
+set data_pin [expr {[info exists ::env(PATHS_PIN)] ? $::env(PATHS_PIN) : "D"}]
 set pins {}
 set names {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst findITerm D] eq "NULL"} {
+  if {[$inst findITerm $data_pin] eq "NULL"} {
     continue
   }
   set name [string map {\\[ [ \\] ]} [$inst getName]]
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
-      lappend pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == D"]
+      lappend pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == $data_pin"]
       lappend names $name
       break
     }
