@@ -467,17 +467,21 @@ spare_scan_shift: spare_layout
 spare_four_state: spare_layout
 	scripts/four_state.sh $(SPARE_LAYOUT)/final.v $(SPARE_DIR)/netsim/four_state
 
-# Inventory of the set in the final DEF, against the distance bound
+# Inventory of the set in the final DEF, against the distance bound, with the
+# access to each spare pin under the held wiring in final_spare_access.tsv.
+# SPARE_PATCH names a patch list whose spares are taken as used.
 spare_inventory: spare_layout | layout_tool
 	@echo "spares: inventory of $(SPARE_LAYOUT)/final.def"
-	@SPARE_DEF=$(SPARE_LAYOUT)/final.def $(PNR) scripts/spare_inventory.tcl > $(SPARE_LAYOUT)/spare_inventory.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|ERROR|type|cluster|inventory|[0-9]+ passed)' $(SPARE_LAYOUT)/spare_inventory.log; \
+	@SPARE_DEF=$(SPARE_LAYOUT)/final.def SPARE_PATCH=$(SPARE_PATCH) $(PNR) scripts/spare_inventory.tcl > $(SPARE_LAYOUT)/spare_inventory.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|type|cluster|inventory|used|remain|access|[0-9]+ passed)' $(SPARE_LAYOUT)/spare_inventory.log; \
 	  grep -qE '^[0-9]+ passed' $(SPARE_LAYOUT)/spare_inventory.log || { echo "spares: the inventory stopped early, see $(SPARE_LAYOUT)/spare_inventory.log"; status=1; }; \
 	  exit $$status
 
-# The inventory must fail without one cluster and with a spare wired into
-# the design
-SPARE_CASES = spare_inventory_missing_cluster spare_inventory_connected
+# The inventory must fail without one cluster, with a spare wired into the
+# design, with a used spare's pin shut in and with a patch list that omits a
+# used spare
+SPARE_CASES = spare_inventory_missing_cluster spare_inventory_connected spare_inventory_shut_in \
+  spare_inventory_patch_omits
 
 spare_cases: spare_layout | layout_tool
 	@passed=0; failed=0; for case in $(SPARE_CASES); do \
@@ -598,6 +602,6 @@ meco_paths: meco_layout | layout_tool
 	    echo "meco: paths into $$pin of the touched registers $$side the change, $$layout/final.odb, $$sdc mode"; \
 	    LAYOUT_DIR=$$layout SDC_FUNC=constraints/$$sdc.sdc PATHS_PIN=$$pin PATHS_REPORT=$(MECO_LAYOUT)/paths_$${side}_$$sdc.rpt \
 	      ECO_REGISTERS=$(MECO_REGISTERS) $(PNR) scripts/eco_paths.tcl > $(MECO_LAYOUT)/paths_$${side}_$$sdc.log 2>&1 || status=1; \
-	    grep -E '^(slow|fast|ERROR)' $(MECO_LAYOUT)/paths_$${side}_$$sdc.log; \
+	    grep -E '^(pin|slow|fast|ERROR)' $(MECO_LAYOUT)/paths_$${side}_$$sdc.log; \
 	  done; \
 	done; exit $$status

@@ -64,13 +64,29 @@ foreach name [lsort $names] {
 # Report the worst setup path at the slow corner and hold path at the fast one
 set report [open $report_path w]
 foreach {check corner} {max slow min fast} {
-  set paths [find_timing_paths -to $pins -path_delay $check -corner $corner -group_path_count 1]
-  if {[llength $paths] == 0} {
+  # Take the worst over the pins one by one, since one search over all of
+  # them returns each path group's path in no order of slack
+  set path ""
+  set kind [expr {$check eq "max" ? "setup" : "hold"}]
+  foreach pin $pins {
+    set pin_path ""
+    foreach candidate [find_timing_paths -to $pin -path_delay $check -corner $corner -group_path_count 1] {
+      if {$pin_path eq "" || [get_property $candidate slack] < [get_property $pin_path slack]} {
+        set pin_path $candidate
+      }
+    }
+    if {$pin_path eq ""} {
+      continue
+    }
+    puts [format "pin %s %s %s: slack %.3f ns" $corner $kind [get_full_name $pin] [get_property $pin_path slack]]
+    if {$path eq "" || [get_property $pin_path slack] < [get_property $path slack]} {
+      set path $pin_path
+    }
+  }
+  if {$path eq ""} {
     puts "ERROR: no $check path at the $corner corner"
     exit 1
   }
-  set path [lindex $paths 0]
-  set kind [expr {$check eq "max" ? "setup" : "hold"}]
   puts [format "%s %s: slack %.3f ns, %s to %s" $corner $kind [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   with_output_to_variable text { report_checks -to $pins -path_delay $check -corner $corner -format full_clock_expanded -digits 3 }

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/spare_set.tcl
 set def_file [expr {[info exists ::env(SPARE_DEF)] ? $::env(SPARE_DEF) : "$layout_dir/final.def"}]
+set patch_file [expr {[info exists ::env(SPARE_PATCH)] ? $::env(SPARE_PATCH) : ""}]
 set passed 0
 set failed 0
 
@@ -21,17 +22,42 @@ proc finish {} {
   exit [expr {$::failed ? 1 : 0}]
 }
 
-# Read the layout
-if {![file exists $def_file]} {
-  puts "ERROR: $def_file not found"
-  exit 1
+proc listed {items {limit 6}} {
+  set text [join [lrange $items 0 [expr {$limit - 1}]] ", "]
+  if {[llength $items] > $limit} {
+    append text " and [expr {[llength $items] - $limit}] more"
+  }
+  return $text
 }
+
+# Read the layout
+foreach path [list $def_file $patch_file] {
+  if {$path ne "" && ![file exists $path]} {
+    puts "ERROR: $path not found"
+    exit 1
+  }
+}
+set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $def_file
 set block [ord::get_db_block]
 puts "inventory: $def_file"
+
+# Read the spare pins that the patch moves
+set used [dict create]
+if {$patch_file ne ""} {
+  set patch [open $patch_file r]
+  while {[gets $patch line] >= 0} {
+    lassign [split $line "\t"] instance pin net
+    if {[string match "${spare_prefix}*" $instance]} {
+      dict lappend used $instance [list $pin $net]
+    }
+  }
+  close $patch
+  puts "inventory: $patch_file uses [dict size $used] spares"
+}
 
 # Collect the spares and ties by cluster
 set spare_masters {}
@@ -61,28 +87,90 @@ foreach {region count} $spare_region_clusters {
 }
 puts "inventory: [llength $clusters] clusters found"
 
-# Count the cells by type
-array set type_count {}
-foreach cluster $clusters {
-  foreach inst $members($cluster) {
-    incr type_count([[$inst getMaster] getName])
+# List the used spares and check their pins against the patch
+if {$patch_file ne ""} {
+  set absent {}
+  set differing {}
+  set rows 0
+  foreach name [lsort [dict keys $used]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend absent $name
+      continue
+    }
+    regexp "^(${spare_prefix}c\\d+)_" $name -> cluster
+    puts "used $name: $cluster [[$inst getMaster] getName]"
+    foreach row [dict get $used $name] {
+      lassign $row pin net_name
+      incr rows
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"
+          || [string map {\\ ""} [[$iterm getNet] getName]] ne $net_name} {
+        lappend differing "$name/$pin"
+      }
+    }
   }
-}
-foreach master [lsort [array names type_count]] {
-  puts [format "type %-18s %5d" $master $type_count($master)]
+  judge [expr {[llength $absent] == 0}] \
+    "the layout holds the [dict size $used] spares that the patch uses ([llength $absent] absent[expr {[llength $absent] ? ": [listed $absent]" : ""}])"
+  judge [expr {[llength $differing] == 0}] \
+    "the used spares carry the $rows connections of the patch ([llength $differing] differ[expr {[llength $differing] ? ": [listed $differing]" : ""}])"
 }
 
 proc manhattan {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [$::block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [$::block dbuToMicrons [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {point insts} {
+  set best Inf
+  foreach inst $insts {
+    set best [expr {min($best, [manhattan $point [centre_of $inst]])}]
+  }
+  return $best
+}
+
+# Trace a clock net up to its port, or to the clock gate that drives it
+proc clock_source {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return unknown
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return gate
+    }
+    set input [$inst getFirstInput]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return unknown
+    }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
 # Find the leaves of the clock tree with room for another sink
+# A leaf counts only where every sink is a register clock pin. A net that
+# also feeds clock gates or tree buffers sits a level up the tree, and a spare
+# flop on it would clock early. The 1.2 count took any net with one register
+# clock pin among its sinks, and is kept beside the new one for comparison.
 set leaf_drivers {}
+set old_leaf_drivers {}
+set leaves_by_source [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} {
     continue
   }
   set driver [$net getFirstOutput]
+  set sinks [expr {[$net getITermCount] - 1}]
   set clock_pins 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
@@ -90,37 +178,51 @@ foreach net [$block getNets] {
       incr clock_pins
     }
   }
-  if {$driver ne "NULL" && $clock_pins > 0 && [$net getITermCount] - 1 < $clock_fanout_limit} {
+  if {$driver eq "NULL" || $clock_pins == 0 || $sinks >= $clock_fanout_limit} {
+    continue
+  }
+  lappend old_leaf_drivers [$driver getInst]
+  if {$clock_pins == $sinks} {
     lappend leaf_drivers [$driver getInst]
+    dict lappend leaves_by_source [clock_source $net] [$driver getInst]
   }
 }
-puts "inventory: [llength $leaf_drivers] clock leaves with fewer than $clock_fanout_limit sinks"
+puts "inventory: [llength $leaf_drivers] clock leaves with fewer than $clock_fanout_limit sinks, all register clock pins\
+  ([llength $old_leaf_drivers] by the 1.2 count)"
+puts "inventory: leaves with room by source:[join [lmap source [lsort [dict keys $leaves_by_source]] {
+  format " %d %s" [llength [dict get $leaves_by_source $source]] [expr {$source eq "gate" ? "behind a clock gate" : "on $source"}]
+}] ,]"
 
 # Check each cluster's mix, its ties and their connections
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [$::block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]] \
-       [$::block dbuToMicrons [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set flop_centres {}
-set all_centres {}
 set total 0
+set centres [dict create]
 foreach cluster $clusters {
   array unset found
+  array unset used_count
   set ties {}
   set spares {}
   foreach inst $members($cluster) {
     set master [[$inst getMaster] getName]
-    incr found($master)
     if {$master eq $spare_tie_low || $master eq $spare_tie_high} {
       lappend ties $inst
+      incr found($master)
     } else {
       lappend spares $inst
+      if {[dict exists $used [$inst getName]]} {
+        incr used_count($master)
+      } else {
+        incr found($master)
+      }
     }
   }
+  set spares_of($cluster) $spares
+
+  # Compare the spares left with the stated mix less the used ones
   set mix_ok 1
   foreach {master count} $spare_cluster_cells {
-    if {![info exists found($master)] || $found($master) != $count} {
+    set wanted [expr {$count - ([info exists used_count($master)] ? $used_count($master) : 0)}]
+    set have [expr {[info exists found($master)] ? $found($master) : 0}]
+    if {$have != $wanted} {
       set mix_ok 0
     }
   }
@@ -129,11 +231,19 @@ foreach cluster $clusters {
       set mix_ok 0
     }
   }
+  set used_in($cluster) 0
+  foreach master [array names used_count] {
+    incr used_in($cluster) $used_count($master)
+  }
 
   # Every spare input sits on a tie net of its own cluster, every output is
   # open, and each tie net joins only its tie and spares of the cluster
+  # The spares that the patch uses are taken as part of the design.
   set wiring_faults {}
   foreach inst $spares {
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
@@ -164,7 +274,10 @@ foreach cluster $clusters {
     set output [$tie getFirstOutput]
     set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     if {$net eq "NULL"} {
-      lappend wiring_faults "[$tie getName] drives nothing"
+      # A patch may leave a tie with no load, and the change can drop its net
+      if {$used_in($cluster) == 0} {
+        lappend wiring_faults "[$tie getName] drives nothing"
+      }
       continue
     }
     set loads 0
@@ -188,23 +301,20 @@ foreach cluster $clusters {
   # Take the mean place of the spares as the cluster's centre
   set sum_x 0.0
   set sum_y 0.0
-  set has_flop 0
   foreach inst $spares {
     lassign [centre_of $inst] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    if {[string match $scan_flop_sizes [[$inst getMaster] getName]]} {
-      set has_flop 1
-    }
   }
   set centre [list [expr {$sum_x / max(1, [llength $spares])}] [expr {$sum_y / max(1, [llength $spares])}]]
-  lappend all_centres $centre
-  if {$has_flop} {
-    lappend flop_centres $centre
-  }
+  dict set centres $cluster $centre
   incr total [llength $members($cluster)]
   puts [format "cluster %s: centre %.1f %.1f, %d spares, %d ties" $cluster {*}$centre [llength $spares] [llength $ties]]
-  judge $mix_ok "$cluster holds the stated mix of spares and ties"
+  if {$used_in($cluster)} {
+    judge $mix_ok "$cluster holds the stated mix of spares and ties, less $used_in($cluster) used by the patch"
+  } else {
+    judge $mix_ok "$cluster holds the stated mix of spares and ties"
+  }
   set spread 0.0
   foreach inst $members($cluster) {
     set spread [expr {max($spread, [manhattan [centre_of $inst] $centre])}]
@@ -225,13 +335,11 @@ foreach cluster $clusters {
       }
     }
   }
-  set leaf_distance Inf
-  foreach driver $leaf_drivers {
-    set leaf_distance [expr {min($leaf_distance, [manhattan [centre_of $driver] $centre])}]
-  }
+  set leaf_distance [nearest $centre $leaf_drivers]
+  set old_leaf_distance [nearest $centre $old_leaf_drivers]
   judge [expr {[llength $gates] > 0 && $gate_distance <= $spare_clock_reach && $leaf_distance <= $spare_clock_reach}] \
-    [format "%s clock gate within %.1f um of its flops, a clock leaf with room %.1f um from its centre (limit %.1f um)" \
-      $cluster $gate_distance $leaf_distance $spare_clock_reach]
+    [format "%s clock gate within %.1f um of its flops, a clock leaf with room %.1f um from its centre (limit %.1f um, %.1f um by the 1.2 count)" \
+      $cluster $gate_distance $leaf_distance $spare_clock_reach $old_leaf_distance]
   foreach fault [lrange $wiring_faults 0 4] {
     puts "  $fault"
   }
@@ -240,16 +348,270 @@ foreach cluster $clusters {
 judge [expr {[llength $clusters] == $expected_clusters}] "[llength $clusters] clusters, $expected_clusters stated"
 puts "inventory: $total spares and ties"
 
-# Measure the distances from the design's cells to the clusters
+# Give the reach to the leaves of each source
+foreach source [lsort [dict keys $leaves_by_source]] {
+  if {$source eq "gate"} {
+    continue
+  }
+  set worst 0.0
+  set worst_cluster ""
+  foreach cluster $clusters {
+    set distance [nearest [dict get $centres $cluster] [dict get $leaves_by_source $source]]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cluster $cluster
+    }
+  }
+  puts [format "inventory: the nearest leaf with room on %s and no clock gate above it lies up to %.1f um from a cluster centre (%s)" \
+    $source $worst $worst_cluster]
+}
+
+# Probe the spare pins with the layout's wiring held
+# pin_access judges each cell pattern alone, blind to wires and obstructions,
+# and the router looks for a way into a pin only when it routes a net there.
+# So every routed net is held as special wiring, as the tie-net route holds
+# it, and the nets on spare pins are routed anew: the tie nets, the patch's
+# nets and one net per cluster that joins its open spare pins. A pin that the
+# router then names as shut in has no access point under the held wiring.
+set spare_pins [dict create]
+set open_spare_pins [dict create]
+set rerouted [dict create]
+set probe_faults {}
+foreach cluster $clusters {
+  set open_pins {}
+  foreach inst $spares_of($cluster) {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      dict set spare_pins $iterm 1
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open_pins $iterm
+        dict set open_spare_pins $iterm 1
+      } else {
+        dict set rerouted [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  if {[llength $open_pins] == 1} {
+    lappend probe_faults "[[[lindex $open_pins 0] getInst] getName]/[[[lindex $open_pins 0] getMTerm] getName] is the only open pin of $cluster"
+  }
+  if {[llength $open_pins] > 1} {
+    set probe [odb::dbNet_create $block access_probe_$cluster]
+    foreach iterm $open_pins {
+      $iterm connect $probe
+    }
+  }
+}
+
+# Hold every other routed net as special wiring
+set held 0
+set shapes 0
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  if {[string match "${spare_prefix}*" [$net getName]] || [dict exists $rerouted [$net getName]]} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr shapes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "access: held $held nets as $shapes special shapes, [dict size $rerouted] nets on spare pins to route anew"
+
+# Route until no pin is named, taking each named pin off its net
+# The router names about twenty pins a call, so this takes a few rounds.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set shut_in [dict create]
+set other_shut_in {}
+set probed 0
+for {set round 1} {!$probed} {incr round} {
+  global_route
+  with_output_to_variable text {
+    set route_failed [catch {detailed_route -verbose 0 -skip_antennas} message]
+  }
+  if {!$route_failed} {
+    set probed 1
+    break
+  }
+  set named [regexp -all -inline {No access point for (\S+)/(\S+) \(} $text]
+  if {![string match "DRT-0073*" $message] || [llength $named] == 0} {
+    puts $text
+    lappend probe_faults "the router stopped with $message"
+    break
+  }
+  set taken_off 0
+  foreach {match inst_name pin_name} $named {
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $spare_pins $iterm]} {
+      dict set shut_in $iterm 1
+    } else {
+      lappend other_shut_in "$inst_name/$pin_name"
+    }
+    $iterm disconnect
+    incr taken_off
+  }
+  puts "access: round $round, shut in: $taken_off"
+  if {$taken_off == 0} {
+    lappend probe_faults "the router names pins that are off their nets or not in the layout"
+    break
+  }
+}
+foreach fault $probe_faults {
+  puts "  $fault"
+}
+judge [expr {$probed && [llength $probe_faults] == 0}] \
+  "the router judged all [dict size $spare_pins] spare pins under the held wiring"
+if {[llength $other_shut_in] > 0} {
+  set other_shut_in [lsort -unique $other_shut_in]
+  puts "access: design pins on the rerouted nets shut in too: [llength $other_shut_in] ([listed $other_shut_in])"
+}
+
+# Write every spare pin and its access
+set access_file [file rootname $def_file]_spare_access.tsv
+set access [open $access_file w]
+puts $access "cluster\tinstance\ttype\tpin\tdirection\tuse\taccess"
+set reachable [dict create]
+foreach cluster $clusters {
+  foreach inst $spares_of($cluster) {
+    set reached 1
+    foreach iterm [$inst getITerms] {
+      if {![dict exists $spare_pins $iterm]} {
+        continue
+      }
+      set none [dict exists $shut_in $iterm]
+      set reached [expr {$reached && !$none}]
+      puts $access [join [list $cluster [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [expr {[$iterm isOutputSignal] ? "output" : "input"}] \
+        [expr {[dict exists $used [$inst getName]] ? "used" : "spare"}] \
+        [expr {$none ? "none" : "found"}]] "\t"]
+    }
+    dict set reachable $inst [expr {$reached && $probed}]
+  }
+}
+close $access
+
+# Report the reachable spares of each cluster
+set type_left [dict create]
+set type_reachable [dict create]
+set reachable_total 0
+set left_total 0
+foreach cluster $clusters {
+  set left 0
+  set reached 0
+  set pins {}
+  foreach inst $spares_of($cluster) {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $shut_in $iterm]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    incr left
+    dict incr type_left "$cluster $master"
+    dict incr type_left $master
+    if {[dict get $reachable $inst]} {
+      incr reached
+      dict incr type_reachable "$cluster $master"
+      dict incr type_reachable $master
+    }
+  }
+  incr left_total $left
+  incr reachable_total $reached
+  puts "access $cluster: $reached of $left spares reachable[expr {[llength $pins] ? ", shut in: [listed $pins]" : ""}]"
+  foreach master $spare_masters {
+    if {![dict exists $type_reachable "$cluster $master"]} {
+      puts "access $cluster: no reachable $master[expr {[dict exists $type_left "$cluster $master"] ? "" : ", none left"}]"
+    }
+  }
+}
+puts "access: $reachable_total of $left_total spares reachable, [dict size $shut_in] of [dict size $spare_pins] spare pins shut in"
+puts "access: pins written to $access_file"
+
+# Judge the used spares on the pins that they connect
+if {[dict size $used] > 0} {
+  set used_pins {}
+  set used_open_pins {}
+  foreach iterm [dict keys $shut_in] {
+    if {[dict exists $used [[$iterm getInst] getName]]} {
+      if {[dict exists $open_spare_pins $iterm]} {
+        lappend used_open_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        lappend used_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $used_open_pins] > 0} {
+    puts "access: open pins of the used spares shut in: [listed $used_open_pins]"
+  }
+  judge [expr {$probed && [llength $used_pins] == 0}] \
+    "every connected pin of the [dict size $used] used spares has an access point under the held wiring ([llength $used_pins] shut in[expr {[llength $used_pins] ? ": [listed $used_pins]" : ""}])"
+}
+
+# Count the cells by type
+array set type_count {}
+foreach cluster $clusters {
+  foreach inst $members($cluster) {
+    incr type_count([[$inst getMaster] getName])
+  }
+}
+foreach master [lsort [array names type_count]] {
+  if {[lsearch -exact $spare_masters $master] < 0} {
+    puts [format "type %-18s %5d" $master $type_count($master)]
+    continue
+  }
+  puts [format "type %-18s %5d, %5d left, %5d reachable" $master $type_count($master) \
+    [expr {[dict exists $type_left $master] ? [dict get $type_left $master] : 0}] \
+    [expr {[dict exists $type_reachable $master] ? [dict get $type_reachable $master] : 0}]]
+}
+
+# Give what the patch leaves in each cluster
+if {$patch_file ne ""} {
+  foreach cluster $clusters {
+    set short {}
+    foreach {master count} $spare_cluster_cells {
+      set left [expr {[dict exists $type_left "$cluster $master"] ? [dict get $type_left "$cluster $master"] : 0}]
+      if {$left != $count} {
+        lappend short "$master $left of $count"
+      }
+    }
+    set left [expr {[llength $spares_of($cluster)] - $used_in($cluster)}]
+    puts "remaining $cluster: $left of [llength $spares_of($cluster)] spares[expr {[llength $short] ? " ([join $short {, }])" : ""}]"
+  }
+}
+
+# Order the clusters by distance from each register and logic cell
 # Registers are the scan flops outside the set. Logic is every other cell
 # but fill, ties, diodes, clock gates and the clock tree's buffers.
-proc nearest {point centres} {
-  set best Inf
-  foreach centre $centres {
-    set best [expr {min($best, [manhattan $point $centre])}]
-  }
-  return $best
-}
 proc drives_clock {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -258,38 +620,79 @@ proc drives_clock {inst} {
   }
   return 0
 }
-set register_worst 0.0
-set register_name ""
-set register_count 0
-set logic_worst 0.0
-set logic_name ""
-set logic_count 0
+proc cluster_order {inst} {
+  set point [centre_of $inst]
+  set order [lsort -real -index 0 [lmap {cluster centre} $::centres {list [manhattan $point $centre] $cluster}]]
+  list [$inst getName] [concat {*}$order]
+}
+set registers {}
+set logic {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "${spare_prefix}*" [$inst getName]] || [[$inst getMaster] isBlock]} {
     continue
   }
   if {[string match $scan_flop_sizes $master]} {
-    set d [nearest [centre_of $inst] $flop_centres]
-    incr register_count
-    if {$d > $register_worst} {
-      set register_worst $d
-      set register_name [$inst getName]
-    }
+    lappend registers {*}[cluster_order $inst]
   } elseif {[lsearch -exact $fill_cells $master] < 0 && $master ne $antenna_diode && ![string match sg13g2_tie* $master]
             && ![string match sg13g2_*lgcp* $master] && ![drives_clock $inst]} {
-    set d [nearest [centre_of $inst] $all_centres]
-    incr logic_count
-    if {$d > $logic_worst} {
-      set logic_worst $d
-      set logic_name [$inst getName]
-    }
+    lappend logic {*}[cluster_order $inst]
   }
 }
-judge [expr {$register_count > 0 && $register_worst <= $spare_distance_bound}] \
-  [format "%d registers within %.1f um of a cluster with spare flops (worst %.1f um, %s)" \
-    $register_count $spare_distance_bound $register_worst $register_name]
-judge [expr {$logic_count > 0 && $logic_worst <= $spare_distance_bound}] \
-  [format "%d logic cells within %.1f um of a cluster (worst %.1f um, %s)" \
-    $logic_count $spare_distance_bound $logic_worst $logic_name]
+
+# Take the worst distance from the cells to the nearest serving cluster
+proc worst_distance {cells serving} {
+  set worst 0.0
+  set worst_name ""
+  foreach {name order} $cells {
+    set distance Inf
+    foreach {candidate cluster} $order {
+      if {[lsearch -exact $serving $cluster] >= 0} {
+        set distance $candidate
+        break
+      }
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name $name
+    }
+  }
+  list $worst $worst_name
+}
+
+# Hold each spare type to the distance bound
+# Flops and clock gates serve registers, the gates serve logic. A cluster
+# serves a type while the patch leaves one of it, and the reach to a
+# reachable one is given beside it.
+foreach master $spare_masters {
+  if {[string match $scan_flop_sizes $master] || [string match sg13g2_*lgcp* $master]} {
+    set cells $registers
+    set kind registers
+    set one register
+  } else {
+    set cells $logic
+    set kind "logic cells"
+    set one "logic cell"
+  }
+  set serving {}
+  set lacking {}
+  set reaching {}
+  foreach cluster $clusters {
+    if {[dict exists $type_left "$cluster $master"]} {
+      lappend serving $cluster
+    } else {
+      lappend lacking $cluster
+    }
+    if {[dict exists $type_reachable "$cluster $master"]} {
+      lappend reaching $cluster
+    }
+  }
+  lassign [worst_distance $cells $serving] worst worst_name
+  judge [expr {[llength $cells] > 0 && $worst <= $spare_distance_bound}] \
+    [format "%d %s within %.1f um of a cluster holding %s (worst %.1f um, %s%s)" \
+      [expr {[llength $cells] / 2}] $kind $spare_distance_bound $master $worst $worst_name \
+      [expr {[llength $lacking] ? "; none left in [join $lacking {, }]" : ""}]]
+  lassign [worst_distance $cells $reaching] worst worst_name
+  puts [format "access %s: every %s within %.1f um of a cluster with one reachable (%s)" $master $one $worst $worst_name]
+}
 finish
