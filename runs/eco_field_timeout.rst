@@ -123,13 +123,20 @@ extracted, at the slow corner for setup and at the fast corner for hold.
      - 1.0 layout
      - 1.1 layout
    * - setup, slow
-     - 5.416 ns, ``u_cfg_port.held_addr[4]`` to ``u_core_regs.core_rdata[4]``
-     - 4.030 ns, ``u_cfg_port.held_addr[4]`` to ``u_core_regs.core_rdata[7]``
+     - 3.703 ns, ``u_core_reset_sync.stage2_q`` to ``u_core_regs.core_rdata[3]``
+     - 2.750 ns, ``u_core_reset_sync.stage2_q`` to ``u_core_regs.core_rdata[4]``
    * - hold, fast
      - 0.175 ns, ``u_field_sync.wraps_since_field[8]`` to itself
      - 0.181 ns, ``u_core_regs.core_rdata[7]`` to itself
 
-The read path lost 1.4 ns. An address-decode gate of the start layout
+The setup row was corrected during release 1.3. The report first took the
+path of the first path group that the timer returned rather than the worst,
+and gave 5.416 ns and 4.030 ns, both from ``u_cfg_port.held_addr[4]``. It now
+takes the worst path pin by pin, and the figures above come from ``make
+eco_paths`` on the same 1.0 and 1.1 layouts. The worst path starts at the core
+reset synchronizer, which gates every register access, and keeps 2.75 ns.
+
+The read path from the held address lost 1.4 ns. An address-decode gate of the start layout
 (``sg13g2_nor4_1``), which the change reuses, now also drives the copied read
 mux and takes 1.18 ns, and the copied mux adds ten gates. The path is a
 crossing from the held register-port address, timed against the 9.4 ns
