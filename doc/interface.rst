@@ -1,7 +1,7 @@
 Piave-SYNC interface
 ====================
 
-This is what the block shows at its ports and registers in release 1.1, in
+This is what the block shows at its ports and registers in release 1.3, in
 enough detail to verify it from. The arithmetic behind each output is in
 :doc:`specification`.
 
@@ -233,8 +233,9 @@ acknowledged and have no effect.
      - ``CONTROL``
      - RW
      - 0x0003
-     - bit 0 carrier loop on, bit 1 timing loop on, bit 2 comb on; writing 1
-       to bit 3 clears ``overrun`` (reads 0)
+     - bit 0 carrier loop on, bit 1 timing loop on, bit 2 comb on. Writing 1
+       to bit 3 clears ``overrun`` and writing 1 to bit 4 clears
+       ``lock_timed_out``. Bits 3 and 4 read 0.
    * - 0x11
      - ``CARRIER_GAIN``
      - RW
@@ -277,7 +278,8 @@ acknowledged and have no effect.
      - 0x0030
      - bit 0 segment lock, bit 1 field lock, bit 2 overrun, bit 3 field
        parity (``eq_field_odd``), bit 4 segment-sync first pass, bit 5
-       segment-delay first pass
+       segment-delay first pass, bit 6 ``lock_timed_out`` (field lock ended
+       by the timeout, sticky)
    * - 0x21
      - ``SEG_PEAK``
      - R
@@ -314,6 +316,49 @@ Field sync. Release 1.0 had no register at 0x15, and reads of it returned 0.
 Its timeout was fixed at 314 wraps, the reset value of ``FIELD_TIMEOUT``, so at
 that value field lock behaves as in release 1.0.
 
+Field-lock timeout flag
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_timed_out`` (``STATUS`` bit 6) tells you that the timeout has ended
+field lock since you last cleared the flag. ``sts_field_lock`` and ``STATUS``
+bit 1 fall in the same way whatever ends field lock, and the flag is the only
+way to tell a timeout from a loss of segment lock. It has no port. The flag
+is set at the ``clk`` edge at which field lock falls by the timeout rule, that
+is, at a position wrap at which field lock and segment lock are both held, no
+field sync is found, and the wrap count reaches ``FIELD_TIMEOUT`` (see
+:doc:`specification`, section Field sync). It then stays set until a write to
+``CONTROL`` with bit 4 set clears it. New field locks and later losses of lock
+leave it as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``lock_timed_out``
+   * - field lock ends by the timeout rule
+     - set at the edge at which ``sts_field_lock`` falls, and read as 1 from
+       the next cycle
+   * - field lock ends because ``seg_lock`` is clear
+     - unchanged
+   * - the wrap count reaches ``FIELD_TIMEOUT`` while field lock is clear
+     - unchanged
+   * - the core performs a write to ``CONTROL`` with bit 4 set
+     - cleared at the edge at which the ``CONTROL`` bits are written
+   * - a read, a write to ``CONTROL`` with bit 4 clear, or a write to any
+       other address
+     - unchanged
+   * - ``rst_n`` low
+     - cleared at once, and held clear until the core leaves reset
+   * - ``cfg_rst_n`` low
+     - unchanged, and set by a timeout during the reset as without it
+
+A write to ``CONTROL`` also loads bits 2:0, so write them with their current
+values. With the reset configuration, 0x0013 clears the flag alone and 0x001B
+clears it and ``overrun``. A read returns the flag as it stands in the cycle
+in which the core performs the read. The reset value of ``STATUS`` stays
+0x0030, with bit 6 clear. Release 1.2 and earlier have no flag. They read
+``STATUS`` bit 6 as 0 and ignore ``CONTROL`` bit 4.
+
 32-bit values
 ~~~~~~~~~~~~~
 
@@ -335,9 +380,10 @@ Resets
      - What happens
    * - ``rst_n`` low
      - Every core register returns to its reset value, configuration
-       included. ``FIELD_TIMEOUT`` returns to 314 and the wrap count is
-       cleared. The data path, loops, locks and first-pass flags restart,
-       ``eq_valid`` and the status outputs go low. The register port keeps
+       included. ``FIELD_TIMEOUT`` returns to 314, and the wrap count and
+       ``lock_timed_out`` are cleared. The data path, loops, locks and
+       first-pass flags restart, ``eq_valid`` and the status outputs go
+       low. The register port keeps
        running: it answers ``ID`` and ``CFG_STATUS``, and a core access waits
        until the core leaves reset. An access that the core performed before
        the reset is acknowledged, and its effect is cleared by the reset.
@@ -354,15 +400,17 @@ Resets
        performs at an earlier edge is performed once and in full, and its
        acknowledge is dropped. The core
        keeps running with its configuration. ``FIELD_TIMEOUT`` keeps its
-       value, and the wrap count and field lock go on as without the reset.
+       value, and the wrap count, field lock and ``lock_timed_out`` go on as
+       without the reset.
        The held address, data and write flag keep their values.
 
 A reset is held for at least four cycles of its own clock. Each reset leaves
 its domain ready for an access in the first cycle after it ends; an access
 that starts then is performed once, after the synchronizers release.
-This holds for ``FIELD_TIMEOUT`` as for every core register. A read in the
-first cycle after ``rst_n`` rises returns 0x013A, and one in the first cycle
-after ``cfg_rst_n`` rises returns the value held before the reset.
+This holds for ``FIELD_TIMEOUT`` and ``STATUS`` as for every core register.
+In the first cycle after ``rst_n`` rises, a read of ``FIELD_TIMEOUT`` returns
+0x013A and a read of ``STATUS`` returns bit 6 as 0. In the first cycle after
+``cfg_rst_n`` rises, both return the values held before the reset.
 
 Requests that meet
 ------------------
@@ -406,10 +454,26 @@ Requests that meet
    * - wrap count and field lock
      - field sync found and a position wrap in one cycle
      - the field sync wins, the count is cleared and field lock is set as
-       for a field sync alone
+       for a field sync alone, and ``lock_timed_out`` is not set
    * - field lock
      - ``seg_lock`` clear and a field sync found in one cycle
      - field lock stays clear, and the wrap count is cleared
+   * - ``lock_timed_out``
+     - clear by ``CONTROL`` bit 4 and field lock ended by the timeout in one
+       cycle
+     - the timeout wins and the flag is set
+   * - ``lock_timed_out``
+     - clear by ``CONTROL`` bit 4 while the flag is clear
+     - the flag stays clear, and the write loads ``CONTROL`` bits 2:0 as
+       usual
+   * - ``lock_timed_out``
+     - ``seg_lock`` clear in the cycle of the wrap at which the count
+       reaches ``FIELD_TIMEOUT``
+     - loss of segment lock takes precedence, as in the field-lock rule.
+       Field lock is cleared and the flag is not set. Note that segment lock
+       changes only at the peak evaluation a few cycles after a wrap, and
+       field lock falls one cycle after it, so field lock is already clear
+       at any wrap that finds segment lock clear.
    * - core access
      - request reaches the core while the core is in reset
      - performed in the first cycle after the core leaves reset

@@ -12,7 +12,7 @@ marks.
 The block is one hardened level, ``piave_sync``, on IHP SG13G2 with four
 ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` single-port SRAMs. This document is the
 specification that the RTL, the reference model and the testbench are written
-from, and it describes release 1.1. Ports, registers and the reset and
+from, and it describes release 1.3. Ports, registers and the reset and
 collision rules seen from outside are in :doc:`interface`. The physical plan is
 in :doc:`floorplan`.
 
@@ -421,6 +421,39 @@ the lock as usual. Because the count runs on past the timeout, a value written
 at or below the running count ends field lock at the next wrap. A value written
 while field lock is clear has no effect until a field sync sets the lock and
 restarts the count.
+
+``lock_timed_out`` records that rule 3 has ended field lock. It is a register
+of ``core_regs``, read as ``STATUS`` bit 6 and cleared by ``core_rst_n``.
+``cfg_rst_n`` does not reach it. Field sync flags the cycle in which rule 3
+ends a lock that is held:
+
+    ``lock_timeout = field_lock & seg_lock & ~sync & wrap & (FIELD_TIMEOUT != 0) & (count + 1 >= FIELD_TIMEOUT)``
+
+where ``sync`` is high in the cycle of a field sync (the PN63 check),
+``wrap`` in the cycle of a position wrap, and ``count`` is the wrap count
+before the wrap. ``lock_timed_out`` is loaded by the first row that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In cycle ``t``
+     - ``lock_timed_out`` from cycle ``t+1``
+   * - ``core_rst_n`` low (asynchronous)
+     - 0
+   * - ``lock_timeout`` high
+     - 1
+   * - the core performs a write to ``CONTROL`` with bit 4 set
+     - 0
+   * - otherwise
+     - unchanged
+
+The flag thus rises at the edge at which rule 3 clears field lock, and a
+clear in that cycle is lost. The clear acts in the cycle in which the core
+performs the write, at the edge that loads the ``CONTROL`` bits, and not a
+cycle later as the overrun clear does. Field lock cleared by rule 1 leaves
+the flag as it is, also at a wrap at which the count reaches
+``FIELD_TIMEOUT``, and so does a wrap that reaches ``FIELD_TIMEOUT`` while
+field lock is clear.
 
 Release 1.0 had a fixed timeout of 314 wraps and no ``FIELD_TIMEOUT`` register,
 and its count saturated at 314. At the reset value of 314, field lock behaves
