@@ -150,6 +150,7 @@ meco_signoff: meco_source
 	$(MAKE) --no-print-directory meco_reset_crossings || status=1; \
 	$(MAKE) --no-print-directory meco_equiv_synth || status=1; \
 	$(MAKE) --no-print-directory meco_bench_long || status=1; \
+	$(MAKE) --no-print-directory meco_paths || status=1; \
 	$(MAKE) --no-print-directory meco_views_compare || status=1; \
 	$(MAKE) --no-print-directory meco_scan_shift || status=1; \
 	$(MAKE) --no-print-directory meco_four_state || status=1; \

@@ -515,7 +515,7 @@ MECO_VIEWS = $(MECO_DIR)/views
 MECO_LAYOUT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(MECO_LAYOUT) VIEWS_DIR=$(MECO_VIEWS)
 
 .PHONY: meco meco_plan meco_layout meco_gds meco_measure meco_views meco_scan_shift meco_four_state \
-  meco_inventory meco_views_compare meco_picture meco_masks meco_paths
+  meco_inventory meco_views_compare meco_picture meco_masks meco_paths meco_nets
 
 define meco_stage
 	@mkdir -p $(MECO_LAYOUT)
@@ -526,6 +526,18 @@ define meco_stage
 	@grep -E '^(patch|net |distance|plan|held|layers|splice|marked|check:|cells|nets|scan|chain|(router|antenna) violations|saved)' \
 	  $(MECO_LAYOUT)/$(2).log
 endef
+
+# The design nets that the patch takes, found by query on the 1.2 netlist,
+# against the patch, and the query's case
+meco_nets: $(SPARE_LAYOUT)/final.v
+	@mkdir -p $(MECO_DIR)
+	@echo "meco: design nets of the patch in $(SPARE_LAYOUT)/final.v"
+	@python3 scripts/meco_nets.py $(SPARE_LAYOUT)/final.v $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(MECO_PATCH) > $(MECO_DIR)/meco_nets.log 2>&1; status=$$?; \
+	  cat $(MECO_DIR)/meco_nets.log; \
+	  echo "meco: case meco_nets_wrong_select"; \
+	  bash tests/cases/meco_nets_wrong_select.sh || status=1; \
+	  exit $$status
 
 # The patch's nets, fanouts and spans against the distance bound, before any
 # routing
@@ -568,7 +580,7 @@ meco_picture: meco_layout
 	@$(MECO_LAYOUT_MAKE) layout_final_picture
 
 # The change, its measurements, views, inventory and mask list
-meco: meco_gds meco_measure meco_views meco_inventory meco_masks
+meco: meco_nets meco_gds meco_measure meco_views meco_inventory meco_masks
 
 # Inventory of the spares that the patch leaves
 meco_inventory: meco_layout | layout_tool
