@@ -571,6 +571,139 @@ The results are those of the release 1.2 run (:doc:`../runs/release`).
      - :doc:`floorplan`
      - Closed.
 
+Release 1.3 review
+------------------
+
+Release 1.3 makes the ``lock_timed_out`` status bit from spare cells of
+release 1.2, in metal alone. The review of release 1.2 as handed over gave
+one finding (R36). The change's own hazards were listed before its layout
+(R37 to R42 and R45), and the work on it found two weaknesses of earlier
+releases (R43 and R44). The results are those of the release 1.3 run
+(:doc:`../runs/release`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the 1.3 release run
+   * - R36
+     - Nothing showed that a spare's pins can be reached under the routed
+       1.2 wiring. The output pins are not routed, and only the tie nets'
+       access was found.
+     - serious
+     - The inventory holds every routed net as special wiring, routes the
+       nets of all spare pins and lists every pin that the router names as
+       shut in. The router's own access search ignores wiring, so it cannot
+       serve. The 1.3 patch uses only spares whose pins all have access.
+     - ``make spare_inventory``, ``make meco_inventory``, case
+       ``spare_inventory_shut_in``
+     - Closed. 553 of 576 spares are reachable on 1.2, and 23 output pins
+       have none. Over reachable spares, a mux lies up to 390.0 um from a
+       logic cell, beyond the bound (:doc:`floorplan`). Every pin of the
+       seven spares that 1.3 uses has access, and the patch routed with 0
+       violations.
+   * - R37
+     - A timeout and a clear of the flag can meet in one cycle. If the clear
+       won, the event would be lost.
+     - serious
+     - The set term dominates in the RTL and in the gates (a NAND of the set
+       and hold terms), and the interface states it.
+     - bench run ``timeout`` (case with the write timed to the wrap),
+       sign-off ``equiv`` and ``rtl``
+     - Closed. The case hits the cycle and passes, and both proofs pass.
+   * - R38
+     - In shift mode the new flop must hold its state and shift, but its
+       reset comes from the core reset's distribution, which a glitch or a
+       wrong source would clear during shift.
+     - serious
+     - Its reset is ``net2487``, the buffer that resets ``field_lock`` beside
+       it, which ``test_mode`` feeds from ``rst_n`` past the synchronizer, so
+       the tester holds it as for every other core flop.
+     - ``make meco_scan_shift``, ``make meco_four_state``, sign-off
+       ``crossings``
+     - Closed. Chain 4 shifts 419 flops with all three patterns, and the
+       flag is known after reset.
+   * - R39
+     - The new paths are short: the flop sits 36 um from ``field_lock``,
+       whose output feeds its scan input, and its output feeds the scan
+       input of ``u_field_sync.g_phase[0].detected``. A hold miss in shift
+       mode cannot be fixed by a buffer, since no cell may be added.
+     - serious
+     - The flop takes a register leaf of the ungated ``clk`` tree whose
+       arrival lies within 0.015 ns of its chain neighbours', not a net one
+       level up, which arrives 0.2 ns early. The buffer and inverters of
+       ``spare_c17``, whose pins all have access, stay free for a hold fix.
+     - ``make meco_paths``, sign-off ``slack``
+     - Closed. Hold slack at the fast corner is 0.255 ns into the flop's
+       scan input, 0.179 ns into the next flop's and 0.379 ns into its
+       data input.
+   * - R40
+     - The flop adds a sink and about 290 um of wire to a clock leaf, which
+       delays that leaf's four registers and can break the skew or the
+       slew limit.
+     - minor
+     - ``clknet_leaf_42_clk`` had 4 sinks and now has 5, under the fanout
+       limit of 8. The leaf's sinks arrive 0.011 ns later at the slow corner.
+     - ``scripts/clock_arrivals.tcl``, sign-off ``clocks`` and
+       ``electrical``
+     - Closed. Skew 0.320 ns at the slow corner (1.2: 0.318 ns).
+   * - R41
+     - A spare pin that the held 1.2 wiring shuts in stops the router, and a
+       metal-only change cannot move the spare.
+     - serious
+     - The patch is checked against the inventory's access list, and the
+       stage stops on any router violation, so another spare must be named.
+     - ``make meco_inventory``, stage ``24_patch_route``
+     - Closed. No pin of the patch was shut in.
+   * - R42
+     - The new wires can break the antenna rules, and a diode is a new base
+       cell.
+     - serious
+     - The router cures antennas with metal bridges only, and the stage
+       stops on any antenna violation.
+     - stage ``24_patch_route``, sign-off ``antenna``
+     - Closed. Global routing found one violation, which a jumper to a
+       higher layer cured. 0 violations after detailed routing.
+   * - R43
+     - The 1.2 inventory counted a leaf with room wherever a register was
+       among its sinks, and 259 of the 273 such leaves lie behind a clock
+       gate, which would gate a spare flop too. Only 6 ungated ``clk``
+       leaves have room, the farthest 568.6 um from a cluster's centre, so
+       the 150 um clock reach of the plan holds only for gated leaves.
+     - serious
+     - The inventory splits the leaves by source and gives the reach to the
+       ungated ones. :doc:`integration` tells a later change to pick an
+       ungated leaf or the cluster's clock gate.
+     - ``make spare_inventory``
+     - Open. The reach to an ungated leaf stays as measured.
+   * - R44
+     - The report of the worst paths into an ECO's registers took the first
+       path group's path rather than the worst. The 1.1 record gave 5.416 ns
+       and 4.030 ns of setup slack where the worst paths keep 3.703 ns and
+       2.750 ns.
+     - minor
+     - The report takes the worst path pin by pin, and the 1.1 record is
+       corrected.
+     - ``make eco_paths``, ``make meco_paths``
+     - Closed.
+   * - R45
+     - The patch takes the ``STATUS`` read select from a net of the 1.2
+       netlist. A net that is also true at another address would put the
+       flag into bit 6 of that register.
+     - serious
+     - Every net of the 1.2 netlist that depends on the held address alone
+       was simulated over the 256 addresses. ``eco_ft_n39`` is the only one
+       true at 0x20 alone, and the patch takes it.
+     - sign-off ``equiv`` and ``rtl``, bench runs ``registers`` and
+       ``timeout``
+     - Closed.
+
+
 Runs and checks
 ---------------
 

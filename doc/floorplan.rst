@@ -713,6 +713,13 @@ clock pins of two spare flops over 195 um of clock wire within it. Each
 cluster's clock gate therefore lies within 150 um of its cluster's flops, and
 each cluster's centre within 150 um of a leaf of the clock tree that has fewer
 than 8 sinks, from which a spare flop or the spare clock gate takes its clock.
+Of the 273 leaves with room, 259 lie behind a clock gate, which gates every
+sink on them, and only 6 belong to the ungated ``clk`` tree. A spare flop that
+must run on every cycle takes one of those 6, or the cluster's clock gate fed
+from one, and the farthest cluster centre lies 568.6 um from them
+(``spare_c07``), beyond the clock reach. A net that drives clock gates or tree
+buffers sits one level up the tree and clocks about 0.2 ns early at the fast
+corner, so it is not counted as a leaf.
 
 .. list-table:: Distances in the release 1.2 layout
    :header-rows: 1
@@ -735,6 +742,9 @@ than 8 sinks, from which a spare flop or the spare clock gate takes its clock.
    * - cluster centre to a clock leaf with room, 273 such leaves
      - 144.4
      - 150
+   * - cluster centre to an ungated ``clk`` leaf with room, 6 such leaves
+     - 568.6
+     - 150, not met
 
 ``make spare_inventory`` measures every distance in the table on the final
 DEF and fails above a bound. The layout keeps the bound without
@@ -756,6 +766,33 @@ nearest the centre. The tie nets' wiring and the spares' places are then
 joined to the start's DEF, the windows are filled again, and the stage stops
 if any wire of the 1.1 layout differs from the start.
 
+Access under the routed wiring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare can serve a metal-only fix only if the router can enter each of its
+pins with every other wire in place. ``make spare_inventory`` holds the routed
+wiring as the tie-net route does, routes a net over every open spare pin and
+takes each pin that the router names as shut in. The router's own access
+search judges each cell alone, blind to the wiring, so it cannot tell. On the
+1.2 layout 553 of the 576 spares are reachable. The 23 pins without access
+are all outputs, and ``final_spare_access.tsv`` beside the DEF lists every
+spare pin. Every cluster keeps a reachable spare flop, but ``spare_c02`` and
+``spare_c08`` have no reachable clock gate, and a few clusters have no
+reachable AOI22, mux or buffer. Counted over reachable spares alone, every
+type but the mux keeps the 350 um bound. A reachable mux lies up to 390.0 um
+from a logic cell, so a fix there takes an AOI22 and an inverter instead.
+
+After release 1.3
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 uses five gates and the mux of ``spare_c06`` and one flop of
+``spare_c17`` (:doc:`../runs/timeout_status`). ``make meco_inventory`` lists
+them, checks the rest of the set as before and judges the bound for each spare
+type against the clusters that still hold one. ``spare_c06`` keeps 18 spares
+and no NAND2 or mux, and ``spare_c17`` keeps one flop. Every type still lies
+within 350 um of every cell that it can serve, the NAND2 and the mux within
+320.7 um.
+
 Spares in the layout
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -765,7 +802,9 @@ Each spare is named ``spare_cNN_FUNCTION_K`` (for example
 ``spare_cNN_high_K``. Every spare and tie cell and every tie net is marked
 dont_touch in the database. The spares' outputs are left open, no spare flop
 is on a clock tree or a scan chain, and nothing else of the design connects
-to a spare. The flow's endpoint check allows unclocked registers only where
+to a spare. From release 1.3 the seven spares that its patch uses are wired
+into the design and no longer marked, and ``spare_c17_sdfrbp_0`` is a sink of
+``clknet_leaf_42_clk`` and a member of scan chain 4. The flow's endpoint check allows unclocked registers only where
 they are marked dont_touch, and the functional change's sweep of dead gates
 keeps dont_touch cells.
 

@@ -97,6 +97,65 @@ name.
        (setup of ``in_valid`` at the slow corner, 5.537 to 5.526 ns)
      - take them again, so that the views match the netlist
 
+Taking release 1.3
+------------------
+
+Release 1.3 adds ``lock_timed_out``, bit 6 of ``STATUS``, which tells you
+that the ``FIELD_TIMEOUT`` rule rather than a loss of segment lock ended field
+lock (:doc:`interface`). You clear it by writing 1 to bit 4 of ``CONTROL``.
+Release 1.2 and earlier read bit 6 as 0 and ignore a write to bit 4. No port
+is added, and the ``sts_*`` outputs are unchanged.
+
+The bit is made from spare cells of release 1.2 by a metal-only change
+(:doc:`../runs/timeout_status`): five gates and a mux of cluster
+``spare_c06`` and a scan flop of ``spare_c17`` are wired into the 1.2 layout.
+No cell is added, removed, resized or moved, fill included, and no wire
+outside the change's 24 nets differs from 1.2. The new flop is
+``spare_c17_sdfrbp_0``, the RTL's ``u_core_regs.lock_timed_out``. It takes
+the clock leaf ``clknet_leaf_42_clk``, which now has 5 sinks, and sits in
+scan chain 4 after ``u_field_sync.field_lock``, which now holds 419 flops.
+
+Order these masks again: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5. The base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are those of 1.2. ``make meco_masks`` compares the two GDS files layer by
+layer and checks the list against the frozen layers of the sign-off
+configuration.
+
+``make meco`` builds the 1.3 views under ``build/eco/timeout_status/views``,
+and ``make meco_views_compare`` compares each with the 1.2 view of the same
+name.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - View
+     - Against 1.2
+     - What you do
+   * - ``piave_sync.lef``
+     - the same, byte for byte
+     - nothing
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - the same, byte for byte
+     - nothing
+   * - ``piave_sync.gds``
+     - differs on the nine metal and via layers above
+     - take it again, for the chip's GDS, DRC and LVS
+   * - ``piave_sync.v``
+     - differs (7 spares and 2 design cells rewired, 7 nets added, no cell
+       added or removed)
+     - take it again, for the chip's netlist, LVS and simulation
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - differ
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - differ by at most 0.001 ns at the worst port of each interface
+       (setup of ``sts_seg_lock`` at the slow corner, 0.889 to 0.888 ns)
+     - take them again, so that the views match the netlist
+
+Your software must clear ``lock_timed_out`` after it reads it set, and a test
+program that checks ``STATUS`` against a fixed value must allow for bit 6.
+Everything else at the ports and registers is as in 1.2.
+
 Spare cells for a metal-only change
 -----------------------------------
 
@@ -106,8 +165,9 @@ derived in :doc:`floorplan`. Each cluster holds two scan flops with
 asynchronous reset, a clock gate, AOI21, OAI21, AOI22, NAND2, NOR2, XNOR2,
 XOR2, 2:1 mux, inverter and buffer cells of the smallest size, and its own
 tie cells. Every register and logic cell lies within 350 um of a cluster's
-centre, and every cluster's centre within 150 um of a leaf of the clock tree
-with room for another sink.
+centre. After release 1.3, cluster ``spare_c06`` holds no NAND2 and no mux,
+and every type still lies within 350 um of every cell that it can serve
+(``make meco_inventory``).
 
 You find the spares in the database by name or by their mark. Every spare,
 tie cell and tie net begins with ``spare_`` and its cluster (for example
@@ -129,17 +189,32 @@ A metal-only change must keep these:
 A change may rewire Metal1 to TopMetal1 and Via1 to TopVia1. For each spare
 that it uses, it disconnects the inputs from their tie net (the tie cell keeps
 its other pins), connects the inputs and the output to the fix's nets and
-clears the spare's dont_touch mark. A spare flop takes its clock from a clock
-leaf net of the tree with fewer than 8 sinks, or from the cluster's spare
-clock gate, and its reset and scan enable from a nearby register. It stays
-off the scan chains unless the change splices it in. Only the nets whose pins
-changed are rerouted. The router moves neighbouring wires when it routes, so
-to keep every other wire, route the changed nets as ``flow/spare_route.tcl``
-routes the tie nets, from the DEF with every other net held as special
-wiring, and join them as ``flow/spare_splice.tcl`` does. Its sign-off
-configuration keeps ``base_layers`` and
-``placement`` in ``[frozen]`` with this release's final DEF as the start, so
-that sign-off proves that no base layer changed.
+clears the spare's dont_touch mark. A spare flop takes its clock from a leaf
+net of the tree with fewer than 8 register sinks, and its reset and scan
+enable from buffers of their distributions that drive fewer than 8 pins. Most
+leaves with room lie behind a clock gate, which would gate the spare flop
+too: only 6 ungated ``clk`` leaves have room, the farthest 568.6 um from a
+cluster's centre, so a spare flop far from them needs a longer clock wire or
+the cluster's spare clock gate. A net one level up the tree, which drives
+clock gates or tree buffers, clocks about 0.2 ns early at the fast corner and
+must not be used. A spare flop stays off the scan chains unless the change
+splices it in.
+
+Not every spare pin can be reached under the routed wiring. ``make
+spare_inventory`` holds the 1.2 wiring, routes the nets of the spare pins and
+lists every pin that the router cannot enter in
+``build/spare_cells/layout/final_spare_access.tsv``: 23 output pins, so 553 of
+the 576 spares can be used without moving a wire of 1.2. Pick a reachable
+spare.
+
+Release 1.3 is the worked example. ``eco/timeout_status/connections.tsv``
+lists every pin that the patch moves, ``flow/metal_eco.tcl`` checks each new
+span against the bound and routes only the changed nets, from the DEF with
+every other net held as special wiring, and ``flow/metal_eco_splice.tcl``
+joins them to the 1.2 DEF and stops if a cell or any other wire differs. Its
+sign-off configuration keeps ``base_layers`` and ``placement`` in
+``[frozen]`` with the 1.2 final DEF as the start, so that sign-off proves that
+no base layer changed.
 
 Outline and pins
 ----------------

@@ -120,6 +120,33 @@ branches. Both parts of ``overrun_comb`` were seen to catch a mutant of their
 own: number 19 fails the ``overrun`` part and number 1 the ``comb_switch``
 part, after the reset between them.
 
+Release 1.3
+-----------
+
+Release 1.3 patches the RTL and the bench again (``eco/timeout_status``), so
+its configuration draws mutants from the new copy. In the sign-off run of
+that configuration at commit 31a8dd1's sources the twelve runs caught 29 of
+30 and 19 of 20, with the same survivors 5 and 91, and covered 99.1% of lines
+(881 of 889) and 99.04% of branches (517 of 522). No drawn mutant fell in the
+new flag's logic.
+
+The flag's logic was therefore also mutated by hand, in scratch copies of the
+patched RTL outside the repository, one change at a time: each term of the
+set condition removed or inverted, the clear's address, data bit and strobe
+changed, the priority of set and clear swapped, the reset value flipped and
+the read bit moved. The twelve runs caught 13 of the 15. The two survivors
+remove a term that no input can make matter. Segment lock changes only at the
+peak evaluation, at least six cycles after a wrap, while field lock falls one
+cycle after it, so no wrap finds field lock held with segment lock clear. The
+field-sync check comes the cycle after a sample, and samples are at least
+four cycles apart, so it never falls on a wrap. The proofs (``equiv`` and
+``rtl``) hold the layout to the RTL with both terms. Two wrong designs were
+run on purpose: with the clear winning over the set, and with the flag set by
+a loss of segment lock, the run ``timeout`` failed on each
+(``lock_timed_out 0 after a clear 0 cycles from the timeout wrap, expected
+1`` and ``lock_timed_out 1 after field lock fell with segment lock, expected
+0``).
+
 Other weaknesses
 ----------------
 
