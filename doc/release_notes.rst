@@ -11,6 +11,14 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 1.3
+     - 15e27a2
+     - release 1.2 with the ``lock_timed_out`` status bit, made from its
+       spare cells in metal and vias alone
+     - SIGNOFF PASS for ``signoff/piave_sync.toml``,
+       ``signoff/piave_sync_field_timeout.toml``,
+       ``signoff/piave_sync_spare_cells.toml`` and
+       ``signoff/piave_sync_timeout_status.toml``, and with ``--release``
    * - 1.2
      - 392c619
      - release 1.1 with 24 clusters of spare cells added to its layout, for
@@ -28,6 +36,117 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 1.3
+-----------
+
+Release 1.3 of Piave-SYNC is commit 15e27a2. It adds ``lock_timed_out``,
+bit 6 of ``STATUS``, which is set in the cycle in which the ``FIELD_TIMEOUT``
+rule ends field lock and stays set until software writes 1 to bit 4 of
+``CONTROL``. A loss of segment lock or a reset does not set it, a timeout
+wins over a clear in the same cycle, ``rst_n`` clears it and ``cfg_rst_n``
+leaves it (:doc:`interface`, :doc:`specification`). No port is added, and the
+``sts_*`` outputs are unchanged. Release 1.2 and earlier read bit 6 as 0.
+
+The bit is made on the routed 1.2 layout in metal and vias alone
+(:doc:`../runs/timeout_status`). The sources change as patches in
+``eco/timeout_status``, applied on top of the 1.1 patches to a copy, and the
+model, the RTL and the twelve runs of the patched bench carry the new cases.
+The gate-level patch, ``eco/timeout_status/connections.tsv``, wires five
+gates and the mux of spare cluster ``spare_c06`` and a scan flop of
+``spare_c17`` to design nets that ``make meco_nets`` finds in the 1.2
+netlist. The flop takes the register leaf ``clknet_leaf_42_clk`` (4 sinks,
+now 5), the core reset of ``field_lock`` and its scan enable, and joins scan
+chain 4 after ``field_lock`` (418 flops, now 419). ``make meco`` routes only
+the patch's 24 nets with every other wire of 1.2 held, and stops if a cell is
+added, removed, resized or moved or any other wire differs. The metal and
+via masks Metal1 to Metal5 and Via1 to Via4 change, and every base layer,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as in 1.2.
+``signoff/piave_sync_timeout_status.toml`` signs it off with the same locked
+limits, the patched RTL and bench, the patched RTL's synthesized netlist, a
+``[frozen]`` table whose start is the 1.2 layout with ``base_layers`` and the
+four frozen layers kept, and goals of no cell changed and at most 24 nets
+rerouted.
+
+Release 1.3 also shows which spare pins can be reached under the routed
+wiring (:doc:`design_review`, R36): 553 of the 576 spares of 1.2, and every
+pin of the seven that 1.3 uses.
+
+The release run rebuilt all four releases on a clean clone of commit
+15e27a2 with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"`` built the 1.0 layout, the ECO, the spare
+cells and the metal-only change with their views, ran the project's own
+scripts on all four and the four sign-off runs, and each ended SIGNOFF PASS,
+with 29 checks passed for 1.0 and 30 for each of the others. On the same
+build, ``signoff run --release`` ended SIGNOFF PASS with nothing open for
+each configuration, with 30, 31, 31 and 31 checks passed, the record check
+among them. The final DEFs of 1.0 to 1.2 were those of their own release
+runs, byte for byte.
+
+.. list-table:: Targets of the specification against the release run, release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - core clock at the slow corner (1.08 V, 125 C), 5% OCV
+     - 9.434 ns
+     - setup slack 1.295 ns, hold slack 0.075 ns at the fast corner, in
+       both modes at all three corners
+   * - core clock insertion delay and skew, every corner
+     - 2.7 ns and 0.6 ns
+     - 1.574 ns and 0.320 ns at the slow corner
+   * - mean clock arrival in the common band, port registers
+     - bands per corner, 0.25 ns
+     - 1.414, 0.908 and 0.609 ns, port registers within 0.066 ns
+   * - static IR drop per rail
+     - 3%
+     - 0.029%, at the assumed feed points
+   * - outline
+     - die area 1,854,000 to 1,855,000 um\ :sup:`2`
+     - 1,854,520 um\ :sup:`2`, unchanged
+   * - standard cells
+     - at most 52,000
+     - 25,790 synthesized, 29,706 after layout, 785 of them unused spares
+       and ties
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean, with no waiver
+   * - coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20 mutants
+     - 99.1% and 99.0% by the twelve runs, 29 of 30 and 19 of 20
+   * - frozen: ports, pins, pin order, outline, placement, base layers,
+       netlist, logic, clock tree, and TopVia1 to TopMetal2
+     - unchanged but for the listed cells
+     - 0 changes beyond the 10 listed cells
+   * - size of the change (goals from the patch)
+     - 0 cells added, removed, resized or moved, at most 24 nets rerouted
+     - 0, 0, 0, 0 and 24 nets rerouted
+
+Power at the typical corner on the workload run is 11.229 mW against 11.220
+mW for 1.2, and the static IR drop 0.029%.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open and unchecked items of the earlier releases below hold for 1.3 too,
+with these changes and additions.
+
+- A timeout in the same cycle as a loss of segment lock cannot be driven,
+  since segment lock changes only a few cycles after a wrap, so only the
+  proofs cover that row of the rule. The two hand-made mutants that drop the
+  segment-lock or field-sync term of the set condition survive for the same
+  kind of reason (:doc:`../runs/mutants`).
+- 23 output pins of the 1.2 spares have no access point under the routed
+  wiring. Over the reachable spares, a mux lies up to 390.0 um from a logic
+  cell, beyond the 350 um bound.
+- Only 6 leaves of the ungated ``clk`` tree have room for a spare flop, the
+  farthest 568.6 um from a cluster's centre, so the 1.2 plan's clock reach of
+  150 um holds only for leaves behind clock gates (:doc:`design_review`,
+  R43).
+- The sign-off RTL check leaves 345 of 10,986 compare points of 1.3 to
+  random cycles. The equivalence check of the synthesized copy against the
+  patched RTL and sign-off ``equiv`` complete the proof.
 
 Release 1.2
 -----------

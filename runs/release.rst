@@ -1,6 +1,86 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+Release 1.3 was rebuilt on a clean clone of commit 15e27a2 beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 10 --record"``, which builds the 1.0 layout, the ECO of
+1.1, the spare cells of 1.2 and the metal-only change of 1.3, each to GDS
+with its views, runs the project's own scripts on each, and sign-off with
+``signoff/piave_sync.toml``, ``signoff/piave_sync_field_timeout.toml``,
+``signoff/piave_sync_spare_cells.toml`` and
+``signoff/piave_sync_timeout_status.toml``. It ended with all four verdicts
+SIGNOFF PASS and every own script passing, in 86 minutes (5,138 s). On the
+same build, ``signoff run signoff/NAME.toml --release -j 4 --out
+build/signoff_release_NAME`` then judged the release bars of the four
+configurations side by side. All four ended SIGNOFF PASS with nothing open,
+with 30, 31, 31 and 31 checks passed, the record check among them, in 21 to
+25 minutes each. Each configuration's DRC noted that the kit's extra rules
+were not run, since the release has over 10,000 cells.
+
+The final DEFs of all four layouts had the same MD5 sums as those built in
+the working tree (``d09770fa`` for 1.0, ``12bed9a4`` for 1.1, ``e952a330``
+for 1.2 and ``85c3c6bd`` for 1.3), so the figures of
+:doc:`timeout_status` hold for this run. ``--record`` wrote the 1.3
+configuration's 14 figures to ``runs/signoff.csv`` and left the other rows
+unchanged. A clean clone of the same commit ran ``.ci/run`` with an empty
+``HOME`` alongside the release run and passed 12 of 12 steps in 788 s.
+
+The metal-only change's stages and checks in ``make signoff``:
+
+.. code-block:: text
+
+   meco: design nets of the patch in build/spare_cells/layout/final.v
+   19 passed, 0 failed
+   PASS the net query fails when the flag is read at 0x21
+   distance: longest new span 290.0 um over 24 patch nets (bound 350 um)
+   held: 31702 nets as 454470 special shapes, 17 patch nets unrouted
+   router violations: 0
+   cells: 0 of 86721 start cells added, removed, resized or moved
+   nets: 17 patch nets changed, 0 other start nets changed, of 31755
+   scan: spare_c17_sdfrbp_0 follows u_field_sync.field_lock$_DFFE_PP0P_ in chain 4
+   measurements: 4 passed, 0 failed
+   access: 546 of 569 spares reachable, 23 of 2136 spare pins shut in
+   PASS every connected pin of the 7 used spares has an access point under the held wiring (0 shut in)
+   113 passed, 0 failed
+   masks to order again: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   PASS the mask list agrees with the frozen layers
+   PASS the mask check fails with Metal4 frozen
+   eqcheck: equivalent
+   test=timeout_off             PASS    8.2 s
+   test=field_timeout           PASS    3.4 s
+   slow setup: slack 2.685 ns, u_core_regs.field_timeout[2]$_DFFE_PP0P_/Q to spare_c17_sdfrbp_0/D
+   fast hold: slack 0.150 ns, u_field_sync.g_phase[0].decisions[87]$_DFF_PP0_/Q to u_core_regs.core_rdata[6]$_SDFFE_PP0P_/SCD
+   scan: 27 passed, 0 failed
+   xprop: 13 passed, 0 failed
+   SIGNOFF PASS piave_sync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS piave_sync_field_timeout: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS piave_sync_spare_cells: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS piave_sync_timeout_status: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff exit 0 after 5138 s
+
+The 1.3 configuration's run in ``make signoff``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  bench        16 of 16 items passed, 121 s
+   PASS  frozen       14 of 14 items passed, 190 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  power        4 of 4 items passed, 358 s
+   PASS  lvs          10 of 10 items passed, 426 s
+   PASS  rtl          7 of 7 items passed, 520 s
+           note: not a full proof: 345 of 10986 compare points rest on 20000 random cycles
+   PASS  gatesim      24 of 24 items passed, 549 s
+   PASS  ir           2 of 2 items passed, 574 s
+   PASS  mutants      2 of 2 items passed, 671 s
+   PASS  drc          3 of 3 items passed, 1059 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS piave_sync_timeout_status: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Release 1.2 run
 ---------------
 

@@ -162,9 +162,29 @@ the four SRAMs, in um2.
      - 0
      - 1,058,049
 
-The ECO and spare rows give the changed layout's figures; the release 1.1 and
-1.2 runs' figures for the earlier layouts equal those of the earlier release
-runs.
+   * - :doc:`timeout_status`, 27213dd run
+     - release 1.3, patched copy (25,790 cells, 3,435 registers)
+     - status bit from 7 spares on the 1.2 layout, metal and vias alone,
+       with its wiring held, to GDS, whole sign-off
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,058,049
+   * - :doc:`release`, release 1.3 run on 15e27a2
+     - synchronized reset and releases 1.1 to 1.3
+     - whole sign-off of all four and release bars
+     - 1.295
+     - 0.000
+     - 0.075
+     - 0
+     - 0
+     - 1,058,049
+
+The ECO, spare and status-bit rows give the changed layout's figures; the
+release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
+earlier release runs.
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
 the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloning` records
@@ -173,4 +193,5 @@ reset-domain crossings before and after the synchronized configuration
 reset, and :doc:`clock_arrival_target` the trials of the common clock
 arrival band. :doc:`release` records the release runs and their release
 bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
-:doc:`spare_cells` the spare cells of release 1.2.
+:doc:`spare_cells` the spare cells of release 1.2, and :doc:`timeout_status`
+the metal-only change of release 1.3.

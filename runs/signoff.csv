@@ -41,3 +41,17 @@ piave_sync_spare_cells,setup_slack_ns,1.29521
 piave_sync_spare_cells,synth_cells,25794
 piave_sync_spare_cells,timed_endpoints,20871
 piave_sync_spare_cells,wire_length_um,1.06952e+06
+piave_sync_timeout_status,bench_cycles_per_sample,2
+piave_sync_timeout_status,cell_area_um2,497318
+piave_sync_timeout_status,core_area_um2,1.80727e+06
+piave_sync_timeout_status,die_area_um2,1.85452e+06
+piave_sync_timeout_status,excepted_endpoints,7472
+piave_sync_timeout_status,exceptions,16
+piave_sync_timeout_status,hold_slack_ns,0.07539
+piave_sync_timeout_status,max_delays_ns,9.4
+piave_sync_timeout_status,period_ns,9.434
+piave_sync_timeout_status,power_mw,11.2289
+piave_sync_timeout_status,setup_slack_ns,1.29518
+piave_sync_timeout_status,synth_cells,25790
+piave_sync_timeout_status,timed_endpoints,20877
+piave_sync_timeout_status,wire_length_um,1.07091e+06

@@ -170,7 +170,7 @@ gains the flag. Without the last, the first frozen run failed on ``logic``:
      - 0, 0, 0, 0
    * - nets rerouted
      - at most 24
-     - see :doc:`release`
+     - 24
 
 Equivalence
 -----------
@@ -226,8 +226,42 @@ Before and after
      -
      - within 0.001 ns of 1.2
 
-Sign-off's setup and hold slack, power and IR drop of both layouts are in
-:doc:`release`.
+Sign-off figures of the 1.2 and 1.3 layouts, from the release 1.3 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 layout
+     - 1.3 layout
+   * - setup and hold slack, sign-off
+     - 1.295 ns, 0.075 ns
+     - 1.295 ns, 0.075 ns
+   * - power at the typical corner, workload run
+     - 11.220 mW
+     - 11.229 mW
+   * - leakage
+     - 8.008 uW
+     - 8.008 uW
+   * - static IR drop
+     - 0.0288%
+     - 0.0288%
+   * - routed wire
+     - 1,069,518 um, 217,920 vias
+     - 1,070,907 um, 217,944 vias
+
+The frozen check and the goals in that run:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 190 s
+           note: netlist: frozen.except allows 9 changes
+           note: logic: frozen.except allows 3 changes
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  goals        8 of 8 items passed, 0 s
+
+with the figures ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized``
+0, ``cells_moved`` 0 and ``nets_rerouted`` 24.
 
 Mask list
 ---------
