@@ -28,7 +28,9 @@ configuration's 14 figures to ``runs/signoff.csv`` and left the other rows
 unchanged. A clean clone of the same commit ran ``.ci/run`` with an empty
 ``HOME`` alongside the release run and passed 12 of 12 steps in 788 s.
 
-The metal-only change's stages and checks in ``make signoff``:
+The metal-only change's stages and checks in ``make signoff``, where ``make
+meco_equiv_synth`` also proved the patched copy's synthesized netlist
+equivalent to its RTL:
 
 .. code-block:: text
 
@@ -48,7 +50,6 @@ The metal-only change's stages and checks in ``make signoff``:
    masks to order again: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
    PASS the mask list agrees with the frozen layers
    PASS the mask check fails with Metal4 frozen
-   eqcheck: equivalent
    test=timeout_off             PASS    8.2 s
    test=field_timeout           PASS    3.4 s
    slow setup: slack 2.685 ns, u_core_regs.field_timeout[2]$_DFFE_PP0P_/Q to spare_c17_sdfrbp_0/D

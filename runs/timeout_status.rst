@@ -127,8 +127,6 @@ release.
    patch: 7 spares used (spare_c06_nor2_0, spare_c06_nand2_1, spare_c06_nand2_0, spare_c06_o21ai_0, spare_c06_nand2_2, spare_c17_sdfrbp_0, spare_c06_mux2_0)
    distance: longest new span 290.0 um over 24 patch nets (bound 350 um)
    held: 31702 nets as 454470 special shapes, 17 patch nets unrouted
-   [INFO GRT-0012] Found 1 antenna violations.
-   [INFO GRT-0302] Inserted 1 jumpers for 1 nets.
    router violations: 0
    layers: patch wiring on Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
    splice: 17 patch nets replaced and 7 added in build/eco/timeout_status/layout/25_patch_spliced.def
@@ -139,7 +137,9 @@ release.
    nets: 17 patch nets changed, 0 other start nets changed, of 31755
    scan: spare_c17_sdfrbp_0 follows u_field_sync.field_lock$_DFFE_PP0P_ in chain 4
 
-The new wiring is 4,007 um with 264 vias.
+The new wiring is 4,007 um with 264 vias. The router's antenna check found
+one violation on the global routes and cured it with one jumper to a higher
+layer, so no diode was needed.
 
 Frozen layout and goals
 -----------------------
