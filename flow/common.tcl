@@ -172,6 +172,12 @@ proc place_south_pins {center_x low_x high_x} {
   foreach name $::south_pins {
     set x [expr {$center_x + ($index - $clock_index) * $::south_pin_pitch}]
     set x [expr {round($x / 0.48) * 0.48}]
+    # Rounding may not carry a pin past the ends
+    if {$x > $high_x} {
+      set x [expr {$x - 0.48}]
+    } elseif {$x < $low_x} {
+      set x [expr {$x + 0.48}]
+    }
     place_pin -pin_name $name -layer $::vertical_pin_layer -location [list $x 0] -force_to_die_boundary
     incr index
   }
@@ -186,4 +192,21 @@ proc west_half_end {} {
     set end [expr {min($end, [[$inst getBBox] xMin])}]
   }
   return [expr {[$block dbuToMicrons $end] - $::macro_halo}]
+}
+
+# The core's width in outline steps that the target utilization wants for
+# these areas, the steps set, and the cell areas for which the set step count
+# is the nearest (a 4:3 core grows by aspect_width steps of outline_step
+# sites across and aspect_height steps of rows up)
+proc outline_steps {cell_area macro_area site_width row_height} {
+  lassign $::outline_step sites rows
+  lassign $::core_area x1 y1 x2 y2
+  set step_x [expr {$sites * $site_width}]
+  set step_y [expr {$rows * $row_height}]
+  set steps [expr {round(($x2 - $x1) / $step_x)}]
+  set wanted_area [expr {($cell_area + $macro_area) / $::target_utilization}]
+  set wanted [expr {sqrt($wanted_area / ($step_x * $step_x * $::aspect_height / double($::aspect_width)))}]
+  set low [expr {$::target_utilization * pow($steps - 0.5, 2) * $step_x * $step_x * $::aspect_height / double($::aspect_width) - $macro_area}]
+  set high [expr {$::target_utilization * pow($steps + 0.5, 2) * $step_x * $step_x * $::aspect_height / double($::aspect_width) - $macro_area}]
+  return [list $wanted $steps $low $high]
 }

@@ -62,6 +62,17 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance + 1e-9} {
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
+# Where the outline follows the netlist, it must be the nearest whole step
+# to the target utilization
+if {$outline_rule eq "nearest_step"} {
+  lassign [outline_steps $cell_area $macro_area $site_width $row_height] wanted steps low high
+  puts [format "outline: %.2f steps wanted at %.0f%%, %d set; the set core is nearest for %.0f to %.0f um2 of cells" \
+    $wanted [expr {100 * $target_utilization}] $steps $low $high]
+  if {round($wanted) != $steps} {
+    stop_flow [format "the netlist wants %d steps, the settings set %d" [expr {round($wanted)}] $steps]
+  }
+}
+
 # Make the die, core and rows
 initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 

@@ -5,10 +5,20 @@ source flow/common.tcl
 open_stage 5_power_grid
 set block [ord::get_db_block]
 
+# Fence the units into their regions, where the settings assign them
+source flow/regions.tcl
+set unit_fences {}
+if {[llength $unit_regions]} {
+  set unit_fences [fence_units [cell_units]]
+}
+
 # Place the cells
 # The placement is legalized at once, so that chains are stitched, and the
-# halos and supplies judged, on cells that stand in their rows.
-global_placement -timing_driven -routability_driven -density 0.60
+# halos and supplies judged, on cells that stand in their rows. The unit
+# fences serve global placement alone: later stages add buffers that belong
+# to no unit, so the fences go before legalization.
+global_placement -timing_driven -routability_driven -density $placement_density
+release_unit_fences $unit_fences
 detailed_placement
 check_placement
 

@@ -34,6 +34,11 @@ set target_utilization 0.53
 set utilization_tolerance 0.01
 set aspect_width 4
 set aspect_height 3
+# How the figures above were found: frozen at the RTL freeze, or
+# nearest_step, the nearest whole step of outline_step sites by rows to the
+# target utilization of the netlist, whose window the floorplan check prints
+set outline_rule frozen
+set outline_step {21 2}
 
 # Macros
 # Beyond the halo on each pin edge, a band of read_band is fenced for the
@@ -41,12 +46,24 @@ set aspect_height 3
 set macro_halo 30.0
 set read_band 20.0
 set column_gap 30.0
+# Whether every macro origin must lie on the placement site grid counted from
+# the core origin (the 1.0 outline's west column stands half a site off it)
+set macro_site_grid 0
 set srams {
   u_seg_ram0    west north
   u_seg_ram1    west south
   u_delay_ram_i east north
   u_delay_ram_q east south
 }
+
+# Units fenced into the standard-cell regions for global placement, as
+# region {units}; empty leaves the placer free, as in 1.0
+set unit_regions {}
+# Largest difference in points between a region's cell density after global
+# placement and the average, where units are fenced
+set region_density_tolerance 5.0
+# Target density of global placement
+set placement_density 0.60
 
 # Pins
 set horizontal_pin_layer Metal3
@@ -144,3 +161,13 @@ set layer_adjustments {
 # Antennas and fill
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Derivative settings
+# A derivative runs these same stages on settings of its own, in the file
+# that LAYOUT_SETTINGS names, which is read last and sets its own figures.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  if {![file exists $::env(LAYOUT_SETTINGS)]} {
+    error "settings file $::env(LAYOUT_SETTINGS) not found"
+  }
+  source $::env(LAYOUT_SETTINGS)
+}

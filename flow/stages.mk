@@ -6,7 +6,10 @@ SDC_FUNC ?= constraints/func.sdc
 OPENROAD ?= openroad
 export LAYOUT_DIR SYNTH_NETLIST SDC_FUNC
 
-LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(SDC_FUNC)
+# A derivative names its own settings file, which the stages read last
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+LAYOUT_COMMON = flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(LAYOUT_SETTINGS)
 CHECK_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 
 # Run one stage script, keep its log and show its checks
@@ -40,7 +43,7 @@ $(LAYOUT_DIR)/4_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/3_pins.odb | lay
 $(LAYOUT_DIR)/5_power_grid.odb: flow/power_grid.tcl $(LAYOUT_DIR)/4_scan_swap.odb | layout_tool
 	$(call layout_stage,power_grid,5_power_grid)
 
-$(LAYOUT_DIR)/6_global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/5_power_grid.odb | layout_tool
+$(LAYOUT_DIR)/6_global_place.odb: flow/global_place.tcl flow/regions.tcl $(LAYOUT_DIR)/5_power_grid.odb | layout_tool
 	$(call layout_stage,global_place,6_global_place)
 
 $(LAYOUT_DIR)/7_scan_chains.odb: flow/scan_chains.tcl $(LAYOUT_DIR)/6_global_place.odb | layout_tool

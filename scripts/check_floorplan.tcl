@@ -1,6 +1,8 @@
 # Floorplan and scan check
 
 source flow/settings.tcl
+source flow/common.tcl
+source flow/regions.tcl
 set_thread_count $thread_count
 set def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$layout_dir/7_scan_chains.def"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$layout_dir/1_floorplan.def"}]
@@ -67,7 +69,25 @@ judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance +
   [format "starting utilization %.2f%% (target %.0f%%, tolerance %.0f points)" [expr {100 * $utilization}] \
     [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
-# Outline frozen at the RTL freeze
+# Where the outline follows the netlist, the set core must be the nearest
+# whole step to the target, and the window of netlist areas that it admits
+# is printed
+if {$outline_rule eq "nearest_step"} {
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+  }
+  set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+  lassign [outline_steps [expr {$cell_area - $macro_area}] $macro_area [microns [$row_site getWidth]] \
+    [microns [$row_site getHeight]]] wanted steps low high
+  judge [expr {round($wanted) == $steps}] [format \
+    "core of %d steps is the nearest to %.0f%% (%.2f wanted); it is nearest for %.0f to %.0f um2 of cells, the netlist has %.0f" \
+    $steps [expr {100 * $target_utilization}] $wanted $low $high [expr {$cell_area - $macro_area}]]
+}
+
+# Outline frozen at the RTL freeze, or set from the netlist
 set die_seen [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 set core_seen [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 foreach {name seen frozen} [list die $die_seen $die_area core $core_seen $core_area] {
@@ -151,6 +171,22 @@ foreach {name column row} $srams {
   judge [expr {$x % $grid == 0 && $y % $grid == 0 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
     "$name is fixed on the manufacturing grid"
 }
+# Every macro origin on the placement site grid (across) from the core
+# origin, where the settings ask it; up, the SRAMs stand flush with the north
+# or south core edge, and their height is no whole number of rows
+if {$macro_site_grid} {
+  set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+  set site_dbu [$row_site getWidth]
+  set row_dbu [$row_site getHeight]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set dx [expr {[$box xMin] - [$core xMin]}]
+    set dy [expr {[$box yMin] - [$core yMin]}]
+    judge [expr {$dx % $site_dbu == 0}] [format \
+      "%s origin is %.2f sites from the core origin, on the site grid (%.2f rows up, flush with a core edge)" \
+      [$inst getName] [expr {double($dx) / $site_dbu}] [expr {double($dy) / $row_dbu}]]
+  }
+}
 if {[info exists column_box(east)] && [info exists column_box(west)]} {
   judge [expr {[$column_box(east) xMax] == [$core xMax]}] "east SRAM column is flush with the east core edge"
   judge [expr {abs([microns [expr {[$column_box(east) xMin] - [$column_box(west) xMax]}]] - $column_gap) < 0.001}] \
@@ -196,6 +232,47 @@ foreach inst $macros {
 judge [expr {$rows_inside == 0}] "no row within the $macro_halo um halos ($rows_inside found)"
 judge [expr {$cells_inside == 0}] "no cell within the $macro_halo um halos ($cells_inside found)"
 judge [expr {$band_strangers == 0}] "only read registers and ties in the $read_band um pin-edge bands ($band_strangers others)"
+
+# Cell density of each standard-cell region against the average, where the
+# settings fence units into regions
+if {[llength $unit_regions]} {
+  set total_area 0.0
+  set total_cells 0.0
+  foreach {name box} [standard_cell_regions] {
+    lassign $box x1 y1 x2 y2
+    set region_area($name) [expr {($x2 - $x1) * ($y2 - $y1)}]
+    set cells_area($name) 0.0
+    set lo_x($name) [$block micronsToDbu $x1]
+    set lo_y($name) [$block micronsToDbu $y1]
+    set hi_x($name) [$block micronsToDbu $x2]
+    set hi_y($name) [$block micronsToDbu $y2]
+    set total_area [expr {$total_area + $region_area($name)}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach name [array names region_area] {
+      if {$cx >= $lo_x($name) && $cx < $hi_x($name) && $cy >= $lo_y($name) && $cy < $hi_y($name)} {
+        set cells_area($name) [expr {$cells_area($name) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set total_cells [expr {$total_cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  set average [expr {100 * $total_cells / $total_area}]
+  puts [format "regions: %.0f um2 of cells in %.0f um2, %.1f%% on average" $total_cells $total_area $average]
+  foreach name [lsort [array names region_area]] {
+    set density [expr {100 * $cells_area($name) / $region_area($name)}]
+    judge [expr {abs($density - $average) <= $region_density_tolerance}] [format \
+      "%s region holds %.0f um2 of cells in %.0f um2, %.1f%% (average %.1f%%, tolerance %.1f points)" \
+      $name $cells_area($name) $region_area($name) $density $average $region_density_tolerance]
+  }
+}
 
 # Pin sides
 set west_end [expr {[$core xMax]}]
