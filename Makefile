@@ -32,6 +32,17 @@ MECO_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/$(MECO)/*.patch))
 MECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(MECO_SRC)/design.json
 MECO_CONFIG = signoff/piave_sync_$(MECO).toml
 
+# Compact derivative
+# The metal-only change's copy of the sources (the 1.0 sources with the 1.1
+# and 1.3 patches) and its synthesized netlist, laid out again by the same
+# stages on a smaller outline, with the settings of flow/settings_compact.tcl.
+COMPACT_DIR = build/compact
+COMPACT_SETTINGS = flow/settings_compact.tcl
+COMPACT_CONFIG = signoff/piave_sync_compact.toml
+COMPACT_NETLIST = $(MECO_DIR)/synth/piave_sync.v
+COMPACT_MAKE = $(MECO_MAKE) SYNTH_DIR=$(MECO_DIR)/synth LAYOUT_DIR=$(COMPACT_DIR)/layout \
+  SYNTH_NETLIST=$(COMPACT_NETLIST) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) VIEWS_DIR=$(COMPACT_DIR)/views
+
 .DEFAULT_GOAL := all
 
 # Point at the kit and the flow platform before anything else
@@ -89,8 +100,10 @@ equiv_synth: $(SYNTH_DIR)/piave_sync.v
 # Constraints and taps on the placed design
 EARLY_DEF ?= $(LAYOUT_DIR)/7_scan_chains.def
 
+EARLY_OUT ?= build/signoff_early
+
 early: $(EARLY_DEF)
-	signoff run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
+	signoff run $(CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
 # on the ECO's layout and of the metal-only change on the spares' layout
@@ -114,6 +127,7 @@ signoff: layout
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory spare_signoff || status=1; \
 	$(MAKE) --no-print-directory meco_signoff || status=1; \
+	$(MAKE) --no-print-directory compact_signoff || status=1; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -187,9 +201,10 @@ meco-signoff-ci: meco_source
 
 # Each step runs once, in order. A step whose input step failed is counted as
 # failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
+CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: compact-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains \
-  layout_check_test:layout_scan_chains
+  layout_check_test:layout_scan_chains \
+  compact_ci_layout: compact_early:compact_ci_layout compact_equiv:compact_ci_layout
 
 ci:
 	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
@@ -297,4 +312,52 @@ meco_reset_crossings: meco_synth
 
 meco_equiv_synth: meco_synth
 	@$(MECO_MAKE) equiv_synth SYNTH_DIR=$(MECO_DIR)/synth EQ_SYNTH_DIR=$(MECO_DIR)/eqcheck/synth
+
+# Compact derivative: unit areas of its netlist and region shares, layout
+# through placement, and the whole layout
+.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv \
+  compact-signoff-ci compact_signoff
+
+compact_units: meco_synth | layout_tool
+	@mkdir -p $(COMPACT_DIR)
+	@UNIT_NETLIST=$(COMPACT_NETLIST) UNIT_REGIONS=1 LAYOUT_SETTINGS=$(COMPACT_SETTINGS) \
+	  $(PNR) scripts/unit_areas.tcl > $(COMPACT_DIR)/unit_areas.log 2>&1; status=$$?; \
+	  grep -E '^(unit|region|ERROR)' $(COMPACT_DIR)/unit_areas.log; exit $$status
+
+compact_placed: meco_synth
+	@$(COMPACT_MAKE) layout_placed
+
+compact_ci_layout: meco_synth
+	@$(COMPACT_MAKE) layout_ci
+
+compact_layout: meco_synth
+	@$(COMPACT_MAKE) layout
+
+# Early sign-off of the placed derivative and the proof of its placed netlist
+compact_early: meco_synth
+	@$(COMPACT_MAKE) early CONFIG=$(COMPACT_CONFIG) EARLY_OUT=build/signoff_compact_early
+
+compact_equiv: meco_synth
+	@$(COMPACT_MAKE) equiv EQ_DIR=$(COMPACT_DIR)/eqcheck/check
+
+# Sign-off checks of the derivative that CI runs on every landing
+compact-signoff-ci: meco_source
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff_compact_ci
+
+# Full sign-off of the derivative
+# The RTL, bench and synthesized netlist are those of 1.3, whose bench runs
+# and proof meco_signoff gives; the crossing check and the proof of the
+# synthesized netlist run again here, on the same netlist, beside every
+# check of the new layout.
+compact_signoff: meco_source
+	@status=0; \
+	$(MAKE) --no-print-directory compact_layout || status=1; \
+	$(COMPACT_MAKE) layout_check CHECK_DEF=$(COMPACT_DIR)/layout/7_scan_chains.def || status=1; \
+	$(MAKE) --no-print-directory meco_reset_crossings || status=1; \
+	$(MAKE) --no-print-directory meco_equiv_synth || status=1; \
+	$(COMPACT_MAKE) views || status=1; \
+	scripts/scan_shift.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/layout/scan_chains.tsv $(COMPACT_DIR)/netsim/scan || status=1; \
+	scripts/four_state.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/netsim/four_state || status=1; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	exit $$status
 endif
