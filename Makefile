@@ -204,7 +204,8 @@ meco-signoff-ci: meco_source
 CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: compact-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains \
   layout_check_test:layout_scan_chains \
-  compact_ci_layout: compact_early:compact_ci_layout compact_equiv:compact_ci_layout
+  compact_ci_layout: compact_check_cases:compact_ci_layout compact_early:compact_ci_layout \
+  compact_equiv:compact_ci_layout
 
 ci:
 	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
@@ -315,7 +316,7 @@ meco_equiv_synth: meco_synth
 
 # Compact derivative: unit areas of its netlist and region shares, layout
 # through placement, and the whole layout
-.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv \
+.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases \
   compact-signoff-ci compact_signoff
 
 compact_units: meco_synth | layout_tool
@@ -340,6 +341,10 @@ compact_early: meco_synth
 compact_equiv: meco_synth
 	@$(COMPACT_MAKE) equiv EQ_DIR=$(COMPACT_DIR)/eqcheck/check
 
+# The derivative's floorplan checks on bad inputs
+compact_check_cases: | layout_tool
+	@LAYOUT_DIR=$(COMPACT_DIR)/layout LAYOUT_SETTINGS=$(COMPACT_SETTINGS) bash tests/cases/floorplan_compact.sh
+
 # Sign-off checks of the derivative that CI runs on every landing
 compact-signoff-ci: meco_source
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff_compact_ci
@@ -353,6 +358,7 @@ compact_signoff: meco_source
 	@status=0; \
 	$(MAKE) --no-print-directory compact_layout || status=1; \
 	$(COMPACT_MAKE) layout_check CHECK_DEF=$(COMPACT_DIR)/layout/7_scan_chains.def || status=1; \
+	$(MAKE) --no-print-directory compact_check_cases || status=1; \
 	$(MAKE) --no-print-directory meco_reset_crossings || status=1; \
 	$(MAKE) --no-print-directory meco_equiv_synth || status=1; \
 	$(COMPACT_MAKE) views || status=1; \
