@@ -39,6 +39,12 @@ export PNR
 ROUTER_CTS_OPTIONS := -max_skew 0.3
 export ROUTER_CTS_OPTIONS
 
+# Hold nets to a range of routing layers
+# The layout stages source this file for the router's own command, which they
+# use only on the tie nets of designed-in spare cells.
+ROUTER_NET_LAYERS := tools/net_layers.tcl
+export ROUTER_NET_LAYERS
+
 # Equivalence
 EQ_DIR ?= build/eqcheck/check
 EQ_THREADS := 4
