@@ -29,4 +29,11 @@ puts "check: no antenna violation"
 set drc [count_drc $layout_dir/13_antennas_check.rpt]
 puts "router violations: $drc"
 
+# Free the open spare pins, now that routing is done
+if {$spare_design} {
+  source flow/spare_set.tcl
+  source flow/spare_access.tcl
+  release_spare_outputs
+}
+
 save_stage 13_antennas

@@ -36,6 +36,16 @@ puts [format "%d clk sinks, centroid at %.2f %.2f um" $sinks \
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
+# Mark the spare clock gates dont_touch now that each has its leaf
+if {$spare_design} {
+  source flow/spare_set.tcl
+  foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Move the root buffer to the centroid, where the trunk from the south pin ends
 set clock_net [[$block findBTerm clk] getNet]
 set roots {}

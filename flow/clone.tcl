@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-open_stage 8_detail_place
+open_stage [expr {$spare_design ? "8_spare_cells" : "8_detail_place"}]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 puts "placed: worst setup slack [format %.3f [sta::worst_slack -max]] ns"

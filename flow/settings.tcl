@@ -162,6 +162,11 @@ set layer_adjustments {
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Spare cells
+# With spare_design set, the spares are placed with the design in a stage of
+# their own after detailed placement, which the clone stage then opens.
+set spare_design 0
+
 # Derivative settings
 # A derivative runs these same stages on settings of its own, in the file
 # that LAYOUT_SETTINGS names, which is read last and sets its own figures.

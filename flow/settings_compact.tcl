@@ -48,3 +48,12 @@ set unit_regions {
   }
 }
 set placement_density 0.68
+
+# Spare cells
+# The set is placed with the design before the clock tree
+# (flow/spare_design.tcl), with its figures in flow/spare_set.tcl.
+set spare_design 1
+
+# Open items
+# The own checks of this layout read its rows in tb/pending under this name.
+set open_items_name piave_sync_compact

@@ -45,3 +45,27 @@ set spare_distance_bound 350.0
 # and from a cluster's centre to a leaf of the clock tree with room for
 # another sink, in um of Manhattan distance
 set spare_clock_reach 150.0
+
+# Designed-in set
+# A set placed with the design before the clock tree takes about this share
+# of the placed cells in spares, and its clusters are shared out between the
+# regions by the area of their registers and logic cells.
+set spare_share 0.02
+
+# Each cluster's clock gate takes its clock from this port's tree, gated off.
+set spare_clock_port clk
+
+# Cells of the design may move this far at most when the set is legalized
+set spare_displacement_limit 10.0
+
+# A tie of a designed-in cluster holds only spares within this distance of
+# the first one that it holds, in um of Manhattan distance between centres.
+set spare_tie_reach 10.0
+
+# Tie nets route on this layer, with the cell pins on Metal1 below it.
+set spare_tie_layer Metal2
+
+# During detailed routing, Metal2 over the spare cells' open output pins is
+# blocked for this margin around each pin shape, so that no wire covers the
+# way into them.
+set spare_access_margin 0.05

@@ -52,6 +52,17 @@ $(LAYOUT_DIR)/7_scan_chains.odb: flow/scan_chains.tcl $(LAYOUT_DIR)/6_global_pla
 $(LAYOUT_DIR)/8_detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/7_scan_chains.odb | layout_tool
 	$(call layout_stage,detail_place,8_detail_place)
 
+# Spare cells designed in
+# Where the settings set spare_design, the spares are placed on the detailed
+# placement and the clone stage opens the result.
+SPARE_DESIGN := $(shell awk '$$1 == "set" && $$2 == "spare_design" { value = $$3 } END { print value + 0 }' \
+  flow/settings.tcl $(LAYOUT_SETTINGS))
+CLONE_START = $(if $(filter 1,$(SPARE_DESIGN)),8_spare_cells,8_detail_place)
+
+$(LAYOUT_DIR)/8_spare_cells.odb: flow/spare_design.tcl flow/spare_set.tcl flow/regions.tcl $(LAYOUT_DIR)/8_detail_place.odb | layout_tool
+	$(call layout_stage,spare_design,8_spare_cells)
+	@grep -E '^(region|spares|ties|moved|distance)' $(LAYOUT_DIR)/8_spare_cells.log
+
 # Each stage writes its DEF beside its database
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 	@test -f $@
@@ -120,7 +131,7 @@ endef
   layout_antennas layout_fill layout_final layout_gds layout_routed layout_eco layout_measure \
   layout_measure_test layout_final_picture
 
-$(LAYOUT_DIR)/9_clone.odb: flow/clone.tcl $(LAYOUT_DIR)/8_detail_place.odb | layout_tool
+$(LAYOUT_DIR)/9_clone.odb: flow/clone.tcl $(LAYOUT_DIR)/$(CLONE_START).odb | layout_tool
 	$(call late_stage,clone,9_clone)
 
 $(LAYOUT_DIR)/10_clock_tree.odb: flow/clock_tree.tcl $(BACK_END) $(LAYOUT_DIR)/9_clone.odb | layout_tool
@@ -494,6 +505,33 @@ spare_cases: spare_layout | layout_tool
 
 spare_views_compare:
 	$(call compare_views,$(ECO_VIEWS),$(SPARE_VIEWS),spares,spare_views)
+
+# Inventory of a designed-in set in the final DEF: access to every spare pin,
+# each cluster's clock source and the layers of every tie net
+.PHONY: layout_spare_inventory layout_spare_cases compact_inventory compact_inventory_cases
+
+layout_spare_inventory: $(LAYOUT_DIR)/final.odb | layout_tool
+	@echo "spares: inventory of $(LAYOUT_DIR)/final.def"
+	@SPARE_DEF=$(LAYOUT_DIR)/final.def $(PNR) scripts/spare_inventory.tcl > $(LAYOUT_DIR)/spare_inventory.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|type|cluster|clock|ties|inventory|access|[0-9]+ passed)' $(LAYOUT_DIR)/spare_inventory.log; \
+	  grep -qE '^[0-9]+ passed' $(LAYOUT_DIR)/spare_inventory.log || { echo "spares: the inventory stopped early, see $(LAYOUT_DIR)/spare_inventory.log"; status=1; }; \
+	  exit $$status
+
+# The inventory must fail with a wire over an open spare output, with the
+# spare clock gates taken off the clock and with a tie wire on Metal3
+SPARE_DESIGN_CASES = spare_design_shut_in spare_design_unclocked spare_design_tie_layer
+
+layout_spare_cases: $(LAYOUT_DIR)/final.odb | layout_tool
+	@passed=0; failed=0; for case in $(SPARE_DESIGN_CASES); do \
+	  echo "spares: case $$case"; \
+	  if SPARE_LAYOUT=$(LAYOUT_DIR) PNR="$(PNR)" bash tests/cases/$$case.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+compact_inventory: meco_synth
+	@$(COMPACT_MAKE) layout_spare_inventory
+
+compact_inventory_cases: meco_synth
+	@$(COMPACT_MAKE) layout_spare_cases
 
 spare_picture: spare_layout
 	@$(SPARE_LAYOUT_MAKE) layout_final_picture

@@ -17,9 +17,41 @@ proc judge {ok text} {
   }
 }
 
+set open 0
 proc finish {} {
-  puts "$::passed passed, $::failed failed"
+  puts "$::passed passed, $::failed failed, $::open open"
   exit [expr {$::failed ? 1 : 0}]
+}
+
+# An item that misses and stands in tb/pending (or the list that
+# SPARE_PENDING names) under this layout's name is open: it is printed with
+# its reason and does not fail the run. A listed item that passes fails, so
+# that the list is kept true.
+proc pending_reason {item} {
+  set list [expr {[info exists ::env(SPARE_PENDING)] ? $::env(SPARE_PENDING) : "tb/pending"}]
+  if {![info exists ::open_items_name] || ![file exists $list]} {
+    return ""
+  }
+  set file [open $list r]
+  set reason ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key text] && $key eq "$::open_items_name:spare_inventory:$item"} {
+      set reason $text
+    }
+  }
+  close $file
+  return $reason
+}
+proc judge_item {item ok text} {
+  set reason [pending_reason $item]
+  if {$reason eq ""} {
+    judge $ok $text
+  } elseif {$ok} {
+    judge 0 "$text, but tb/pending still lists $item"
+  } else {
+    incr ::open
+    puts "OPEN $text (tb/pending: $reason)"
+  }
 }
 
 proc listed {items {limit 6}} {
@@ -44,6 +76,21 @@ read_lef $sram_lef
 read_def $def_file
 set block [ord::get_db_block]
 puts "inventory: $def_file"
+
+# A set designed in with the layout brings its own cluster count, clock and
+# tie layers, which the settings of its layout announce with spare_design.
+set designed_in [expr {[info exists spare_design] && $spare_design}]
+if {$designed_in} {
+  set cluster_file [file dirname $def_file]/spare_clusters.tsv
+  if {![file exists $cluster_file]} {
+    puts "ERROR: $cluster_file not found"
+    exit 1
+  }
+  set record [open $cluster_file r]
+  set designed_clusters [expr {[llength [split [string trim [read $record]] "\n"]] - 1}]
+  close $record
+  puts "inventory: designed-in set of $designed_clusters clusters ($cluster_file)"
+}
 
 # Read the spare pins that the patch moves
 set used [dict create]
@@ -84,6 +131,9 @@ set clusters [lsort $clusters]
 set expected_clusters 0
 foreach {region count} $spare_region_clusters {
   incr expected_clusters $count
+}
+if {$designed_in} {
+  set expected_clusters $designed_clusters
 }
 puts "inventory: [llength $clusters] clusters found"
 
@@ -255,6 +305,9 @@ foreach cluster $clusters {
       if {![$iterm isInputSignal]} {
         continue
       }
+      if {$designed_in && [string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
       if {$net eq "NULL"} {
         lappend wiring_faults "[$inst getName]/[[$iterm getMTerm] getName] is open"
         continue
@@ -337,15 +390,111 @@ foreach cluster $clusters {
   }
   set leaf_distance [nearest $centre $leaf_drivers]
   set old_leaf_distance [nearest $centre $old_leaf_drivers]
-  judge [expr {[llength $gates] > 0 && $gate_distance <= $spare_clock_reach && $leaf_distance <= $spare_clock_reach}] \
-    [format "%s clock gate within %.1f um of its flops, a clock leaf with room %.1f um from its centre (limit %.1f um, %.1f um by the 1.2 count)" \
-      $cluster $gate_distance $leaf_distance $spare_clock_reach $old_leaf_distance]
+  if {!$designed_in} {
+    judge [expr {[llength $gates] > 0 && $gate_distance <= $spare_clock_reach && $leaf_distance <= $spare_clock_reach}] \
+      [format "%s clock gate within %.1f um of its flops, a clock leaf with room %.1f um from its centre (limit %.1f um, %.1f um by the 1.2 count)" \
+        $cluster $gate_distance $leaf_distance $spare_clock_reach $old_leaf_distance]
+  } else {
+    judge [expr {[llength $gates] > 0 && $gate_distance <= $spare_clock_reach}] \
+      [format "%s clock gate within %.1f um of its flops (limit %.1f um)" $cluster $gate_distance $spare_clock_reach]
+
+    # Find a clock that runs every cycle: the cluster's gate with its clock
+    # pin on an ungated leaf, or else an ungated leaf with room in reach
+    # The tree has already wired the gate, however far its leaf driver
+    # stands, so the gate itself is the source that must lie within reach.
+    set source_text ""
+    foreach gate $spares {
+      if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set net [[$gate findITerm CLK] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set distance [manhattan [centre_of $gate] $centre]
+      set driver_distance [manhattan [centre_of $gate] [centre_of [[$net getFirstOutput] getInst]]]
+      if {[clock_source $net] eq $spare_clock_port && $distance <= $spare_clock_reach} {
+        set source_text [format "%s/CLK on %s of %s, %.1f um from the centre, %.1f um from its leaf driver" \
+          [$gate getName] [$net getName] $spare_clock_port $distance $driver_distance]
+        break
+      }
+    }
+    if {$source_text eq "" && [dict exists $leaves_by_source $spare_clock_port]} {
+      set best ""
+      set best_distance Inf
+      foreach driver [dict get $leaves_by_source $spare_clock_port] {
+        set distance [manhattan $centre [centre_of $driver]]
+        if {$distance < $best_distance} {
+          set best $driver
+          set best_distance $distance
+        }
+      }
+      if {$best_distance <= $spare_clock_reach} {
+        set source_text [format "leaf %s of %s with room, %.1f um from the centre" \
+          [[[$best getFirstOutput] getNet] getName] $spare_clock_port $best_distance]
+      }
+    }
+    if {$source_text ne ""} {
+      puts "clock $cluster: $source_text"
+    }
+    judge [expr {$source_text ne ""}] \
+      [format "%s clock source on an ungated %s leaf within %.1f um%s" $cluster $spare_clock_port $spare_clock_reach \
+        [expr {$source_text eq "" ? " (none: the gate's clock pin is on no such leaf and no leaf with room is in reach)" : ""}]]
+  }
   foreach fault [lrange $wiring_faults 0 4] {
     puts "  $fault"
   }
   judge [expr {[llength $wiring_faults] == 0}] "$cluster is tied off and connected to nothing else ([llength $wiring_faults] faults)"
 }
 judge [expr {[llength $clusters] == $expected_clusters}] "[llength $clusters] clusters, $expected_clusters stated"
+
+# Collect the layers of every tie net's wiring
+# A designed-in set keeps its tie nets to Metal1 and Metal2, so that a later
+# change that frees a spare input touches no higher mask.
+if {$designed_in} {
+  set allowed_layers [lsort -unique [list Metal1 $spare_tie_layer]]
+  set tie_net_count 0
+  set layers_found [dict create]
+  set off_layers {}
+  set unrouted {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {![regexp "^${spare_prefix}c\\d+_(low|high)_\\d+\$" [$net getName]]} {
+      continue
+    }
+    incr tie_net_count
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend unrouted [$net getName]
+      continue
+    }
+    set layers {}
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+      } else {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      dict incr layers_found $layer
+      if {[lsearch -exact $allowed_layers $layer] < 0} {
+        lappend off_layers "[$net getName] on $layer"
+      }
+    }
+  }
+  puts "ties: $tie_net_count tie nets, layers found:[join [lmap layer [lsort [dict keys $layers_found]] {format " %s (%d nets)" $layer [dict get $layers_found $layer]}] ,]"
+  judge [expr {$tie_net_count > 0 && [llength $unrouted] == 0}] \
+    "every one of $tie_net_count tie nets is routed ([llength $unrouted] unrouted[expr {[llength $unrouted] ? ": [listed $unrouted]" : ""}])"
+  judge_item tie_layers [expr {$tie_net_count > 0 && [llength $off_layers] == 0}] \
+    "every tie net only on [join $allowed_layers { and }] ([llength $off_layers] off[expr {[llength $off_layers] ? ": [listed $off_layers]" : ""}])"
+}
 puts "inventory: $total spares and ties"
 
 # Give the reach to the leaves of each source
@@ -555,6 +704,11 @@ foreach cluster $clusters {
   }
 }
 puts "access: $reachable_total of $left_total spares reachable, [dict size $shut_in] of [dict size $spare_pins] spare pins shut in"
+if {$designed_in} {
+  set shut_in_names [lmap iterm [dict keys $shut_in] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  judge [expr {$probed && [dict size $shut_in] == 0}] \
+    "every spare pin has access under the held wiring ([dict size $shut_in] of [dict size $spare_pins] shut in[expr {[dict size $shut_in] ? ": [listed [lsort $shut_in_names]]" : ""}])"
+}
 puts "access: pins written to $access_file"
 
 # Judge the used spares on the pins that they connect

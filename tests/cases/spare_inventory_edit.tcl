@@ -54,6 +54,23 @@ foreach step [split $::env(SPARE_EDIT) ";"] {
     continue
   }
 
+  # Take every spare clock gate off its clock
+  if {$edit eq "unclock"} {
+    set gates 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_c*_slgcp_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        incr gates
+      }
+    }
+    if {!$gates} {
+      puts "ERROR: no spare clock gate found"
+      exit 1
+    }
+    puts "edit: $gates spare clock gates taken off their clock"
+    continue
+  }
+
   # Move the pins of a patch list onto its nets, without routing
   if {$edit eq "patch"} {
     lassign $arguments patch_file
