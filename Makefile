@@ -106,17 +106,22 @@ early: $(EARLY_DEF)
 	signoff run $(CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
-# on the ECO's layout and of the metal-only change on the spares' layout
+# on the ECO's layout, of the metal-only change on the spares' layout and of
+# the compact derivative
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
 # and the sign-off command with its own configuration. Every check runs even
 # after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
-# options such as -j 11 --record to the command.
+# options such as -j 11 --record to the command. The derivative shares no
+# layout with the 1.x releases, so it runs beside them, with its output kept
+# in build/compact_signoff.log and shown at the end.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
-	@status=0; \
+	@status=0; mkdir -p build; \
+	echo "signoff: the compact derivative runs beside the 1.x releases, see build/compact_signoff.log"; \
+	$(MAKE) --no-print-directory compact_signoff > build/compact_signoff.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
@@ -127,7 +132,8 @@ signoff: layout
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	$(MAKE) --no-print-directory spare_signoff || status=1; \
 	$(MAKE) --no-print-directory meco_signoff || status=1; \
-	$(MAKE) --no-print-directory compact_signoff || status=1; \
+	wait $$compact || status=1; \
+	echo "signoff: the compact derivative"; cat build/compact_signoff.log; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -316,7 +322,7 @@ meco_equiv_synth: meco_synth
 
 # Compact derivative: unit areas of its netlist and region shares, layout
 # through placement, and the whole layout
-.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases \
+.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases compact_picture \
   compact-signoff-ci compact_signoff
 
 compact_units: meco_synth | layout_tool
@@ -341,6 +347,10 @@ compact_early: meco_synth
 compact_equiv: meco_synth
 	@$(COMPACT_MAKE) equiv EQ_DIR=$(COMPACT_DIR)/eqcheck/check
 
+# Picture of the derivative's final layout, which runs/layout.png copies
+compact_picture: meco_synth
+	@$(COMPACT_MAKE) layout_final_picture
+
 # The derivative's floorplan checks on bad inputs
 compact_check_cases: | layout_tool
 	@LAYOUT_DIR=$(COMPACT_DIR)/layout LAYOUT_SETTINGS=$(COMPACT_SETTINGS) bash tests/cases/floorplan_compact.sh
@@ -364,6 +374,8 @@ compact_signoff: meco_source
 	$(COMPACT_MAKE) views || status=1; \
 	scripts/scan_shift.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/layout/scan_chains.tsv $(COMPACT_DIR)/netsim/scan || status=1; \
 	scripts/four_state.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/netsim/four_state || status=1; \
+	$(MAKE) --no-print-directory compact_inventory || status=1; \
+	$(MAKE) --no-print-directory compact_inventory_cases || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 endif
