@@ -322,7 +322,7 @@ meco_equiv_synth: meco_synth
 
 # Compact derivative: unit areas of its netlist and region shares, layout
 # through placement, and the whole layout
-.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases compact_picture \
+.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases compact_picture compact_views \
   compact-signoff-ci compact_signoff
 
 compact_units: meco_synth | layout_tool
@@ -346,6 +346,10 @@ compact_early: meco_synth
 
 compact_equiv: meco_synth
 	@$(COMPACT_MAKE) equiv EQ_DIR=$(COMPACT_DIR)/eqcheck/check
+
+# Hand-off views of the derivative and their checks
+compact_views: meco_synth
+	@$(COMPACT_MAKE) views
 
 # Picture of the derivative's final layout, which runs/layout.png copies
 compact_picture: meco_synth
@@ -371,7 +375,7 @@ compact_signoff: meco_source
 	$(MAKE) --no-print-directory compact_check_cases || status=1; \
 	$(MAKE) --no-print-directory meco_reset_crossings || status=1; \
 	$(MAKE) --no-print-directory meco_equiv_synth || status=1; \
-	$(COMPACT_MAKE) views || status=1; \
+	$(MAKE) --no-print-directory compact_views || status=1; \
 	scripts/scan_shift.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/layout/scan_chains.tsv $(COMPACT_DIR)/netsim/scan || status=1; \
 	scripts/four_state.sh $(COMPACT_DIR)/layout/final.v $(COMPACT_DIR)/netsim/four_state || status=1; \
 	$(MAKE) --no-print-directory compact_inventory || status=1; \

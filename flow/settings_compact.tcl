@@ -29,11 +29,14 @@ set macro_site_grid 1
 # the free area: the west region has 533,406 um2 (68.2%) and the channel
 # 248,327 um2 (31.8%). The channel holds the comb, the segment delay, the
 # delay SRAMs' ties, the output ports, one field-sync phase and the field-sync
-# decision logic: 31.4% of the cells after the scan flops are swapped in. The
-# west region holds the input stage, derotator, interpolators, loops, register
-# port and bank, segment sync beside the segment SRAMs' column, and the other
-# field-sync phase. A first run with segment sync in the channel put 62.9%
-# there against 54.6% in the west region, at global placement.
+# decision logic, 29.3% of the cell area fenced at global placement (scan
+# flops swapped in), which leaves the channel under the average for the
+# routes to the SRAM pins. The west region holds the input stage, derotator,
+# interpolators, loops, register port and bank, segment sync beside the
+# segment SRAMs' column, and the other field-sync phase. A first run with
+# segment sync and the segment SRAMs' ties in the channel fenced 34.9% there,
+# which the floorplan check read as 63.0% density against 54.4% in the west
+# region.
 set unit_regions {
   west {
     u_input_stage u_carrier_nco u_sine_table u_derotator u_pilot_loop
@@ -55,5 +58,6 @@ set placement_density 0.68
 set spare_design 1
 
 # Open items
-# The own checks of this layout read its rows in tb/pending under this name.
-set open_items_name piave_sync_compact
+# The spare inventory of this layout reads its rows in tb/pending under this
+# name, which names no sign-off configuration.
+set open_items_name compact_spare_inventory

@@ -35,7 +35,7 @@ proc pending_reason {item} {
   set file [open $list r]
   set reason ""
   while {[gets $file line] >= 0} {
-    if {[regexp {^(\S+)\s+(.*)$} $line -> key text] && $key eq "$::open_items_name:spare_inventory:$item"} {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key text] && $key eq "$::open_items_name:$item"} {
       set reason $text
     }
   }
