@@ -210,3 +210,56 @@ proc outline_steps {cell_area macro_area site_width row_height} {
   set high [expr {$::target_utilization * pow($steps + 0.5, 2) * $step_x * $step_x * $::aspect_height / double($::aspect_width) - $macro_area}]
   return [list $wanted $steps $low $high]
 }
+
+# Move the west pins up or down as one, keeping their order and spacing, so
+# that their middle lies level with the centroid of the named units'
+# registers, as far as the core edge allows. Returns the centroid and the
+# pins' new middle, in um.
+proc center_west_pins {units} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string first "$unit." [$inst getName]] == 0} {
+        set box [$inst getBBox]
+        set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} {
+    stop_flow "no registers of $units to centre the west pins on"
+  }
+  set target [expr {$sum / $count}]
+  set pins {}
+  set low Inf
+  set high -Inf
+  foreach name [port_names $::west_pins] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins $name $y
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+  }
+  # Keep the shift on the Metal3 track pitch and the pins 20 um inside the core
+  set pitch [$block micronsToDbu 0.42]
+  set core [$block getCoreArea]
+  set margin [$block micronsToDbu 20]
+  set shift [expr {round(($target - ($low + $high) / 2.0) / $pitch) * $pitch}]
+  set shift [expr {min($shift, [$core yMax] - $margin - $high)}]
+  set shift [expr {max($shift, [$core yMin] + $margin - $low)}]
+  set shift [expr {int($shift / $pitch) * $pitch}]
+  foreach {name y} $pins {
+    place_pin -pin_name $name -layer $::horizontal_pin_layer \
+      -location [list 0 [$block dbuToMicrons [expr {$y + $shift}]]] -force_to_die_boundary
+  }
+  set middle [$block dbuToMicrons [expr {round(($low + $high) / 2.0 + $shift)}]]
+  puts [format "west pins centred at %.2f um, registers of %s at %.2f um" $middle [join $units] \
+    [$block dbuToMicrons [expr {round($target)}]]]
+  return [list [$block dbuToMicrons [expr {round($target)}]] $middle]
+}

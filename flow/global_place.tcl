@@ -19,6 +19,11 @@ if {[llength $unit_regions]} {
 # to no unit, so the fences go before legalization.
 global_placement -timing_driven -routability_driven -density $placement_density
 release_unit_fences $unit_fences
+
+# Centre the west pins on the registers that read them, where the settings ask
+if {[llength $west_pin_units]} {
+  center_west_pins $west_pin_units
+}
 detailed_placement
 check_placement
 

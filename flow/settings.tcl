@@ -66,6 +66,9 @@ set region_density_tolerance 5.0
 set placement_density 0.60
 
 # Pins
+# Units whose registers the west pins are centred on after global placement;
+# empty keeps the west pins in the middle of the edge, as in 1.0
+set west_pin_units {}
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
 set west_pins {in_valid in_i[*] in_q[*]}

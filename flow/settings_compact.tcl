@@ -52,6 +52,11 @@ set unit_regions {
 }
 set placement_density 0.68
 
+# Pins
+# The west pins follow the input stage, which the placer puts where its loads
+# pull it in the west region.
+set west_pin_units {u_input_stage}
+
 # Spare cells
 # The set is placed with the design before the clock tree
 # (flow/spare_design.tcl), with its figures in flow/spare_set.tcl.

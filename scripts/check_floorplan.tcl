@@ -299,6 +299,34 @@ foreach {side patterns} [list west $west_pins east $east_pins north $north_pins 
   judge [expr {$count > 0 && ![llength $wrong]}] "$count pins on the $side edge[expr {[llength $wrong] ? ", wrong: $wrong" : ""}]"
 }
 
+# West pins level with the registers that read them, where the settings ask
+if {[llength $west_pin_units]} {
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach unit $west_pin_units {
+      if {[[$inst getMaster] isSequential] && [string first "$unit." [$inst getName]] == 0} {
+        set sum [expr {$sum + ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  set low Inf
+  set high -Inf
+  foreach port [get_ports $west_pins] {
+    set pin [[lindex [[sta::sta_to_db_port $port] getBPins] 0] getBBox]
+    set low [expr {min($low, ([$pin yMin] + [$pin yMax]) / 2)}]
+    set high [expr {max($high, ([$pin yMin] + [$pin yMax]) / 2)}]
+  }
+  set target [expr {$count ? $sum / $count : 0}]
+  set middle [expr {($low + $high) / 2.0}]
+  set at_edge [expr {abs($high - ([$core yMax] - [$block micronsToDbu 20])) < [$block micronsToDbu 1]
+    || abs($low - ([$core yMin] + [$block micronsToDbu 20])) < [$block micronsToDbu 1]}]
+  judge [expr {$count > 0 && (abs($middle - $target) <= [$block micronsToDbu 20] || $at_edge)}] \
+    [format "west pins centred at %.2f um, registers of %s at %.2f um (within 20 um, or at the edge's limit)" \
+      [microns [expr {round($middle)}]] [join $west_pin_units] [microns [expr {round($target)}]]]
+}
+
 # Clock pin below the centroid of the core clock sinks
 set sum_x 0.0
 set sinks 0

@@ -50,5 +50,6 @@ run_case() {
 
 run_case sram_off_grid "$placed" placed "u_seg_ram0.u_macro origin is 1119.50 sites"
 run_case region_density "$placed" placed "channel region holds"
+run_case west_pins_off "$placed" placed "west pins centred at"
 run_case netlist_window "$floorplan" floorplan "core of 139 steps is the nearest"
 exit $status

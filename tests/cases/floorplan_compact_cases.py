@@ -28,6 +28,20 @@ elif case == "netlist_window":
     lines = ["    - extra_flop_%d sg13g2_sdfrbp_1 ;" % index for index in range(200)]
     text, count = re.subn(r"^COMPONENTS (\d+) ;$", lambda m: "COMPONENTS %d ;\n%s" % (int(m.group(1)) + 200, "\n".join(lines)),
                           text, flags=re.M)
+elif case == "west_pins_off":
+    # Move the west pins 300 um down the edge, away from the input stage
+    start = text.index("\nPINS ")
+    end = text.index("\nEND PINS")
+    pins = text[start:end]
+    def shift(match):
+        return "%s%d %d%s" % (match.group(1), int(match.group(2)), int(match.group(3)) - 300000, match.group(4))
+    blocks = re.split(r"(?=\n\s*- )", pins)
+    count = 0
+    for index, block in enumerate(blocks):
+        if re.match(r"\n\s*- (in_valid|in_i\[|in_q\[)", block):
+            blocks[index], done = re.subn(r"(\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) \w+)", shift, block)
+            count += done
+    text = text[:start] + "".join(blocks) + text[end:]
 else:
     sys.exit("unknown case " + case)
 
