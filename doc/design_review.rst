@@ -704,6 +704,183 @@ releases (R43 and R44). The results are those of the release 1.3 run
      - Closed.
 
 
+Compact derivative review
+-------------------------
+
+Release 2.0 lays the release 1.3 function out again on a 4:3 outline at 65%
+starting utilization (:doc:`floorplan`, section Compact derivative). Its plan
+was reviewed against the requirements and the block's plan alone, which gave
+four findings (C1 to C4). The derivative's own hazards were listed from its
+layouts (C5 to C10). The results are those of the derivative's run, the
+layout built from commit 07e6970, whose logs stand under
+``build/compact/layout`` and which holds the spare set, and its sign-off run
+on a clean clone of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the derivative's run
+   * - C1
+     - The outline rule did not say how the step count is rounded. Rounded
+       up, 398,000 um\ :sup:`2` of cells give 140 steps and a die of
+       1,536,594 um\ :sup:`2`, over the limit of 1,520,000 um\ :sup:`2`.
+       The die area was also mistyped as 1,515,008 um\ :sup:`2`.
+     - minor
+     - The core takes the nearest whole step, as in 1.0
+       (``outline_rule`` = ``nearest_step``). The floorplan stage stops,
+       and the floorplan check fails, when the netlist wants another step
+       count, and the check prints the window of cell areas for which
+       139 steps is nearest.
+     - floorplan check, core window and nearest-step line, with the case
+       ``netlist_window`` of ``tests/cases/floorplan_compact.sh``, and the
+       sign-off goal on the die area
+     - Closed (``check_floorplan.log``). 139.07 steps wanted for
+       397,239 um\ :sup:`2`, 139 set, window 389,426 to 403,196
+       um\ :sup:`2`, 65.06%. The case, with 411,029 um\ :sup:`2`, fails
+       on the nearest-step and utilization lines.
+   * - C2
+     - The regions are out of balance. At the 1.0 split the channel, with
+       248,327 of 781,733 um\ :sup:`2` of free area, would hold about
+       220,000 um\ :sup:`2` of cells (about 90%) while the west region
+       stays near 50%. With every unit kept west, the west region would
+       reach 68% to 75%.
+     - serious
+     - Units are assigned to the regions from their synthesis areas
+       (``unit_regions``) and fenced for global placement. The floorplan
+       check measures each region's density after global placement and
+       fails beyond 5 points from the average.
+     - floorplan check, region density lines, with the case
+       ``region_density``, and the overflow and congestion of global
+       routing
+     - Closed (``check_floorplan.log``). 29.3% of the cells fenced into the
+       channel. Channel 52.9%, west region 59.2%, average 57.2%. The trial
+       run, with 34.9% fenced into the channel, failed at 63.0% there. The
+       case, with the channel emptied, fails on both lines.
+   * - C3
+     - The west SRAM column stood half a site off the placement grid
+       (547.92 um is 1,120.5 sites from the core origin, since a 30 um gap
+       is 62.5 sites). The Metal2 pins of the two columns then stand in
+       different phases to the vertical tracks, at the pin edges that carry
+       760 signal pins.
+     - minor
+     - The gap is 30.24 um (63 sites), the west column runs from 547.68 to
+       964.32 um, and the check requires every macro origin on the site
+       grid (``macro_site_grid``).
+     - floorplan check, macro site-grid lines, with the case
+       ``sram_off_grid``, and router violations at the pin edges
+     - Closed (``check_floorplan.log``, ``12_detail_route.log``). Origins
+       at 1,120.00 and 2,051.00 sites. The case, with ``u_seg_ram0`` half a
+       site west, fails on its line. No router violation is left.
+   * - C4
+     - The same grid carries about 1.43 times the current per unit area,
+       and the feed points were set for the 1.0 die.
+     - minor (1.0 measured 0.029%, so about 0.04% is expected against 3%)
+     - The feed points are restated for the new outline, 3 rows on the 37
+       straps of each net, and the drop is measured again. Sharing the 3%
+       with the chip was not accepted, because the block is one level and
+       its limit is the specification's 3% per rail at its supply pins.
+     - sign-off ``ir`` of ``signoff/piave_sync_compact.toml``
+     - Closed (sign-off ``grid`` 7 of 7 and ``ir`` 2 of 2). 0.414 mV
+       (0.0345%) on ``VDD`` and 0.405 mV (0.034%) on ``VSS`` at 111 points
+       per net, against 0.029% on 1.3.
+   * - C5
+     - The spare set is placed with the design after detailed placement and
+       before the clock tree, into regions that already lie at 52.9% and
+       59.2%. The floorplan check reads the placed design before the set,
+       so its density lines never see the spares.
+     - minor
+     - The set is shared out between the regions by the area of their
+       registers and logic cells, and a design cell may move by at most
+       10 um when the set is legalized (``flow/spare_set.tcl``).
+     - spare stage log (``8_spare_cells.log``), spare inventory of the
+       final DEF (``make compact_inventory``) and its cases, the density
+       lines run on the design with the set
+     - Open. 23 clusters (16 west, 7 in the channel), 552 spares and 302
+       ties, no design cell moved, and the inventory passes with one open
+       item (C10). Every spare pin has access (0 of 2,047 shut in), and
+       every cluster's clock gate has its clock pin on an ungated ``clk``
+       leaf within 150 um of the cluster centre. With the set the channel
+       lies at 56.1% and the west region at 62.2% against 60.2%, but the
+       check in CI still reads the design before it.
+   * - C6
+     - The unit fences are released before legalization, so legalization,
+       repair and the clock tree may move cells or add buffers across a
+       region line, unchecked.
+     - minor
+     - None to the release, since buffers, clones and tree cells belong to
+       no unit. The check counts cells by their centres after legalization
+       and the scan chains.
+     - floorplan check, region density lines
+     - Closed for placement (``6_global_place.log``,
+       ``check_floorplan.log``). Legalization moved cells 2.6 um on
+       average and 65.6 um at most, and the regions' cell areas moved by
+       under 0.3% from the fenced figures. Densities after the clock tree
+       are not measured.
+   * - C7
+     - ``clk`` stays below the sink centroid only as far as the west
+       region allows. The centroid lies at x = 603.04 and ``clk`` at
+       517.44, and the first trunk buffer stands beside the root, so the
+       net from the pin to that buffer runs 604 um unbuffered, 372 um of it
+       over ``u_seg_ram1`` on Metal5 and TopMetal1, and takes an antenna
+       diode.
+     - minor
+     - None in this layout. The insertion delay keeps more than 1.1 ns of
+       its limit, and the mean arrival lies in its band.
+     - clock arrival script, sign-off ``clocks`` and ``antenna``
+     - Open (``clock_arrivals.log``, ``13_antennas.log``, net ``clk`` of
+       the final DEF). Insertion delay 1.567 ns and skew 0.253 ns at the
+       slow corner, no antenna violation left.
+   * - C8
+     - The shorter trunk puts the mean ``clk`` arrival under its band. The
+       first estimate of the derivative's run judged 1.227 ns slow,
+       0.780 ns typical and 0.523 ns fast, under all three bands.
+     - serious
+     - The clock tree stage adds trunk buffers ahead of the root while a
+       corner lies under its band, as for R12.
+     - band check of the clock arrival script, sign-off ``slack`` (output
+       hold)
+     - Closed (``10_clock_tree.log``, ``clock_arrivals.log``). One trunk
+       buffer. Mean arrival 1.434, 0.919 and 0.614 ns, the fast corner
+       0.056 ns under its upper bound.
+   * - C9
+     - Cell density outside the macros rises while the SRAMs still block
+       Metal1 to Metal4, and 760 signal pins leave the pin edges on Metal2
+       into a channel 277.92 um high.
+     - serious
+     - The unit split (C2) keeps the channel under the average, the column
+       gap is on the site grid (C3), and the pin-edge bands of 1.0 stay.
+     - overflow and congestion of global routing, router violations
+     - Closed (``11_global_route.log``, ``12_detail_route.log``). Overflow
+       of 365 tracks on the first routes. At the end one Metal2 gcell edge
+       lies one track over its derated capacity, with free tracks still on
+       it. The tightest area (107%) lies in the west region at
+       (86.4, 979.2) um, not at a pin edge. No router violation is left.
+   * - C10
+     - The tie nets are held to Metal2, so that a metal-only change cuts
+       no wire above it when it frees a spare input. 5 of 302 tie nets
+       carry a Metal3 jog of about 1 um at a pin of a spare with several
+       inputs whose access point is off the Metal2 track, so freeing that
+       input cuts Via2 and Metal3 as well.
+     - minor
+     - None found. Four routes were tried: a layer range on the tie nets,
+       the same range with the tie nets routed first, rerouting them under
+       Metal3 obstructions, and one pin of a cell per tie. The first three
+       each left 4 to 6 such nets. The last left 210 of 634 tie nets off
+       Metal2 and was dropped. The item stands open in ``tb/pending``.
+     - tie-layer line of the spare inventory, with the case
+       ``tests/cases/spare_design_tie_layer.sh``
+     - Open (``spare_inventory.log``). ``spare_c09_low_2``,
+       ``spare_c09_low_6``, ``spare_c14_low_2``, ``spare_c16_low_2`` and
+       ``spare_c19_low_0`` reach Metal3. The case moves a wire of
+       ``spare_c01_low_0`` to Metal3, and the inventory must fail on it.
+
+
 Runs and checks
 ---------------
 

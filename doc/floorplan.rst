@@ -835,3 +835,529 @@ outline, the pin side of each port, the orientation and position
 of each macro, the halos and fenced bands, the position of ``clk``, the scan
 chains, the routing layers and the layer of the supply pins. On the placed
 design of the add3f6a run it passed 46 of 46 checks.
+
+Compact derivative
+------------------
+
+Release 2.0 is the release 1.3 function laid out again on a smaller outline,
+for a chip that has less room for the front end. Its RTL and synthesized
+netlist are those of 1.3 (the 1.0 sources with the 1.1 and 1.3 patches,
+synthesized with the 1.0 settings and ``FIELD_PHASES`` = 2). Its ports,
+registers, clocks, modes, budgets, pin edges, routing layers and latencies
+are those of 1.3 as well. Only the outline, the placement, the clock tree,
+the grid and the wiring change. ``make compact_layout`` runs the stages of
+1.0 on the same netlist, and ``flow/settings.tcl`` then reads
+``flow/settings_compact.tcl`` last, which sets the derivative's own figures.
+
+The derivative's run is the layout built from commit 07e6970, which stands
+under ``build/compact/layout``. Figures marked with it come from its stage
+logs, its floorplan check, the clock arrival script and the final DEF.
+Figures of the trial run come from an earlier layout of the same netlist with
+segment sync assigned to the channel, which was taken to global routing. The
+derivative's run holds the designed-in spare set, which a stage of its own
+places after detailed placement (23 clusters with 552 spares and 302 tie
+cells), and the trial run holds none. The trial run also kept the west pins in
+the middle of the west edge.
+
+The topology of 1.0 stays, because it follows the data flow. The samples
+enter on the west edge and are derotated and interpolated in the west region,
+and the stream passes east through the central channel, between the SRAM pin
+edges, to the equalizer pins. The drawing places each unit where the centroid
+of its registers lies in the final layout of the derivative's run.
+
+.. code-block:: text
+
+                    north: reg_*, sts_*
+   1058.40 +-------------------------+-------------+---+-------------+
+           | cfg_port, core_regs,    | u_seg_ram0  |   |u_delay_ram_i|
+    in_* ->| NCOs, loops, sine table,| R0, pins v  |   | R0, pins v  |
+    721.94 | input_stage, derotator  +-------------+---+-------------+
+           | farrow_i, seg_sync      | field_sync phase 1 and its    |-> eq_*
+           |                         | decision, ntsc_comb, seg_delay|
+    344.02 | farrow_q                +-------------+---+-------------+
+           | field_sync phase 0      | u_seg_ram1  |   |u_delay_ram_q|
+           |                         | MX, pins ^  |   | MX, pins ^  |
+      7.56 +-------------------------+-------------+---+-------------+
+         10.08               clk  547.68      964.32 994.56     1411.20
+             south: clocks, resets, test_mode, scan_en, scan_in, scan_out
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized as for 1.0, at 65% starting utilization instead of 53%.
+The floorplan stage of the derivative's run counts 397,239 um\ :sup:`2` of
+standard cells in the 1.3 netlist (synthesis reports 397,153 um\ :sup:`2`),
+so
+
+   core area = (0.39724 + 0.56073) mm\ :sup:`2` / 0.65 = 1.4738 mm\ :sup:`2`
+
+   height = sqrt(3/4 x 1.4738 mm\ :sup:`2`) = 1,051.4 um, width = 1,401.8 um
+
+The width is 139.07 steps of 21 sites (10.08 um), and the core takes the
+nearest whole number of steps, 139, with 278 rows. The die adds one step all
+round.
+
+.. list-table:: Outline of release 2.0 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 to 1.3
+     - Release 2.0, derivative's run
+   * - standard cells at the floorplan
+     - 395,884 um\ :sup:`2` (add3f6a run)
+     - 397,239 um\ :sup:`2`
+   * - target utilization
+     - 53%
+     - 65%
+   * - core
+     - 1,552.32 x 1,164.24 um (154 steps), 1,807,273 um\ :sup:`2`
+     - 1,401.12 x 1,050.84 um (139 steps), 1,472,353 um\ :sup:`2`
+   * - die
+     - 1,572.48 x 1,179.36 um, 1,854,520 um\ :sup:`2`
+     - 1,421.28 x 1,065.96 um, 1,515,028 um\ :sup:`2` (18.3% less)
+   * - starting utilization
+     - 52.93%
+     - 0.95797 / 1.47235 = 65.06%
+
+One step more or less moves the utilization by about 0.9 points, so the rule
+lands within 0.46 points of 65%. The limits hold the die area at most
+1,520,000 um\ :sup:`2`. The 139-step die meets that, and the next step up
+(1,431.36 x 1,073.52 um, 1,536,594 um\ :sup:`2`) does not.
+
+The core is nearest to the 65% size for 138.5 to 139.5 steps, which is a
+netlist of 389,426 to 403,196 um\ :sup:`2` of standard cells. The 139-step
+core keeps the starting utilization within 64% to 66% for 381,575 to
+411,022 um\ :sup:`2`. The die and core are set figures in
+``flow/settings_compact.tcl``, and ``outline_rule`` is ``nearest_step``
+there. The floorplan stage stops if the netlist wants another step count or
+lies outside 64% to 66%, and the floorplan check prints the window and the
+netlist's area:
+
+.. code-block:: text
+
+   PASS core of 139 steps is the nearest to 65% (139.07 wanted); it is nearest for 389426 to 403196 um2 of cells, the netlist has 397239
+
+Regions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep the orientations, halos and fenced pin-edge bands of 1.0. The
+east column is flush with the east core edge, and both rows are flush with
+the north and south core edges. The gap between the columns is 30.24 um, 63
+sites of 0.48 um, so that every macro origin lies on the site grid counted
+from the core origin. The 30 um gap of 1.0 is 62.5 sites and puts the 1.0
+west column half a site off that grid, so the Metal2 pins of its two columns
+stand in different phases to the vertical tracks. The floorplan check prints
+the origin of each macro in sites (1,120.00 for the west column and 2,051.00
+for the east column in the derivative's run) and fails on a fraction.
+
+.. list-table:: Regions of release 2.0, derivative's run
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - How it is found
+     - Free area (um\ :sup:`2`)
+   * - core
+     - x = 10.08 to 1,411.20, y = 7.56 to 1,058.40
+     - outline above
+     - 1,472,353
+   * - east SRAM column
+     - x = 994.56 to 1,411.20
+     - 1,411.20 - 416.64
+     -
+   * - west SRAM column
+     - x = 547.68 to 964.32
+     - 994.56 - 30.24 - 416.64
+     -
+   * - north SRAMs, R0, pin edge down
+     - y = 721.94 to 1,058.40
+     - 1,058.40 - 336.46
+     -
+   * - south SRAMs, MX, pin edge up
+     - y = 7.56 to 344.02
+     - 7.56 + 336.46
+     -
+   * - west region
+     - x = 10.08 to 517.68, the full core height
+     - from the core's west edge to the west column's halo, 547.68 - 30
+     - 507.60 x 1,050.84 = 533,406 (68.2%)
+   * - channel
+     - x = 517.68 to 1,411.20, y = 394.02 to 671.94
+     - between the pin edges (377.92 um), less the 30 um halo and the 20 um
+       band on each side
+     - 893.52 x 277.92 = 248,327 (31.8%)
+
+The free area for the standard cells outside the bands is 781,733
+um\ :sup:`2`, 30% less than the 1,119,239 um\ :sup:`2` of 1.0. The bands hold
+24 or 25 read registers and 119 or 120 tie cells each, as in 1.0.
+
+Units by region
+~~~~~~~~~~~~~~~
+
+In 1.0 the placer was free, and it put segment sync, the comb, the segment
+delay and one field-sync phase into the channel, about half of the
+registers. The derivative's channel has less than a third of the free area,
+so that split would crowd it. The units are therefore assigned to the two
+regions in ``unit_regions`` of ``flow/settings_compact.tcl``, and each unit
+is fenced into its region for global placement.
+
+A unit is a module instance under the top, with the two field-sync phases
+counted apart, since each is about as large as a whole unit elsewhere.
+Registers, clock gates, SRAM wrappers and a few named cells carry their unit
+in their names. Synthesis names the other cells by number, so
+``flow/regions.tcl`` gives each of them the unit of the nearest named cell
+that it feeds. It walks back from the inputs of every named cell at once, one
+level of logic at a time, and the first walk to reach a cell takes it. Cells
+that feed only output ports take the unit ``ports``. A cell that feeds
+nothing named takes the unit of the named cell that drives it, and anything
+left takes ``other``. ``make compact_units`` prints each unit's cells and
+area for the synthesized netlist.
+
+.. list-table:: Units of the 1.3 netlist, by synthesis area
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Share
+     - Region
+   * - ``u_field_sync.g_phase[0]``
+     - 3,282
+     - 63,963
+     - 16.1%
+     - west
+   * - ``u_field_sync.g_phase[1]``
+     - 3,270
+     - 63,919
+     - 16.1%
+     - channel
+   * - ``u_farrow_q``
+     - 4,414
+     - 50,702
+     - 12.8%
+     - west
+   * - ``u_farrow_i``
+     - 4,398
+     - 50,464
+     - 12.7%
+     - west
+   * - ``u_ntsc_comb``
+     - 800
+     - 34,132
+     - 8.6%
+     - channel
+   * - ``u_seg_sync``
+     - 1,213
+     - 24,079
+     - 6.1%
+     - west
+   * - ``u_derotator``
+     - 1,983
+     - 20,035
+     - 5.0%
+     - west
+   * - ``u_timing_loop``
+     - 1,560
+     - 18,926
+     - 4.8%
+     - west
+   * - ``u_core_regs``
+     - 788
+     - 14,065
+     - 3.5%
+     - west
+   * - ``u_sine_table``
+     - 1,177
+     - 11,278
+     - 2.8%
+     - west
+   * - ``u_pilot_loop``
+     - 792
+     - 9,959
+     - 2.5%
+     - west
+   * - ``u_seg_delay``
+     - 225
+     - 7,091
+     - 1.8%
+     - channel
+   * - ``u_field_sync``, the decision logic
+     - 446
+     - 5,371
+     - 1.4%
+     - channel
+   * - ``u_cfg_port``
+     - 164
+     - 4,750
+     - 1.2%
+     - west
+   * - ``u_timing_nco``
+     - 277
+     - 4,661
+     - 1.2%
+     - west
+   * - ``u_carrier_nco``
+     - 309
+     - 4,623
+     - 1.2%
+     - west
+   * - ``u_input_stage``
+     - 120
+     - 3,554
+     - 0.9%
+     - west
+   * - ``u_seg_ram1``, ``u_seg_ram0``, wrapper cells
+     - 556
+     - 5,260
+     - 1.3%
+     - west
+   * - three reset synchronizers
+     - 6
+     - 315
+     - 0.1%
+     - west
+   * - ``ports`` and ``u_delay_ram_i``, wrapper cells
+     - 13
+     - 90
+     - 0.0%
+     - channel
+   * - total
+     - 25,794
+     - 397,239
+     -
+     -
+
+``u_delay_ram_q`` has no cell of its own beside its macro, and no cell is
+left to ``other``. At synthesis the west region takes 286,635 um\ :sup:`2`
+(72.2%) and the channel 110,604 um\ :sup:`2` (27.8%). The channel's units
+are rich in registers (1,466 of the 3,435 flip-flops), so the scan swap
+raises its share. Global placement fences 131,230 of 447,536 um\ :sup:`2` of
+cells into the channel (29.3%).
+
+The trial run put segment sync and the wrapper cells of all four SRAMs in the
+channel, and kept the field-sync decision logic in the west region. That is
+33.9% of the cells at synthesis and 34.9% of those fenced at global
+placement, more than the channel's share of the free area. The set assignment moves segment sync to the west region, which holds
+the interpolators that feed it and ends at the halo of its SRAMs' column. It
+moves the decision logic to the channel, beside the field-sync phase that
+feeds it and the segment delay that takes its marks. The floorplan check
+measures the cell density of each region after global placement and fails when
+a region lies more than 5 points (``region_density_tolerance``) from the
+average. The trial figures below come from the same check, run on the trial
+run's placed design.
+
+.. list-table:: Unit assignment, trial run against the derivative's run
+   :header-rows: 1
+
+   * - Figure
+     - Trial run
+     - Derivative's run
+   * - channel's share of the cells at synthesis
+     - 33.9%
+     - 27.8%
+   * - channel's share of the cells fenced at global placement
+     - 34.9%
+     - 29.3%
+   * - channel density after global placement (131,482 um\ :sup:`2` of
+       cells in the derivative's run)
+     - 63.0%, fails
+     - 52.9%
+   * - west region density after global placement (315,553 um\ :sup:`2`)
+     - 54.4%
+     - 59.2%
+   * - average over both regions (447,036 um\ :sup:`2` in 781,733)
+     - 57.2%
+     - 57.2%
+   * - ``clk`` sink centroid after global placement
+     - x = 648.12 um
+     - x = 603.04 um
+   * - trunk buffers added by the clock tree stage
+     - 2
+     - 1
+   * - global routing, overflow of the first routes (the derivative's run
+       with its spare set)
+     - 318 tracks on 249 gcell edges
+     - 365 tracks on 270 gcell edges
+   * - global routing, overflow left
+     - 1 track (Metal4)
+     - 1 track (Metal2)
+   * - tightest global routing area
+     - 110%, at (43.2, 662.4) um
+     - 107%, at (86.4, 979.2) um
+
+Units move whole, so the split cannot meet the free-area shares exactly. The
+derivative's run lies within 4.3 points of the average in the channel and 2.0
+points in the west region. The fences serve global placement alone. They are
+released before legalization, because the later stages add buffers, clones
+and tree cells that belong to no unit. Nothing then holds a unit in its
+region, and the check counts each cell by its centre on the placed design
+after the scan chains are stitched, before the spare set is placed. Run on
+the derivative's placed design with the set (``8_spare_cells.def``), the
+same check gives 56.1% in the channel and 62.2% in the west region, against
+an average of 60.2%. In both runs global routing leaves one gcell edge one
+track over its derated capacity, with free tracks still on it, and its
+tightest area lies in the west region, not at the SRAM pin edges.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port keeps its edge and layer, Metal3 on the west and east edges and
+Metal2 on the north and south edges. The regions follow the new outline.
+
+.. list-table:: Pin placement, derivative's run
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Region given
+     - Pins placed
+   * - west
+     - 21
+     - centred on the registers of ``u_input_stage``, at least 20 um inside
+       the core
+     - y = 789.18 to 958.02
+   * - east
+     - 29
+     - y = 394.02 to 671.94, the channel between the fenced bands
+       (277.92 um)
+     - y = 395.64 to 405.72 (``eq_q`` and ``eq_mid``), 656.88 to 670.32 (the
+       others)
+   * - north
+     - 46
+     - x = 30.08 to 497.68, from 20 um inside the core's west edge to 20 um
+       short of the west column's halo
+     - x = 264.00 to 443.52
+   * - south
+     - 24
+     - 9.6 um apart, x = 30.08 to 517.68
+     - x = 297.12 (``scan_in[0]``) to 517.44 (``clk``)
+
+The west pins take a region centred on the input stage's registers, which
+the placer puts where their loads pull them. The pins are first placed in
+the middle of the edge (y = 382.98 to 682.98). After global placement they
+are moved up or down as one, in the same order and spacing, until their
+middle lies level with the centroid of the registers of ``u_input_stage``
+(``west_pin_units`` in ``flow/settings_compact.tcl``). In the derivative's
+run the global placement log gives
+
+.. code-block:: text
+
+   west pins centred at 873.60 um, registers of u_input_stage at 873.72 um
+
+The floorplan check measures both again after the scan chains are stitched
+(873.60 and 873.88 um) and fails when they lie more than 20 um apart, unless
+the pins already stand 20 um inside a core edge. The case ``west_pins_off``,
+with the pins moved 300 um down the edge, fails on that line.
+
+The south pins are first centred under the west region (x = 263.88), and
+after global placement they are moved east until ``clk`` lies below the
+measured centroid of the clock sinks. The centroid lay at x = 603.04, beyond
+the west region, so ``clk`` stopped at its east end, 517.68 rounded down to
+the 0.48 um grid, 85.6 um short of the centroid.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has 3,362 ``clk`` sinks, four of them SRAM clock pins, and the 23
+spare clock gates hang on it as well. Its root buffer (``sg13g2_buf_16``)
+stands at (605.28, 498.96). The shorter trunk made the tree early. The clock
+tree stage judged the mean arrival at 1.227 ns slow, 0.780 ns typical and
+0.523 ns fast, below all three bands, added one ``sg13g2_buf_4`` ahead of the
+root and judged it again at 1.357, 0.860 and 0.576 ns.
+
+That buffer stands beside the root, at (617.28, 498.96), so nothing buffers
+the net from the ``clk`` pin to it. In the final DEF the router takes that
+net east on Metal5, with two short steps north on Metal4, to x = 618.28, then
+north on Metal5 and TopMetal1 over ``u_seg_ram1`` to its top edge and on
+Metal4 to the buffer. The net is 604 um long, and 372 um of it lie over ``u_seg_ram1``, where no buffer
+can stand. The antenna stage adds one diode to it. In 1.0 the pin stood
+below the halo line and the trunk ran over standard cells. The derivative
+meets its limits with this net, as the table shows, but the net's length
+follows from the distance between the pin and the centroid, and the
+floorplan check asks only that ``clk`` lie as far east as the west region
+allows.
+
+.. list-table:: clk arrivals on the final layout, derivative's run
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (limit 2.7 ns)
+     - Skew (limit 0.6 ns)
+     - Port registers from the mean (limit 0.25 ns)
+     - Mean arrival (band)
+   * - slow (1.08 V, 125 C)
+     - 1.567 ns
+     - 0.253 ns
+     - 0.046 ns
+     - 1.434 ns (1.25 to 1.55 ns)
+   * - typical (1.20 V, 25 C)
+     - 1.007 ns
+     - 0.170 ns
+     - 0.036 ns
+     - 0.919 ns (0.80 to 1.00 ns)
+   * - fast (1.32 V, -40 C)
+     - 0.675 ns
+     - 0.116 ns
+     - 0.026 ns
+     - 0.614 ns (0.53 to 0.67 ns)
+
+The mean arrival lies 0.056 ns under the upper bound at the fast corner and
+0.116 ns under it at the slow corner.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the structure of 1.0: Metal1 followpins joined to vertical
+TopMetal1 straps of 2.2 um at 37.8 um per net through via stacks, and Metal5
+straps only over the SRAMs, across their Metal4 supply pins. The first VSS
+strap is centred at x = 23.68 and the first VDD strap at x = 42.58, as in
+1.0, and the core width of 1,401.12 um holds 37 straps of each net, against
+41 in 1.0. The straps are the block's supply pins, and
+:doc:`integration` restates the feed points for them.
+
+The same cells in 70% of the free area draw about 1.43 times the current per
+unit area. Release 1.0 measured 0.029% static drop, so about 0.04% is
+expected against the 3% per rail. Sign-off of the derivative's layout
+measured 0.414 mV (0.0345%) on ``VDD`` and 0.405 mV (0.034%) on ``VSS`` at
+the restated feed points, both in the north-west quarter of the west region.
+
+Routing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to TopMetal1, as in 1.0. In the derivative's run
+global routing left one Metal2 gcell edge one track over its derated
+capacity, with free tracks still on it, and Metal2 at 34.0% of its derated
+resources. Detailed routing and the antenna stage ended with no violation.
+The final layout holds 1,059,377 um\ :sup:`2` of cells and macros, 72% of
+the core by the placer's count. The flow's own timing of its extracted
+parasitics and the scripts that read the final netlist give these results.
+
+.. list-table:: Results of the final layout, derivative's run
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - setup slack, slow corner
+     - 0 ns
+     - 1.107 ns
+   * - hold slack, fast corner
+     - 0 ns
+     - 0.053 ns
+   * - carrier loop round trip
+     - 8 cycles
+     - 4 register stages
+   * - input port to interpolator output
+     - 14 cycles
+     - 6 register stages
+   * - stage balance, derotator to interpolator
+     - 1.5 ns below the slowest stage
+     - slowest 9.117 ns (S2), the others within 0.230 ns
+   * - loads of a fractional-delay or strobe register
+     - 24
+     - 15 at most, no copies among the 92
+
+On the placed design of the derivative's run the floorplan check passed 54 of
+54 checks. ``tests/cases/floorplan_compact.sh`` runs it on four edited copies
+(``sram_off_grid``, ``region_density``, ``west_pins_off`` and
+``netlist_window``), and each must fail on the line that its case names.

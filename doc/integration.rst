@@ -54,7 +54,7 @@ At the worst port of each interface, the 1.1 timing views moved by at most
 fell from 2.419 to 2.341 ns, and no setup slack fell by more than 0.048 ns
 (``reg_wdata[13]``, with 20.6 ns left). The 1.1 views agree with the flat 1.1
 layout within 3 ps at every corner and interface. The pin, supply, routing,
-clock and reset sections below hold for every release. The figures that name the add3f6a run are those of 1.0;
+clock and reset sections below hold for releases 1.0 to 1.3. The figures that name the add3f6a run are those of 1.0;
 the ones that the change moved are given for 1.1 in
 :doc:`../runs/eco_field_timeout` and :doc:`release_notes`.
 
@@ -120,6 +120,12 @@ Via4 and Metal5. The base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2
 are those of 1.2. ``make meco_masks`` compares the two GDS files layer by
 layer and checks the list against the frozen layers of the sign-off
 configuration.
+
+This list is a known cost of the change. Seven spares and about 4,007 um of
+new wire order nine masks (Metal1 to Metal5 and Via1 to Via4), because the
+1.2 tie nets and the patch were routed on every layer up to Metal5, and no
+plan had set the layers of a metal-only change. Release 1.3 is not changed
+for it.
 
 ``make meco`` builds the 1.3 views under ``build/eco/timeout_status/views``,
 and ``make meco_views_compare`` compares each with the 1.2 view of the same
@@ -215,6 +221,197 @@ joins them to the 1.2 DEF and stops if a cell or any other wire differs. Its
 sign-off configuration keeps ``base_layers`` and ``placement`` in
 ``[frozen]`` with the 1.2 final DEF as the start, so that sign-off proves that
 no base layer changed.
+
+Taking release 2.0
+------------------
+
+Release 2.0 is the release 1.3 function on a smaller block, for a chip that
+has less room for the front end (:doc:`floorplan`, section Compact
+derivative). Its ports, registers, reset behaviour, modes, port budgets, clock
+arrival bands, pin edges and routing layers are those of 1.3, and
+:doc:`interface` holds for it unchanged. You take it as a new macro, because
+the outline, the pin positions, the supply straps, the clock tree and every
+view differ from 1.3. The sections after this one give the figures of
+releases 1.0 to 1.3, and where 2.0 differs, this section gives its own.
+Figures marked as the derivative's run come from the final DEF and stage
+logs of the layout built from commit 07e6970.
+
+Outline and pins of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF abstract of 2.0 is a block of 1,421.28 um by 1,065.96 um, the die of
+the layout, 1,515,028 um\ :sup:`2` and 18.3% less than 1.0. Its origin is
+the lower-left corner, and its core runs from (10.08, 7.56) to
+(1,411.20, 1,058.40). Place it unrotated or mirrored, as 1.0. Every pin
+keeps its edge, layer and shape, a rectangle 0.20 um wide that reaches
+0.72 um into the block, and only its position changes.
+
+.. list-table:: Pins of release 2.0, derivative's run
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Centres (um)
+   * - west
+     - ``in_valid``, ``in_i``, ``in_q``
+     - 21
+     - Metal3
+     - x = 0.36, y = 789.18 to 958.02
+   * - east
+     - ``eq_q``, ``eq_mid``
+     - 13
+     - Metal3
+     - x = 1,420.92, y = 395.64 to 405.72
+   * - east
+     - ``eq_i``, ``eq_valid``, ``eq_seg_mark``, ``eq_field_mark``,
+       ``eq_field_odd``
+     - 16
+     - Metal3
+     - x = 1,420.92, y = 656.88 to 670.32
+   * - north
+     - ``reg_*``, ``sts_overrun``
+     - 44
+     - Metal2
+     - y = 1,065.60, x = 264.00 to 360.96
+   * - north
+     - ``sts_field_lock``, ``sts_seg_lock``
+     - 2
+     - Metal2
+     - y = 1,065.60, x = 419.52 and 443.52
+   * - south
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 24
+     - Metal2
+     - y = 0.36, x = 297.12 (``scan_in[0]``) to 517.44 (``clk``), in the
+       order of 1.0
+
+The west pins are centred on the input stage's registers after global
+placement, so in 2.0 they stand in the upper part of the edge, level with the
+north SRAM row, and not in its middle as in 1.0. Their middle lies at
+y = 873.60 in the derivative's run, and a later layout can move them. The
+PINS section of ``build/compact/layout/final.def`` and the 2.0 abstract give
+every pin.
+
+Supplies of 2.0
+~~~~~~~~~~~~~~~
+
+The grid keeps the structure and pitch of 1.0, on a narrower core.
+
+.. list-table:: Supply pins of release 2.0, derivative's run
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Centres at x (um)
+     - Extent in y (um)
+   * - ``VDD``
+     - 37
+     - 2.2 um
+     - 37.8 um
+     - 42.58 to 1,403.38
+     - 7.34 to 1,058.62
+   * - ``VSS``
+     - 37
+     - 2.2 um
+     - 37.8 um
+     - 23.68 to 1,384.48
+     - 6.93 to 1,059.03 for the 14 straps up to x = 515.08, 7.34 to
+       1,058.62 for the other 23
+
+The feed points follow the rule of 1.0. ``scripts/power_sources.py`` reads
+the straps from the final DEF and puts a row of feed points every 302.4 um,
+the first half a pitch above the straps' lower end, for as long as a row
+lies on the straps. The straps are 1,051.28 um long (``VDD``), so three rows
+fit, and a fourth, at y = 1,065.74, would lie above their upper end. The
+points stand in ``signoff/power_sources_compact.toml``, 111 for each net.
+
+.. list-table:: Assumed feed points of release 2.0, straps of the derivative's run
+   :header-rows: 1
+
+   * - Net
+     - Points
+     - Rows at y (um)
+   * - ``VDD``
+     - 37 straps, 3 rows
+     - 158.54, 460.94, 763.34
+   * - ``VSS``
+     - 37 straps, 3 rows
+     - 158.13, 460.53, 762.93
+
+The top row lies 295.3 um below the straps' upper end, so the upper part of
+each strap, over the north SRAMs, is fed from below alone. If your straps of
+one net are further apart than 302.4 um, or miss any of the 37 straps, the
+check must be run again with your crossings. The block's limit stays 3% per
+rail at its supply pins.
+
+Clock, scan and timing of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree of 2.0 is built again and meets the same limits and bands.
+In the derivative's run its mean arrival on the final layout is 1.434 ns
+slow, 0.919 ns typical and 0.614 ns fast, inside the bands of section Common
+clock arrival target, and :doc:`floorplan` gives its insertion delay and
+skew. The port budgets and the minimum output delay of -0.30 ns are those of
+1.3.
+
+The nine scan chains are stitched again from the placement. In the
+derivative's run chains 0 and 4 hold 419 flip-flops, chains 1, 2, 3, 5, 6 and
+7 hold 420 and chain 8 holds 77 on ``cfg_clk``, so you must generate the
+scan patterns again from the 2.0 netlist.
+
+Views of 2.0
+~~~~~~~~~~~~
+
+``make compact_views`` builds the 2.0 views under ``build/compact/views``
+from the derivative's final layout, with the names of the 1.0 views, and runs
+the same view checks on them. No target compares them with the 1.3 views,
+since the layout is new.
+
+.. list-table:: Views of release 2.0 against release 1.3
+   :header-rows: 1
+
+   * - View
+     - Against 1.3
+     - What you do
+   * - ``piave_sync.lef``
+     - new outline, pin positions and supply straps
+     - place the block again and route to its new pins and straps
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - written from the same constraints, with the same clocks and budgets
+     - take them with the other views
+   * - ``piave_sync.gds``
+     - new layout
+     - take it again, for the chip's GDS, DRC and LVS
+   * - ``piave_sync.v``
+     - the same ports and registers, with a new clock tree, new buffers and
+       new scan order
+     - take it again, for the chip's netlist, LVS, simulation and scan
+       patterns
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - new parasitics
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - new timing at the ports, to the same budgets
+     - take them again for the chip's timing
+
+Metal-only changes on 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare set of 2.0 is placed with the design before the clock tree, and its
+tie nets are held to Metal1 and Metal2. A later patch that frees a spare
+input and routes its new nets on Metal2 and Metal3 would then order Via1,
+Metal2, Via2 and Metal3, against the nine masks of 1.3. That is the plan for
+such a patch. No patch has been made on 2.0, so no mask list has been
+measured. In the derivative's run 5 of the 302 tie nets carry a Metal3 jog
+of about 1 um at a pin of a spare with several inputs, which the same four
+masks cover. The spare inventory of the final DEF reports them as an open
+item, and it finds every one of the 2,047 spare pins reachable and a clock
+for every cluster's spare clock gate on an ungated ``clk`` leaf.
 
 Outline and pins
 ----------------

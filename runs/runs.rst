@@ -181,6 +181,25 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,058,049
+   * - :doc:`compact`, first unit assignment
+     - release 1.3 netlist (25,794 cells, 3,435 registers)
+     - compact outline, segment sync in the channel, to global routing
+     - not reached
+     - not reached
+     - not reached
+     - 1 track
+     - not reached
+     - not reached
+   * - :doc:`compact`, 07e6970 run
+     - release 1.3 netlist
+     - compact outline with the spare set designed in, to GDS, whole
+       sign-off
+     - 1.152
+     - 0.000
+     - 0.075
+     - 1 track
+     - 0
+     - 1,059,377
 
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
@@ -193,5 +212,7 @@ reset-domain crossings before and after the synchronized configuration
 reset, and :doc:`clock_arrival_target` the trials of the common clock
 arrival band. :doc:`release` records the release runs and their release
 bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
-:doc:`spare_cells` the spare cells of release 1.2, and :doc:`timeout_status`
-the metal-only change of release 1.3.
+:doc:`spare_cells` the spare cells of release 1.2, :doc:`timeout_status`
+the metal-only change of release 1.3, and :doc:`compact` the compact
+derivative of release 2.0. The overflow column of the derivative gives what
+global routing left, which detailed routing cleared.
