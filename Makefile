@@ -61,7 +61,7 @@ include flow/stages.mk
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
   eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage meco_signoff meco-signoff-ci
 
-all: synth layout views eco spares meco
+all: synth layout views eco spares meco compact
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -322,7 +322,7 @@ meco_equiv_synth: meco_synth
 
 # Compact derivative: unit areas of its netlist and region shares, layout
 # through placement, and the whole layout
-.PHONY: compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases compact_picture compact_views \
+.PHONY: compact compact_units compact_placed compact_ci_layout compact_layout compact_early compact_equiv compact_check_cases compact_picture compact_views \
   compact-signoff-ci compact_signoff
 
 compact_units: meco_synth | layout_tool
@@ -339,6 +339,9 @@ compact_ci_layout: meco_synth
 
 compact_layout: meco_synth
 	@$(COMPACT_MAKE) layout
+
+# The derivative's layout, views and spare inventory
+compact: compact_layout compact_views compact_inventory
 
 # Early sign-off of the placed derivative and the proof of its placed netlist
 compact_early: meco_synth
