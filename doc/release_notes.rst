@@ -11,6 +11,13 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 2.0
+     - bb39693
+     - the release 1.3 function laid out again on a compact 4:3 outline at
+       65% starting utilization, with spare cells designed in
+     - SIGNOFF PASS for ``signoff/piave_sync_compact.toml`` and the four 1.x
+       configurations, and with ``--release``; one item of its spare plan
+       open in ``tb/pending``
    * - 1.3
      - 15e27a2
      - release 1.2 with the ``lock_timed_out`` status bit, made from its
@@ -36,6 +43,90 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 2.0
+-----------
+
+Release 2.0 of Piave-SYNC is commit bb39693. It is a compact derivative for a
+chip with less room for the front end: the release 1.3 function, the same at
+every port and register, laid out again from the 1.3 RTL and its synthesized
+netlist on a 4:3 outline sized for 65% starting utilization
+(:doc:`../runs/compact`). The die is 1421.28 x 1065.96 um
+(1,515,028 um\ :sup:`2`), 18.3% less than 1.3, under the locked goal of
+1,520,000 um\ :sup:`2`. Ports, registers, modes, port budgets, clock arrival
+bands, pin edges and routing layers are those of 1.3, and :doc:`interface`
+holds unchanged. The outline, pin positions, supply straps, clock tree, scan
+order and every view are new, so you take it as a new macro
+(:doc:`integration`, section Taking release 2.0).
+
+The stages of 1.0 build it on the settings of ``flow/settings_compact.tcl``
+(``make compact``). The outline is the nearest whole step to 65% of the
+netlist's cells and the SRAMs, and the floorplan check prints the window of
+netlist areas for which it holds. The SRAM columns stand 30.24 um apart, so
+that every macro origin lies on the site grid. The units are fenced into the
+west region and the channel for global placement from their synthesis areas,
+the west pins follow the input stage, and a spare-cell set of 23 clusters is
+placed before the clock tree, with each spare clock gate on an ungated
+``clk`` leaf, the tie nets held to Metal2 and Metal2 kept free over the open
+spare outputs while routing. ``signoff/piave_sync_compact.toml`` signs it off
+with the locked limits of ``signoff/piave_sync_compact.limits.toml``.
+
+The release run rebuilt all five configurations on a clean clone of commit
+bb39693 with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff``
+ended SIGNOFF PASS for each, with every own script passing, and ``signoff run
+--release`` on the same build ended SIGNOFF PASS for each.
+
+.. list-table:: Targets of the specification against the release run, release 2.0
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - core clock at the slow corner (1.08 V, 125 C), 5% OCV
+     - 9.434 ns
+     - setup slack 1.152 ns, hold slack 0.075 ns at the fast corner, in
+       both modes at all three corners
+   * - core clock insertion delay and skew, every corner
+     - 2.7 ns and 0.6 ns
+     - 1.567 ns and 0.253 ns at the slow corner
+   * - mean clock arrival in the common band, port registers
+     - bands per corner, 0.25 ns
+     - 1.434, 0.919 and 0.614 ns, port registers within 0.046 ns
+   * - static IR drop per rail
+     - 3%
+     - 0.0345%, at the restated feed points
+   * - die area
+     - at most 1,520,000 um\ :sup:`2`
+     - 1,515,028 um\ :sup:`2`
+   * - standard cells
+     - at most 52,000
+     - 25,790 synthesized, 29,748 after layout, 854 of them spares and ties
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean, with no waiver
+   * - coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20 mutants
+     - 99.1% and 99.0%, 29 of 30 and 19 of 20
+
+Power at the typical corner on the workload run is 11.238 mW against
+11.229 mW for 1.3, and the wiring is 981 mm long against 1,071 mm.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of 1.3 hold for 2.0, but for those of the 1.2 spare set,
+which 2.0 does not use. These are added.
+
+- 5 of the 302 spare tie nets carry a jog of about 1 um on Metal3, where the
+  spare plan holds them to Metal1 and Metal2. A change that frees such an
+  input would then touch Via2 and Metal3 as well. Four routes were tried,
+  and the item stands in ``tb/pending`` (:doc:`design_review`, C10).
+- Global routing leaves one track of overflow on one Metal2 edge among the
+  sine table's nets, which detailed routing clears.
+- The ``clk`` pin net runs 604 um unbuffered to the first trunk buffer, 372
+  um of it over ``u_seg_ram1`` (:doc:`design_review`, C7).
+- The region densities are measured on the placed design before the spare
+  set and the clock tree.
 
 Release 1.3
 -----------

@@ -1,6 +1,66 @@
 Release runs
 ============
 
+Release 2.0 run
+---------------
+
+Release 2.0 was rebuilt on a clean clone of commit bb39693 beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 7 --record"``, which builds the 1.0 layout, the ECO of
+1.1, the spare cells of 1.2 and the metal-only change of 1.3 one after the
+other, and the compact derivative of 2.0 beside them, each to GDS with its
+views, runs the project's own scripts on each, and signs each off with its
+configuration (``signoff/piave_sync_compact.toml`` for 2.0). It ended with
+all five verdicts SIGNOFF PASS and every own script passing, in 93 minutes
+(18:53 to 20:26 by the machine's clock). The derivative's part, from its
+synthesis to its verdict, ended after 25 minutes. The derivative's spare inventory
+passed with its one open item, the tie nets of ``tb/pending``:
+
+.. code-block:: text
+
+   OPEN every tie net only on Metal1 and Metal2 (5 off: spare_c09_low_2 on Metal3, ...)
+   131 passed, 0 failed, 1 open
+
+On the same build, ``signoff run signoff/NAME.toml --release -j N --out
+build/signoff_release_NAME`` judged the release bars of each configuration,
+the derivative's as soon as its verdict was in and the others as their
+builds finished, at most three side by side. All five ended SIGNOFF PASS
+with nothing open: 30 checks passed for 2.0 and 1.0, 31 for 1.1, 1.2 and
+1.3, the record check among them.
+
+.. list-table:: Verdicts of the release 2.0 run
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Final DEF (MD5)
+   * - ``piave_sync`` (1.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``d09770fa``, as released
+   * - ``piave_sync_field_timeout`` (1.1)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``12bed9a4``, as released
+   * - ``piave_sync_spare_cells`` (1.2)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``e952a330``, as released
+   * - ``piave_sync_timeout_status`` (1.3)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``85c3c6bd``, as released
+   * - ``piave_sync_compact`` (2.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``25289b29``, as in the working tree and in :doc:`compact`
+
+``--record`` wrote the derivative's 14 figures to ``runs/signoff.csv`` and
+left the rows of 1.0 to 1.3 unchanged: setup slack 1.152 ns, hold slack
+0.075 ns, power 11.238 mW, die area 1,515,028 um\ :sup:`2`. The figures of
+:doc:`compact` hold for this run.
+
 Release 1.3 run
 ---------------
 

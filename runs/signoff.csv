@@ -13,6 +13,20 @@ piave_sync,setup_slack_ns,1.29537
 piave_sync,synth_cells,25664
 piave_sync,timed_endpoints,20817
 piave_sync,wire_length_um,1.0347e+06
+piave_sync_compact,bench_cycles_per_sample,2
+piave_sync_compact,cell_area_um2,498646
+piave_sync_compact,core_area_um2,1.47235e+06
+piave_sync_compact,die_area_um2,1.51503e+06
+piave_sync_compact,excepted_endpoints,7472
+piave_sync_compact,exceptions,16
+piave_sync_compact,hold_slack_ns,0.074693
+piave_sync_compact,max_delays_ns,9.4
+piave_sync_compact,period_ns,9.434
+piave_sync_compact,power_mw,11.2377
+piave_sync_compact,setup_slack_ns,1.15168
+piave_sync_compact,synth_cells,25790
+piave_sync_compact,timed_endpoints,20877
+piave_sync_compact,wire_length_um,981112
 piave_sync_field_timeout,bench_cycles_per_sample,2
 piave_sync_field_timeout,cell_area_um2,486911
 piave_sync_field_timeout,core_area_um2,1.80727e+06
