@@ -115,7 +115,7 @@ netlist against the RTL, the early sign-off on the placed DEF, the floorplan
 check with its two bad cases, and the same for the derivative: its layout
 through scan stitching with the floorplan check and its four bad cases, its
 early sign-off and the proof of its placed netlist. It ends with a
-`N passed, N failed` line, 17 steps in about 19 minutes. The layout ECO,
+`N passed, N failed` line: 17 steps in 845 s on a clean clone of 88eee28. The layout ECO,
 the spare cells, the metal-only change and the derivative's routed layout
 stay outside CI.
 
