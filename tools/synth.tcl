@@ -42,7 +42,9 @@ link_design
 set_dont_touch [get_cells -hierarchical *u_cell]
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+puts "synthesis: constraints $sdc"
+read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize with stages for the equivalence check
 synthesize -stages $out_dir/stages

@@ -3,7 +3,10 @@
 # Synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS := 4
-SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+# The functional constraints that synthesis times, which a faster grade names
+SYNTH_SDC ?= constraints/func.sdc
+export SYNTH_SDC
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 
 # Run synthesis into $(1) with FIELD_PHASES $(2), then count the cells
 define synthesize
