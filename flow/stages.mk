@@ -2,9 +2,12 @@
 
 LAYOUT_DIR ?= build/layout
 SYNTH_NETLIST ?= build/synth/piave_sync.v
-SDC_FUNC ?= constraints/func.sdc
+# A grade with a clock of its own keeps its constraints in a folder of its own
+CONSTRAINTS_DIR ?= constraints
+SDC_FUNC ?= $(CONSTRAINTS_DIR)/func.sdc
+SDC_SHIFT ?= $(CONSTRAINTS_DIR)/shift.sdc
 OPENROAD ?= openroad
-export LAYOUT_DIR SYNTH_NETLIST SDC_FUNC
+export LAYOUT_DIR SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 
 # A derivative names its own settings file, which the stages read last
 LAYOUT_SETTINGS ?=
@@ -262,12 +265,12 @@ $(VIEWS_DIR)/piave_sync.lef $(VIEW_SPEFS) &: flow/views.tcl $(LAYOUT_COMMON) $(L
 	$(call view_session,,views,views)
 
 # Each mode's constraints come from a session of their own
-$(VIEWS_DIR)/piave_sync_%.sdc: flow/views_sdc.tcl constraints/%.sdc $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb | layout_tool
+$(VIEWS_DIR)/piave_sync_%.sdc: flow/views_sdc.tcl $(CONSTRAINTS_DIR)/%.sdc $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb | layout_tool
 	@echo "views: $* constraints"
 	$(call view_session,VIEW_MODE=$*,views_sdc,sdc_$*)
 
 # The timing views take each mode's constraints without input drivers
-$(VIEWS_DIR)/work/%_undriven.sdc: constraints/%.sdc
+$(VIEWS_DIR)/work/%_undriven.sdc: $(CONSTRAINTS_DIR)/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
