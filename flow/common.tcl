@@ -263,3 +263,40 @@ proc center_west_pins {units} {
     [$block dbuToMicrons [expr {round($target)}]]]
   return [list [$block dbuToMicrons [expr {round($target)}]] $middle]
 }
+
+# Read a pin list as name, layer and rectangle in um, checking each row
+proc read_pin_list {path} {
+  if {![file exists $path]} {
+    stop_flow "pin list $path not found"
+  }
+  set stream [open $path]
+  set rows {}
+  set header 0
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {!$header} {
+      set header 1
+      continue
+    }
+    if {[llength $fields] != 7} {
+      close $stream
+      stop_flow "pin list $path: cannot read the row '$line'"
+    }
+    lassign $fields name direction layer x1 y1 x2 y2
+    foreach value [list $x1 $y1 $x2 $y2] {
+      if {![string is double -strict $value]} {
+        close $stream
+        stop_flow "pin list $path: cannot read the row '$line'"
+      }
+    }
+    lappend rows $name $layer $x1 $y1 $x2 $y2
+  }
+  close $stream
+  if {![llength $rows]} {
+    stop_flow "pin list $path holds no pins"
+  }
+  return $rows
+}

@@ -41,10 +41,17 @@ set centroid_x [$block dbuToMicrons [expr {round($sum_x / $sinks)}]]
 set centroid_y [$block dbuToMicrons [expr {round($sum_y / $sinks)}]]
 puts [format "%d core clock sinks, centroid at %.2f %.2f um" $sinks $centroid_x $centroid_y]
 
-# Move the south pins so that clk sits below the centroid
-set core_x1 [$block dbuToMicrons [[$block getCoreArea] xMin]]
-set center_x [place_south_pins $centroid_x [expr {$core_x1 + 20}] [west_half_end]]
-puts [format "clk pin at %.2f um, %.2f um from the centroid" $center_x [expr {abs($center_x - $centroid_x)}]]
+# Move the south pins so that clk sits below the centroid, unless the pins
+# come from a released layout
+if {$pin_list eq ""} {
+  set core_x1 [$block dbuToMicrons [[$block getCoreArea] xMin]]
+  set center_x [place_south_pins $centroid_x [expr {$core_x1 + 20}] [west_half_end]]
+  puts [format "clk pin at %.2f um, %.2f um from the centroid" $center_x [expr {abs($center_x - $centroid_x)}]]
+} else {
+  set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set clock_x [$block dbuToMicrons [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+  puts [format "clk pin kept at %.2f um, %.2f um from the centroid" $clock_x [expr {abs($clock_x - $centroid_x)}]]
+}
 
 # Check what CI holds the flow to
 check_endpoints

@@ -4,6 +4,27 @@ source flow/settings.tcl
 source flow/common.tcl
 open_stage 2_macros
 set block [ord::get_db_block]
+
+# Take every pin from the released layout, where the settings name its list
+if {$pin_list ne ""} {
+  set listed [read_pin_list $pin_list]
+  foreach {name layer x1 y1 x2 y2} $listed {
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    stop_flow "pins not in $pin_list: $unplaced"
+  }
+  puts "pins: [expr {[llength $listed] / 6}] placed from $pin_list"
+  save_stage 3_pins
+  exit 0
+}
 set core [$block getCoreArea]
 set core_x1 [$block dbuToMicrons [$core xMin]]
 set core_y1 [$block dbuToMicrons [$core yMin]]

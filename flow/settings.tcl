@@ -66,6 +66,10 @@ set region_density_tolerance 5.0
 set placement_density 0.60
 
 # Pins
+# A grade that drops into an earlier release's place reads every pin from
+# that release's list (scripts/pin_list.py writes it from the final DEF) and
+# never moves one; empty places the pins by the rules below, as in 1.0.
+set pin_list {}
 # Units whose registers the west pins are centred on after global placement;
 # empty keeps the west pins in the middle of the edge, as in 1.0
 set west_pin_units {}

@@ -327,7 +327,38 @@ if {[llength $west_pin_units]} {
       [microns [expr {round($middle)}]] [join $west_pin_units] [microns [expr {round($target)}]]]
 }
 
+# Pins where the released layout put them, where the settings name a list
+if {$pin_list ne ""} {
+  set moved {}
+  set listed 0
+  foreach {name layer x1 y1 x2 y2} [read_pin_list $pin_list] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend moved "$name (missing)"
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [$bpin getBBox]
+    set layer_name [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set equal [expr {$layer_name eq $layer}]
+    foreach have $found want [list $x1 $y1 $x2 $y2] {
+      if {abs($have - $want) > 0.0005} {
+        set equal 0
+      }
+    }
+    if {!$equal} {
+      lappend moved $name
+    }
+    incr listed
+  }
+  judge [expr {$listed > 0 && ![llength $moved]}] \
+    "$listed pins on the layer and shape of $pin_list[expr {[llength $moved] ? ", moved: [lrange $moved 0 9]" : ""}]"
+}
+
 # Clock pin below the centroid of the core clock sinks
+# A pin list fixes clk where the released layout put it, so this is then
+# judged by the list above.
 set sum_x 0.0
 set sinks 0
 foreach cell [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
@@ -339,9 +370,14 @@ set centroid_x [expr {$sum_x / $sinks}]
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0}]
 set reachable_x [expr {min($centroid_x, $west_end)}]
-judge [expr {abs($clock_x - $reachable_x) <= [$block micronsToDbu 20]}] \
-  [format "clk pin at %.2f um, below the sink centroid at %.2f um as far as the west half allows" \
-    [microns [expr {round($clock_x)}]] [microns [expr {round($centroid_x)}]]]
+if {$pin_list eq ""} {
+  judge [expr {abs($clock_x - $reachable_x) <= [$block micronsToDbu 20]}] \
+    [format "clk pin at %.2f um, below the sink centroid at %.2f um as far as the west half allows" \
+      [microns [expr {round($clock_x)}]] [microns [expr {round($centroid_x)}]]]
+} else {
+  puts [format "clk pin at %.2f um from the pin list, %.2f um from the sink centroid at %.2f um" \
+    [microns [expr {round($clock_x)}]] [microns [expr {round(abs($clock_x - $centroid_x))}]] [microns [expr {round($centroid_x)}]]]
+}
 
 # Scan chains
 set scan_flops {}
