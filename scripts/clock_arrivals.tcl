@@ -83,6 +83,26 @@ foreach name [lsort -unique $port_cells] {
 }
 puts "[array size port_register] registers on the in_*, eq_* and sts_* paths"
 
+# Find each SRAM's read registers, where the SRAM clocks are advanced
+array set read_clock_pins {}
+if {$sram_clock_advance > 0} {
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    set read_clock_pins($name) {}
+    foreach pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+      set register [sta::sta_to_db_inst [$pin instance]]
+      if {[[$register getMaster] isSequential]} {
+        foreach iterm [$register getITerms] {
+          if {[$iterm isClocked]} {
+            lappend read_clock_pins($name) [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+      }
+    }
+    puts "$name: [llength $read_clock_pins($name)] read registers"
+  }
+}
+
 # Take the midpoint of the early and late arrival of the rising clock edge
 proc arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
@@ -145,6 +165,32 @@ foreach corner $corner_names {
   }
   judge [expr {$judged >= $low && $judged <= $high}] \
     [format "%s: mean arrival %.3f ns, %s (band %.2f to %.2f ns)" $corner $judged $basis $low $high]
+
+  # Each SRAM clock ahead of its read registers, judged at the slow corner
+  foreach name [lsort [array names read_clock_pins]] {
+    set times {}
+    foreach pin $read_clock_pins($name) {
+      if {[info exists middle($pin)]} {
+        lappend times $middle($pin)
+      }
+    }
+    set sram_pin [get_pins $name/A_CLK]
+    if {![llength $times] || ![info exists middle($sram_pin)]} {
+      judge 0 "$corner: no clk arrival at $name or its read registers"
+      continue
+    }
+    set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set advance [expr {$registers - $middle($sram_pin)}]
+    set text [format "%s: %s clock %.3f ns ahead of its %d read registers (%.3f against %.3f ns)" \
+      $corner $name $advance [llength $times] $middle($sram_pin) $registers]
+    if {$corner eq "slow"} {
+      lassign $sram_clock_advance_band advance_low advance_high
+      judge [expr {$advance >= $advance_low && $advance <= $advance_high}] \
+        [format "%s (band %.2f to %.2f ns)" $text $advance_low $advance_high]
+    } else {
+      puts $text
+    }
+  }
 }
 
 puts "$passed passed, $failed failed"
