@@ -43,9 +43,35 @@ if {$sram_clock_advance > 0} {
   puts "[llength $advanced_srams] SRAM clock pins taken off clk for the tree"
 }
 
+# Hold the spare cells in place while the tree is built, where the settings ask
+if {$spare_design} {
+  source flow/spare_set.tcl
+  set spare_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      lappend spare_cells $inst
+    }
+  }
+  if {$spare_hold_for_tree} {
+    foreach inst $spare_cells {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # Build the trees
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# Mark the spare clock gates dont_touch now that each has its leaf
+if {$spare_design} {
+  foreach inst $spare_cells {
+    $inst setDoNotTouch 1
+    if {$spare_hold_for_tree} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # Clock each SRAM from the ungated clk tree, ahead of its read registers
 # The read data go straight into registers, so the read path can only gain

@@ -185,6 +185,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # With spare_design set, the spares are placed with the design in a stage of
 # their own after detailed placement, which the clone stage then opens.
 set spare_design 0
+# Whether the spare cells stay where they are while the tree is built; the
+# tree builder otherwise may move a spare clock gate towards its leaf
+set spare_hold_for_tree 0
 
 # Derivative settings
 # A derivative runs these same stages on settings of its own, in the file
