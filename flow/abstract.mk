@@ -1,0 +1,22 @@
+# Abstract comparison of the fast grade
+
+# The fast grade is a drop-in for release 1.3, so its LEF abstract must match
+# the 1.3 abstract in outline, pins and supply straps.
+FAST_ABSTRACT_REFERENCE ?= build/eco/timeout_status/views/piave_sync.lef
+FAST_ABSTRACT ?= build/fast/views/piave_sync.lef
+FAST_ABSTRACT_LOG ?= build/fast/abstract_compare.log
+FAST_ABSTRACT_CASE_DIR ?= build/fast/abstract_case
+
+.PHONY: fast_abstract_compare
+
+# Compare the abstracts, then check that the comparison fails on a moved pin
+fast_abstract_compare:
+	@mkdir -p $(dir $(FAST_ABSTRACT_LOG))
+	@echo "abstract: $(FAST_ABSTRACT) against $(FAST_ABSTRACT_REFERENCE)"
+	@python3 scripts/compare_abstract.py $(FAST_ABSTRACT_REFERENCE) $(FAST_ABSTRACT) > $(FAST_ABSTRACT_LOG) 2>&1; status=$$?; \
+	  grep -E '^(abstract:|ignored:|PASS|FAIL|ERROR|[0-9]+ passed)' $(FAST_ABSTRACT_LOG); \
+	  grep -qE '^[0-9]+ passed' $(FAST_ABSTRACT_LOG) || { echo "abstract: stopped early, see $(FAST_ABSTRACT_LOG)"; status=1; }; \
+	  echo "abstract: case abstract_moved_pin"; \
+	  ABSTRACT_REFERENCE=$(FAST_ABSTRACT_REFERENCE) ABSTRACT_CASE_DIR=$(FAST_ABSTRACT_CASE_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    bash tests/cases/abstract_moved_pin.sh || status=1; \
+	  exit $$status
