@@ -43,6 +43,23 @@ COMPACT_NETLIST = $(MECO_DIR)/synth/piave_sync.v
 COMPACT_MAKE = $(MECO_MAKE) SYNTH_DIR=$(MECO_DIR)/synth LAYOUT_DIR=$(COMPACT_DIR)/layout \
   SYNTH_NETLIST=$(COMPACT_NETLIST) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) VIEWS_DIR=$(COMPACT_DIR)/views
 
+# Fast grade
+# The metal-only change's copy of the sources synthesized again for 120 MHz
+# against the constraints in constraints/fast, and laid out by the same stages
+# as a drop-in for release 1.3, with the settings of flow/settings_fast.tcl.
+# Its own patches in eco/fast_grade apply on top of the 1.1 and 1.3 patches, to
+# a copy under build/fast/src, for the bench runs at its sample rate.
+FAST_DIR = build/fast
+FAST_SRC = $(FAST_DIR)/src
+FAST_PATCHES = $(MECO_PATCHES) $(sort $(wildcard eco/fast_grade/*.patch))
+FAST_SETTINGS = flow/settings_fast.tcl
+FAST_CONFIG = signoff/piave_sync_fast.toml
+FAST_SYNTH = $(FAST_DIR)/synth
+FAST_NETLIST = $(FAST_SYNTH)/piave_sync.v
+FAST_TIMING = SYNTH_DIR=$(FAST_SYNTH) SYNTH_SDC=constraints/fast/func.sdc CONSTRAINTS_DIR=constraints/fast
+FAST_MAKE = $(MECO_MAKE) $(FAST_TIMING) LAYOUT_DIR=$(FAST_DIR)/layout SYNTH_NETLIST=$(FAST_NETLIST) \
+  LAYOUT_SETTINGS=$(FAST_SETTINGS) VIEWS_DIR=$(FAST_DIR)/views
+
 .DEFAULT_GOAL := all
 
 # Point at the kit and the flow platform before anything else
@@ -57,11 +74,13 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
 include flow/stages.mk
+include flow/abstract.mk
+include tests/rate/rate.mk
 
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
   eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage meco_signoff meco-signoff-ci
 
-all: synth layout views eco spares meco compact
+all: synth layout views eco spares meco compact fast
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -107,21 +126,23 @@ early: $(EARLY_DEF)
 
 # Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
 # on the ECO's layout, of the metal-only change on the spares' layout and of
-# the compact derivative
+# the compact derivative and the fast grade
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
 # and the sign-off command with its own configuration. Every check runs even
 # after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
-# options such as -j 11 --record to the command. The derivative shares no
-# layout with the 1.x releases, so it runs beside them, with its output kept
-# in build/compact_signoff.log and shown at the end.
+# options such as -j 5 --record to the command. The derivative and the fast
+# grade share no layout with the 1.x releases, so they run beside them, with
+# their output kept in build/compact_signoff.log and build/fast_signoff.log
+# and shown at the end.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
 	@status=0; mkdir -p build; \
-	echo "signoff: the compact derivative runs beside the 1.x releases, see build/compact_signoff.log"; \
+	echo "signoff: the compact derivative and the fast grade run beside the 1.x releases, see build/compact_signoff.log and build/fast_signoff.log"; \
 	$(MAKE) --no-print-directory compact_signoff > build/compact_signoff.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory fast_signoff > build/fast_signoff.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
@@ -133,7 +154,9 @@ signoff: layout
 	$(MAKE) --no-print-directory spare_signoff || status=1; \
 	$(MAKE) --no-print-directory meco_signoff || status=1; \
 	wait $$compact || status=1; \
+	wait $$fast || status=1; \
 	echo "signoff: the compact derivative"; cat build/compact_signoff.log; \
+	echo "signoff: the fast grade"; cat build/fast_signoff.log; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -211,7 +234,9 @@ CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: compa
   early:layout_scan_chains layout_check:layout_scan_chains \
   layout_check_test:layout_scan_chains \
   compact_ci_layout: compact_check_cases:compact_ci_layout compact_early:compact_ci_layout \
-  compact_equiv:compact_ci_layout
+  compact_equiv:compact_ci_layout \
+  fast-signoff-ci: fast_bench_rate: fast_synth: fast_ci_layout:fast_synth fast_early:fast_ci_layout \
+  fast_equiv:fast_ci_layout
 
 ci:
 	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
@@ -300,6 +325,13 @@ eco_equiv_synth: eco_synth
 	@$(ECO_MAKE) equiv_synth SYNTH_DIR=$(ECO_DIR)/synth EQ_SYNTH_DIR=$(ECO_DIR)/eqcheck/synth
 
 # The same for the metal-only change's copy
+$(FAST_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(FAST_PATCHES) | cmp -s - $@ || echo $(FAST_PATCHES) > $@
+
+$(FAST_SRC)/design.json: $(ECO_SOURCES) $(FAST_PATCHES) $(FAST_DIR)/patches.txt
+	$(call patch_copy,$(FAST_SRC),$(FAST_PATCHES))
+
 meco_source: $(MECO_SRC)/design.json
 
 meco_synth: $(MECO_SRC)/design.json
@@ -384,5 +416,100 @@ compact_signoff: meco_source
 	$(MAKE) --no-print-directory compact_inventory || status=1; \
 	$(MAKE) --no-print-directory compact_inventory_cases || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	exit $$status
+# Fast grade: its copy of the sources and its synthesis for 120 MHz
+.PHONY: fast_source fast_synth
+
+fast_source: $(FAST_SRC)/design.json
+
+$(FAST_NETLIST): $(MECO_SRC)/design.json tools/synth.tcl constraints/fast/func.sdc
+	@$(MECO_MAKE) synth $(FAST_TIMING)
+
+fast_synth: $(FAST_NETLIST)
+
+# Pin list of release 1.3, which the grade's pin stage reads
+# The committed list is regenerated from the 1.3 final DEF with this target.
+fast_pin_list: $(MECO_DIR)/layout/final.def
+	python3 scripts/pin_list.py $< flow/pins_release_1_3.tsv
+
+# Fast grade: layout through placement, the whole layout, early sign-off and
+# proofs
+.PHONY: fast fast_check_cases fast_pin_list fast_placed fast_ci_layout fast_layout fast_early fast_equiv fast_equiv_synth \
+  fast_reset_crossings fast_views fast_picture fast_inventory fast_inventory_cases fast-signoff-ci fast_signoff
+
+fast_placed: fast_synth
+	@$(FAST_MAKE) layout_placed
+
+fast_ci_layout: fast_synth
+	@$(FAST_MAKE) layout_ci
+
+fast_layout: fast_synth
+	@$(FAST_MAKE) layout
+
+fast_early: fast_synth
+	@$(FAST_MAKE) early CONFIG=$(FAST_CONFIG) EARLY_OUT=build/signoff_fast_early
+
+fast_equiv: fast_synth
+	@$(FAST_MAKE) equiv EQ_DIR=$(FAST_DIR)/eqcheck/check
+
+fast_equiv_synth: fast_synth
+	@$(FAST_MAKE) equiv_synth EQ_SYNTH_DIR=$(FAST_DIR)/eqcheck/synth
+
+fast_reset_crossings: fast_synth
+	@$(FAST_MAKE) reset_crossings
+
+fast_views: fast_synth
+	@$(FAST_MAKE) views
+
+fast_picture: fast_synth
+	@$(FAST_MAKE) layout_final_picture
+
+fast_inventory: fast_synth
+	@$(FAST_MAKE) layout_spare_inventory
+
+fast_inventory_cases: fast_synth
+	@$(FAST_MAKE) layout_spare_cases
+
+# The grade's layout, views and spare inventory
+fast: fast_layout fast_views fast_inventory
+
+# The grade's own checks on bad inputs: a pin moved off the 1.3 list, and an
+# SRAM clock without its advance
+FAST_CASES = floorplan_moved_pin clock_arrivals_sram_late
+
+fast_check_cases: fast_synth | layout_tool
+	@passed=0; failed=0; for case in $(FAST_CASES); do \
+	  echo "layout: case $$case"; \
+	  if LAYOUT_DIR=$(FAST_DIR)/layout LAYOUT_SETTINGS=$(FAST_SETTINGS) SDC_FUNC=constraints/fast/func.sdc \
+	      SDC_SHIFT=constraints/fast/shift.sdc PNR="$(PNR)" bash tests/cases/$$case.sh; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "cases: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Sign-off checks of the grade that CI runs on every landing
+fast-signoff-ci: meco_source
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff_fast_ci
+
+# Full sign-off of the grade
+# The RTL and bench are those of 1.3, whose proof of the RTL meco_signoff
+# gives. The netlist is the grade's own, so its crossings and its proof run
+# here, with the layout's checks, the abstract against 1.3, the bench runs at
+# 60 Msps on the RTL and on the final netlist, and the command.
+fast_signoff: meco_source
+	@status=0; \
+	$(MAKE) --no-print-directory fast_layout || status=1; \
+	$(FAST_MAKE) layout_check CHECK_DEF=$(FAST_DIR)/layout/7_scan_chains.def || status=1; \
+	$(MAKE) --no-print-directory fast_check_cases || status=1; \
+	$(MAKE) --no-print-directory fast_reset_crossings || status=1; \
+	$(MAKE) --no-print-directory fast_equiv_synth || status=1; \
+	$(MAKE) --no-print-directory fast_views || status=1; \
+	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
+	scripts/scan_shift.sh $(FAST_DIR)/layout/final.v $(FAST_DIR)/layout/scan_chains.tsv $(FAST_DIR)/netsim/scan || status=1; \
+	scripts/four_state.sh $(FAST_DIR)/layout/final.v $(FAST_DIR)/netsim/four_state || status=1; \
+	$(MAKE) --no-print-directory fast_inventory || status=1; \
+	$(MAKE) --no-print-directory fast_inventory_cases || status=1; \
+	$(MAKE) --no-print-directory fast_bench_rate || status=1; \
+	$(MAKE) --no-print-directory fast_bench_rate_case || status=1; \
+	$(MAKE) --no-print-directory fast_bench_rate_netlist || status=1; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 endif

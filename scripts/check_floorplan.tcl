@@ -353,7 +353,7 @@ if {$pin_list ne ""} {
     incr listed
   }
   judge [expr {$listed > 0 && ![llength $moved]}] \
-    "$listed pins on the layer and shape of $pin_list[expr {[llength $moved] ? ", moved: [lrange $moved 0 9]" : ""}]"
+    "$listed pins on the layer and shape of $pin_list[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 9] {, }]" : ""}]"
 }
 
 # Clock pin below the centroid of the core clock sinks
