@@ -246,6 +246,193 @@ those of its release run.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
+Worst paths against release 1.0
+-------------------------------
+
+Setup slack at the slow corner fell from 1.295 ns in 1.0 to 1.152 ns in 2.0.
+The release run's own timing reports were not kept, so the paths below come
+from a sign-off timing run on the release's DEF, made after the release. The
+final DEF in ``build/compact/layout`` has the MD5 sum
+``25289b29b6ee60b7f9b3f7534c4e028d``, the same as the release run's
+(:doc:`release`, section Release 2.0 run), and the run was
+
+.. code-block:: text
+
+   signoff run signoff/piave_sync_compact.toml --only slack --out build/h_compact_paths -j 4
+   PASS  slack        39 of 39 items passed, 74 s
+   figures: period_ns=9.434 setup_slack_ns=1.1517 hold_slack_ns=0.074693
+
+which gives the release's 1.152 ns setup and 0.075 ns hold slack. The same
+command on the 1.0 DEF (``d09770fa``, ``signoff/piave_sync.toml``, ``--out
+build/h_compact_paths/release_1_0``) gave 1.2954 ns and every 1.0 slack in
+:doc:`signoff`, section Paths, to the picosecond. The 1.0 figures of the
+``u_seg_ram0`` row and of the ports, which that section does not give, come
+from this second run.
+
+The groups are those of :doc:`signoff`: the read registers of each SRAM,
+the timing loop's registers, the stages S1 to S5 as
+``scripts/stage_balance.tcl`` and ``flow/report_timing.tcl`` define them, and
+the ports. The worst path into a group is the endpoint with the least setup
+slack in ``timing/func/slow_1p08V_125C/sta.tsv`` of the run, with its
+startpoint.
+
+.. list-table:: Setup, ``func``, slow corner, worst path into each group
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (ns)
+     - 2.0 (ns)
+     - 2.0 startpoint
+     - 2.0 endpoint
+   * - ``u_seg_ram0`` read
+     - 1.339
+     - 1.152
+     - ``u_seg_ram0.u_macro`` (``A_DOUT[21]``)
+     - ``u_seg_sync.g_phase[0].read_word[21]``
+   * - ``u_seg_ram1`` read
+     - 1.295
+     - 1.158
+     - ``u_seg_ram1.u_macro`` (``A_DOUT[20]``)
+     - ``u_seg_sync.g_phase[1].read_word[20]``
+   * - ``u_delay_ram_q`` read
+     - 1.351
+     - 1.274
+     - ``u_delay_ram_q.u_macro`` (``A_DOUT[5]``)
+     - ``u_seg_delay.old_word_q[5]``
+   * - ``u_delay_ram_i`` read
+     - 1.354
+     - 1.277
+     - ``u_delay_ram_i.u_macro`` (``A_DOUT[0]``)
+     - ``u_seg_delay.old_word_i[0]``
+   * - timing loop filter
+     - 1.462
+     - 1.473
+     - ``u_core_regs.timing_ki[0]``
+     - ``u_timing_loop.correction[27]``
+   * - S1, NCOs and derotator
+     - 1.769
+     - 1.576
+     - ``u_pilot_loop.correction[0]``
+     - ``u_carrier_nco.phase[31]``
+   * - S2, Farrow coefficients
+     - 1.610
+     - 1.529
+     - ``u_farrow_i.w2[0]``
+     - ``u_farrow_i.c3[16]``
+   * - S3, first multiply-add
+     - 1.622
+     - 1.647
+     - ``u_farrow_q.mu2[3]``
+     - ``u_farrow_q.v3[17]``
+   * - S4, second multiply-add
+     - 1.787
+     - 1.656
+     - ``u_farrow_q.mu3[4]``
+     - ``u_farrow_q.v4[18]``
+   * - S5, last multiply-add
+     - 1.828
+     - 1.618
+     - ``u_farrow_q.mu4[2]``
+     - ``u_farrow_q.y[3]``
+   * - sample inputs
+     - 4.162
+     - 4.053
+     - ``in_valid``
+     - ``u_input_stage.u_sample_gate`` (enable)
+   * - equalizer outputs
+     - 2.481
+     - 2.407
+     - ``u_seg_delay.eq_field_odd``
+     - ``eq_field_odd``
+   * - status outputs
+     - 2.252
+     - 2.389
+     - ``u_input_stage.overrun``
+     - ``sts_overrun``
+   * - register port inputs (``cfg_clk``)
+     - 19.771
+     - 20.008
+     - ``reg_wdata[3]``
+     - ``u_cfg_port.port_wdata[3]``
+   * - register port outputs (``cfg_clk``)
+     - 19.968
+     - 20.131
+     - ``u_cfg_port.reg_rdata[2]``
+     - ``reg_rdata[2]``
+
+The worst path of each release, from ``setup.rpt`` of the two runs (1.0
+first):
+
+.. code-block:: text
+
+                       0.0656    0.0071    1.2637 ^ u_seg_ram1.u_macro/A_CLK (RM_IHPSG13_1P_1024x32_c2_bm_bist)
+        1   11.6029    0.0820    7.6699    8.9335 ^ u_seg_ram1.u_macro/A_DOUT[15] (RM_IHPSG13_1P_1024x32_c2_bm_bist)
+                       0.0615    0.0004    8.9339 ^ u_seg_sync.g_phase[1].read_word[15]$_DFF_PP0_/D (sg13g2_sdfrbp_1)
+                       0.0496    0.0029   10.7976 ^ u_seg_sync.g_phase[1].read_word[15]$_DFF_PP0_/CLK (sg13g2_sdfrbp_1)
+                                           1.2954   slack (MET)
+
+                       0.0800    0.0045    1.3263 ^ u_seg_ram0.u_macro/A_CLK (RM_IHPSG13_1P_1024x32_c2_bm_bist)
+        1   21.7386    0.0906    7.6998    9.0261 ^ u_seg_ram0.u_macro/A_DOUT[21] (RM_IHPSG13_1P_1024x32_c2_bm_bist)
+        1   21.1892    0.0423    0.0624    9.0885 v rebuffer6362/Y (sg13g2_inv_4)
+        1   30.3916    0.0366    0.0491    9.1377 ^ rebuffer6363/Y (sg13g2_inv_8)
+                       0.0371    0.0033    9.1410 ^ u_seg_sync.g_phase[0].read_word[21]$_DFF_PP0_/D (sg13g2_sdfrbp_1)
+                       0.0445    0.0012   10.8195 ^ u_seg_sync.g_phase[0].read_word[21]$_DFF_PP0_/CLK (sg13g2_sdfrbp_1)
+                                           1.1517   slack (MET)
+
+The segment-sync SRAM reads still set the period, and they lose the most.
+In 1.0 the placer was free, and each read register stood within about 17 um
+of its SRAM output pin along the band. In 2.0 segment sync is fenced into the
+west region, and the read registers slide along their bands toward the rest
+of the unit. Those of ``u_seg_ram0`` lie on average 52 um and at most 294 um
+from their pins, and those of ``u_seg_ram1`` 80 um and 282 um. The worst one,
+``read_word[21]`` of phase 0, stands at x = 573.6 um, about 268 um west of
+``A_DOUT[21]`` (x = 841.2 um), and timing repair put an inverter pair under
+the pin to drive the wire. Against the 1.0 path, the inverters and wire add
+0.115 ns, the read takes 0.030 ns more into its heavier load, and the SRAM
+clock pin is reached 0.063 ns later (1.326 against 1.264 ns). The capture
+clock, 0.022 ns later, a larger common-path credit (0.034 ns) and a shorter
+setup time (0.007 ns) give back 0.063 ns, so the slack falls by 0.144 ns
+(1.2954 to 1.1517 ns).
+
+The segment delay is fenced into the channel, and its read registers gather
+between x = 1,107 and 1,279 um while the output pins span 1,005 to 1,400 um
+(48 to 49 um from the pin on average, 109 um at most). Each of the two delay
+reads loses 0.077 ns. About 0.05 ns of it comes from the SRAM clock pins,
+which are reached later (1.319 against 1.266 ns) while the read registers
+move by 0.01 ns, and about 0.03 ns from the read itself, which drives 21 to
+24 fF against 12 to 13 fF.
+
+The datapath stages keep 1.5 ns or more. S1, S4 and S5 lose 0.13 to
+0.21 ns, S2 loses 0.08 ns, and S3 and the timing loop gain 0.01 to 0.03 ns.
+S1's worst path moved from the timing NCO (1.769 ns in 1.0, 1.636 ns in
+2.0) to the carrier NCO (1.870 ns in 1.0). The clocks of these registers
+arrive within 0.06 ns of their 1.0 times, and the end registers of a path
+lie about as far apart as in 1.0 (S5 230 um against 227 um, S1 255 um
+against 277 um). The loss lies in the logic between them. The same function is
+placed at a higher density in the west region, and its gates drive more load
+along the path (418 fF against 361 fF into the carrier NCO, 408 fF against
+347 fF in S5). By sign-off's slacks S1 to S5 now lie within 0.127 ns of each other,
+against 0.218 ns in 1.0.
+
+At the ports, the status outputs gain 0.137 ns. ``sts_seg_lock`` (2.461 ns)
+now leaves from ``u_seg_sync`` in the west region, 299 um from its north pin
+against 522 um in 1.0, since segment sync lies under the north pins and the
+die is 113 um lower. The other port groups move by at most 0.24 ns on
+budgets of 3.8 to 18 ns.
+
+To break the paths into clock and data delays, the router read
+``build/compact/layout/final.odb`` and ``build/layout/final.odb`` with the
+slow-corner SPEF of each run above and ``constraints/func.sdc``, and timed
+the worst path of each group. Its slacks lie within 0.002 ns of sign-off's,
+except the three 2.0 SRAM reads that it timed, which it puts 0.005 to
+0.008 ns lower (1.144 ns for the worst). It reads the flow's database, not
+the DEF, which probably accounts for that. The breakdowns above for the delay
+reads and the datapath stages come from that session, and the register
+positions from the two final DEFs. The cause of the loss on the
+reads is read from the placement and was not tried with a changed layout.
+Nothing in the layout was changed, and hold and the ``shift`` mode were not
+compared.
+
 What failed on the way
 ----------------------
 

@@ -19,30 +19,29 @@ orientations, the units are assigned to the west region and the channel from
 their areas, and a spare-cell set is designed in before the clock tree
 ([runs/compact.rst](runs/compact.rst), [doc/floorplan.rst](doc/floorplan.rst),
 section Compact derivative). On a clean clone of that commit, `make signoff`
-ended `SIGNOFF PASS` for the derivative (`signoff/piave_sync_compact.toml`)
-and again for releases 1.0 to 1.3 on their unchanged layouts, with the
-project's own scripts passing, and `signoff run --release` on the same build
-ended `SIGNOFF PASS` for all five ([runs/release.rst](runs/release.rst)). One
-item of the derivative's spare plan is open: 5 of its 302 tie nets carry a
-jog of about 1 um on Metal3, where the plan holds them to Metal1 and Metal2
-(`tb/pending`). By the release's own terms 2.0 is therefore not signed off in
-full until that item is closed.
+ended `SIGNOFF PASS` for the derivative and again for releases 1.0 to 1.3 on
+their unchanged layouts, with the project's own scripts passing, and
+`signoff run --release` on the same build ended `SIGNOFF PASS` for all five
+([runs/release.rst](runs/release.rst)). One item of the derivative's spare
+plan is open: 5 of its 302 tie nets carry a jog of about 1 um on Metal3,
+where the plan holds them to Metal1 and Metal2 (`tb/pending`). By the
+release's own terms 2.0 is therefore not signed off in full until that item
+is closed.
 
-Each release stays buildable from this checkout. Release 1.0 (commit
-1dec824): `rtl/`, `model/` and `tb/` are its sources, `make layout views`
-builds its layout and views under `build/layout` and `build/views`, and
-`signoff/piave_sync.toml` signs them off. Release 1.1 (commit dc21c3a) adds
-the `FIELD_TIMEOUT` register as a functional ECO on the 1.0 layout: its
-sources are the patches in `eco/field_timeout`, which make applies to a copy
-in `build/eco/field_timeout/src`, and `make eco` builds it. Release 1.2
-(commit 392c619) adds spare cells to the 1.1 layout (`make spares`, under
-`build/spare_cells`). Release 1.3 (commit 15e27a2) adds bit 6 of `STATUS`,
-`lock_timed_out`, from those spares in metal alone: its sources are the
-patches in `eco/timeout_status`, applied on top of the 1.1 patches, and
-`make meco` builds it under `build/eco/timeout_status`. Release 2.0 takes
-that copy's sources and synthesized netlist, and `make compact` builds its
-layout, views and spare inventory under `build/compact` with the settings of
-`flow/settings_compact.tcl`.
+## Releases
+
+Each release stays buildable from this checkout.
+
+| Release | Commit | What it is | Sources | Make target | Build folder | Sign-off configuration | State |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 1dec824 | the block as first hardened | `rtl/`, `model/`, `tb/` | `make layout views` | `build/layout`, `build/views` | `signoff/piave_sync.toml` | `SIGNOFF PASS` |
+| 1.1 | dc21c3a | the `FIELD_TIMEOUT` register, a functional ECO on the 1.0 layout | the patches in `eco/field_timeout`, which make applies to a copy in `build/eco/field_timeout/src` | `make eco` | `build/eco/field_timeout` | `signoff/piave_sync_field_timeout.toml` | `SIGNOFF PASS` |
+| 1.2 | 392c619 | spare cells added to the 1.1 layout | those of 1.1 | `make spares` | `build/spare_cells` | `signoff/piave_sync_spare_cells.toml` | `SIGNOFF PASS` |
+| 1.3 | 15e27a2 | bit 6 of `STATUS`, `lock_timed_out`, made from the 1.2 spares in metal alone | the patches in `eco/timeout_status`, applied on top of the 1.1 patches | `make meco` | `build/eco/timeout_status` | `signoff/piave_sync_timeout_status.toml` | `SIGNOFF PASS` |
+| 2.0 | bb39693 | compact derivative, the 1.3 function on a smaller outline | the 1.3 copy's sources and synthesized netlist, with the settings of `flow/settings_compact.tcl` | `make compact` (layout, views and spare inventory) | `build/compact` | `signoff/piave_sync_compact.toml` | `SIGNOFF PASS`, one spare-plan item open |
+| 3.0 | (not released) | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | the 1.3 sources, synthesized for 120 MHz | `make fast` | `build/fast` | `signoff/piave_sync_fast.toml` | in progress |
+
+The states of 1.0 to 2.0 are those of the release 2.0 run.
 
 ## Targets
 
@@ -105,47 +104,35 @@ missing and calls the test command
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks for release 1.0, for the ECO's configuration on the patched copy and
-for the metal-only change's configuration on its own copy, the lock, design
-and bench checks of the spare cells' and the derivative's configurations,
-the unit benches, synthesis, the reset-domain crossing check, the 1.0 layout
-through global placement and scan stitching, the equivalence check of that
-netlist against the RTL, the early sign-off on the placed DEF, the floorplan
-check with its two bad cases, and the same for the derivative: its layout
-through scan stitching with the floorplan check and its four bad cases, its
-early sign-off and the proof of its placed netlist. It ends with a
-`N passed, N failed` line: 17 steps in 845 s on a clean clone of 88eee28. The layout ECO,
-the spare cells, the metal-only change and the derivative's routed layout
-stay outside CI.
+It runs the steps below in order and ends with a `N passed, N failed` line:
+17 steps in 845 s on a clean clone of 88eee28. `make signoff` runs outside
+CI. It rebuilds releases 1.0 to 2.0 from the checkout to GDS and runs the
+checks in its column, with the derivative's part beside the 1.x releases.
 
-`make` rebuilds the synthesized netlist, the 1.0 layout to GDS and its
-hand-off views in `build/views` (GDS, netlist, LEF abstract, SDC for each
-mode, and SPEF and Liberty for each corner), then the ECO: the patched copy,
-its synthesis, the change on the 1.0 layout, its GDS, measurements and views
-in `build/eco/field_timeout/views`, then the spare cells on the ECO's layout
-with their GDS, measurements, views and inventory in `build/spare_cells`,
-then the metal-only change on the spares' layout with its net query, GDS,
-measurements, views, inventory and mask list in `build/eco/timeout_status`,
-then the derivative with its GDS, measurements, views and spare inventory in
-`build/compact`, and checks the views. `make signoff` adds,
-for each level, the reset-domain crossing check, the proof of the synthesized
-netlist, the long bench runs, the scan shift and four-state runs and the
-whole sign-off, for the ECO its own cases, the paths into the changed
-registers before and after and the comparison of its views with 1.0's, and
-for the spare cells the inventory's cases, the comparison of their views with
-1.1's and the spares' leakage in sign-off's power report, and for the
-metal-only change its crossing check, proof, long bench runs, the paths into
-the touched registers before and after, the comparison of its views with
-1.2's, its scan shift and four-state runs and its sign-off, and for the
-derivative, beside the 1.x releases, its floorplan check and cases, crossing
-check, proof, views, scan shift and four-state runs, spare inventory and
-cases, and its sign-off.
+| Release | `make ci` | `make signoff` |
+|---|---|---|
+| 1.0 | the sign-off command's lock, design, bench, coverage and mutant checks, the unit benches, synthesis, the reset-domain crossing check, the layout through global placement and scan stitching, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, the floorplan check with its two bad cases | the reset-domain crossing check, the proof of the synthesized netlist, the long bench runs, the views, the scan shift and four-state runs, the whole sign-off |
+| 1.1 | lock, design, bench, coverage and mutants for the ECO's configuration on the patched copy | the ECO, its crossing check, proof and long bench runs, its own cases, the paths into the changed registers before and after, the comparison of its views with 1.0's, its scan shift and four-state runs, its sign-off |
+| 1.2 | lock, design and bench of the spare cells' configuration | the inventory's cases, the comparison of the views with 1.1's, the scan shift and four-state runs, the sign-off, the spares' leakage in sign-off's power report; the ECO's proof, bench and crossing checks stand for 1.2 |
+| 1.3 | lock, design, bench, coverage and mutants for the metal-only change's configuration on its own copy | its crossing check, proof and long bench runs, the paths into the touched registers before and after, the comparison of its views with 1.2's, its scan shift and four-state runs, its sign-off |
+| 2.0 | lock, design and bench, the layout through scan stitching with the floorplan check and its four bad cases, the early sign-off, the proof of its placed netlist | the floorplan check and cases, the crossing check, the proof, the views, the scan shift and four-state runs, the spare inventory and cases, the sign-off |
+
+The layout ECO, the spare cells, the metal-only change and the derivative's
+routed layout stay outside CI. `SIGNOFF_OPTIONS` passes options such as
+`-j 7 --record` to the sign-off command, and the derivative's output is kept
+in `build/compact_signoff.log` and shown at the end.
+
+`make` builds releases 1.0 to 2.0 in the order of the table, each to GDS
+with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
+for each mode, and SPEF and Liberty for each corner), and then checks the
+views. The views stand in `build/views` for 1.0 and in `views` under the
+build folder of each later release. Along the way it synthesizes the netlist
+and the ECO's patched copy, and it builds the spare inventory of 1.2, the
+net query, inventory and mask list of 1.3, and the spare inventory of 2.0.
 `make bench`, `make eco_bench` and `make meco_bench` run the testbench on
-1.0, 1.1 and 1.3, and
-`make unit` the unit benches, all in the simulator named in
-[tools/README.rst](tools/README.rst). Put `build/` where you like; it is never
-committed.
+1.0, 1.1 and 1.3, and `make unit` the unit benches, all in the simulator
+named in [tools/README.rst](tools/README.rst). Put `build/` where you like;
+it is never committed.
 
 ## Tools
 
