@@ -235,7 +235,7 @@ CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: compa
   layout_check_test:layout_scan_chains \
   compact_ci_layout: compact_check_cases:compact_ci_layout compact_early:compact_ci_layout \
   compact_equiv:compact_ci_layout \
-  fast-signoff-ci: fast_bench_rate: fast_synth: fast_ci_layout:fast_synth fast_early:fast_ci_layout \
+  fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fast_synth fast_ci_layout:fast_synth fast_early:fast_ci_layout \
   fast_equiv:fast_ci_layout
 
 ci:
@@ -418,7 +418,7 @@ compact_signoff: meco_source
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 # Fast grade: its copy of the sources and its synthesis for 120 MHz
-.PHONY: fast_source fast_synth
+.PHONY: fast_source fast_synth fast_synth_area
 
 fast_source: $(FAST_SRC)/design.json
 
@@ -426,6 +426,18 @@ $(FAST_NETLIST): $(MECO_SRC)/design.json tools/synth.tcl constraints/fast/func.s
 	@$(MECO_MAKE) synth $(FAST_TIMING)
 
 fast_synth: $(FAST_NETLIST)
+
+# Standard-cell area that the fixed core admits at 54% starting utilization
+# beside the SRAMs (1,807,273 x 0.54 - 560,731 um2), checked on the netlist
+# and on a limit under its area
+FAST_CELL_AREA = 415196
+
+fast_synth_area: fast_synth
+	@python3 scripts/synth_area.py $(FAST_SYNTH)/cells.txt $(FAST_CELL_AREA)
+	@echo "synthesis area: case with a limit of 1,000 um2"
+	@! python3 scripts/synth_area.py $(FAST_SYNTH)/cells.txt 1000 > /dev/null || \
+	  { echo "FAIL: the area check passed a netlist over its limit"; exit 1; }
+	@echo "PASS: the area check rejects a netlist over its limit"
 
 # Pin list of release 1.3, which the grade's pin stage reads
 # The committed list is regenerated from the 1.3 final DEF with this target.
@@ -496,6 +508,7 @@ fast-signoff-ci: meco_source
 # 60 Msps on the RTL and on the final netlist, and the command.
 fast_signoff: meco_source
 	@status=0; \
+	$(MAKE) --no-print-directory fast_synth_area || status=1; \
 	$(MAKE) --no-print-directory fast_layout || status=1; \
 	$(FAST_MAKE) layout_check CHECK_DEF=$(FAST_DIR)/layout/7_scan_chains.def || status=1; \
 	$(MAKE) --no-print-directory fast_check_cases || status=1; \
