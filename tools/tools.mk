@@ -31,8 +31,10 @@ $(SYNTH_DIR)/phases%/piave_sync.v: $(SYNTH_INPUTS)
 	$(call synthesize,$(SYNTH_DIR)/phases$*,$*)
 
 # Router
-# The layout stages run their OpenROAD scripts with this command.
-PNR := laypnr
+# The layout stages run their OpenROAD scripts with this command. Without
+# -exit the router returns 0 after a Tcl error in a script, so a stage that
+# stops on an error would pass.
+PNR := laypnr -exit
 export PNR
 
 # Bound the skew of the clock tree
