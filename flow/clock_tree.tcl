@@ -209,9 +209,13 @@ if {[llength $advanced_srams]} {
       stop_flow "no free clk tree net within $sram_clock_reach um of $name/A_CLK"
     }
 
-    # Try each net through one or two buffers of each size, and keep the
-    # advance nearest the aim
+    # Try each net through one or two buffers of each size, and keep the one
+    # whose read paths gain most at the slow corner with the advance in its
+    # band. The SRAM's branch and the registers' part from the tree above
+    # them, so derating costs the read some of the advance that the mean
+    # arrivals show.
     lassign $sram_clock_advance_band low high
+    set read_pins [get_pins $name/A_DOUT*]
     set best {}
     foreach candidate $candidates {
       lassign $candidate arrival net distance
@@ -231,11 +235,13 @@ if {[llength $advanced_srams]} {
             stop_flow "no clk arrival at $name/A_CLK through [$net getName]"
           }
           set advance [expr {$read_arrival - $sram_arrival}]
-          puts [format "  %s through %d %s: driver at %.3f ns, %.0f um away, advance %.3f ns" \
-            [$net getName] $stages $size $arrival $distance $advance]
+          set read_path [lindex [find_timing_paths -from $read_pins -path_delay max -scene slow -group_path_count 1] 0]
+          set read_slack [get_property $read_path slack]
+          puts [format "  %s through %d %s: driver at %.3f ns, %.0f um away, advance %.3f ns, read slack %.3f ns" \
+            [$net getName] $stages $size $arrival $distance $advance $read_slack]
           if {$advance >= $low && $advance <= $high
-              && (![llength $best] || abs($advance - $sram_clock_advance) < abs([lindex $best 0] - $sram_clock_advance))} {
-            set best [list $advance $net $arrival $distance $stages $size]
+              && (![llength $best] || $read_slack > [lindex $best 6])} {
+            set best [list $advance $net $arrival $distance $stages $size $read_slack]
           }
         }
         $buffer_input disconnect
@@ -247,7 +253,7 @@ if {[llength $advanced_srams]} {
     }
 
     # Wire the best, and remove the second buffer where one serves
-    lassign $best advance net arrival distance stages size
+    lassign $best advance net arrival distance stages size read_slack
     $buffer_inst swapMaster [[ord::get_db] findMaster $size]
     lappend sram_buffers [$buffer_inst getName]
     if {$stages == 1} {
@@ -260,8 +266,8 @@ if {[llength $advanced_srams]} {
       $stage_input connect $net
       lappend sram_buffers [$stage_inst getName]
     }
-    puts [format "%s clock through %d %s on %s (driver at %.3f ns, %.0f um away): %.3f ns ahead of %d read registers" \
-      $name $stages $size [$net getName] $arrival $distance $advance [llength $read_clock_pins]]
+    puts [format "%s clock through %d %s on %s (driver at %.3f ns, %.0f um away): %.3f ns ahead of %d read registers, read slack %.3f ns" \
+      $name $stages $size [$net getName] $arrival $distance $advance [llength $read_clock_pins] $read_slack]
     set sram_read_registers($name) $read_clock_pins
   }
 }
