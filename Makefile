@@ -485,9 +485,9 @@ fast_inventory_cases: fast_synth
 # The grade's layout, views and spare inventory
 fast: fast_layout fast_views fast_inventory
 
-# The grade's own checks on bad inputs: a pin moved off the 1.3 list, and an
-# SRAM clock without its advance
-FAST_CASES = floorplan_moved_pin clock_arrivals_sram_late
+# The grade's own checks on bad inputs: a pin moved off the 1.3 list, an
+# SRAM clock without its advance, and a router script that stops on an error
+FAST_CASES = floorplan_moved_pin clock_arrivals_sram_late router_script_error
 
 fast_check_cases: fast_synth | layout_tool
 	@passed=0; failed=0; for case in $(FAST_CASES); do \

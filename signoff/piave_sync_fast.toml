@@ -24,6 +24,11 @@ sdc = ["constraints/fast/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# The 1.3 design file clocks the bench at 9.434 ns, so the workload that gives
+# power runs again at the grade's period
+[power]
+workload = "test=workload +period_ns=8.333"
+
 # Scan flops and chains are added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
