@@ -386,7 +386,7 @@ compact_equiv: meco_synth
 compact_views: meco_synth
 	@$(COMPACT_MAKE) views
 
-# Picture of the derivative's final layout, which runs/layout.png copies
+# Picture of the derivative's final layout
 compact_picture: meco_synth
 	@$(COMPACT_MAKE) layout_final_picture
 
@@ -473,6 +473,7 @@ fast_reset_crossings: fast_synth
 fast_views: fast_synth
 	@$(FAST_MAKE) views
 
+# Picture of the grade's final layout, which runs/layout.png copies
 fast_picture: fast_synth
 	@$(FAST_MAKE) layout_final_picture
 

@@ -881,6 +881,167 @@ on a clean clone of that commit.
        ``spare_c01_low_0`` to Metal3, and the inventory must fail on it.
 
 
+Fast grade review
+-----------------
+
+Release 3.0 closes the release 1.3 function at 120 MHz on the 1.3 outline,
+pins and straps (:doc:`floorplan`, section Fast grade). Its plan was
+reviewed against the requirements, the block's plan and the grade's plan
+alone, which gave six findings (F1 to F6), each fixed in the plan before
+any layout. The grade's own hazards were listed from its layouts (F7 to
+F13). The results are those of the grade's run, the layout that
+``make fast_layout`` builds in ``build/fast/layout``, and its sign-off run
+(:doc:`../runs/fast`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the grade's run
+   * - F1
+     - The read margin was taken from 1.0's 1.295 ns on ``u_seg_ram1``, but
+       that SRAM clock pin arrived 0.10 ns before its read register. With a
+       balanced tree the read keeps about 0.13 ns at 8.333 ns, the macro's
+       clock-to-output rises by 0.16 ns across its clock-slew axis, and a
+       read stage is not allowed.
+     - serious
+     - The four SRAM clock pins are taken from an earlier point of the tree,
+       about 0.2 ns ahead of their read registers at the slow corner, from
+       the first tree on (``sram_clock_advance``).
+     - clock arrival script, advance and skew at every corner, with the
+       case ``clock_arrivals_sram_late``; sign-off slack; worst read paths
+       in :doc:`../runs/fast`
+     - Closed. Advances of 0.230 to 0.286 ns at the slow corner, skew
+       0.354 ns. Worst read 0.281 ns at sign-off, against 0.111 ns
+       on the placed design with ideal clocks. The case fails on the
+       advance of ``u_seg_ram1``.
+   * - F2
+     - The fixed core at 53% within one point admits about 415,000
+       um\ :sup:`2` of cells beside the SRAMs, 4% over the 1.3 netlist. A
+       resynthesis that adds more would stop the floorplan or drop the 53%.
+     - serious
+     - Synthesis works to the area that the core admits at 54%,
+       415,196 um\ :sup:`2`, checked after the first synthesis, and timing
+       is repaired on the placed design.
+     - ``make fast_synth_area`` with its case, floorplan stage and check
+     - Closed. 401,657 um\ :sup:`2` of standard cells, 53.26% starting
+       utilization. The case, with a limit of 1,000 um\ :sup:`2`, fails.
+   * - F3
+     - At 60 Msps every core reset returns ``TIMING_NOMINAL`` to its 53 Msps
+       step, and the locked bench runs only at 53 Msps, so the rate the
+       grade is sold for was never compared with the model.
+     - serious
+     - The 1.3 registers and reset values stay. The integration notes tell
+       software to write both nominal values after every core reset. Bench
+       runs at the 60 Msps ratio, with the writes and a core reset in
+       mid-traffic, run beside the locked runs against the same model.
+       ``CARRIER_NOMINAL`` resets to 0, so only a non-zero carrier offset
+       needs the scaling.
+     - ``make fast_bench_rate`` on the RTL (CI) and
+       ``make fast_bench_rate_netlist`` on the final netlist (release run),
+       with the case ``rate60_no_nominal_write``
+     - Closed. 5 of 5 runs pass on the RTL and on the final netlist, 0
+       mismatches. Without the writes the case sees no lock within 16
+       segments after the reset.
+   * - F4
+     - The port table's inside times left out the 0.25 ns band of the port
+       registers: 4.03, 3.13 and 2.83 ns, not 4.28, 3.38 and 3.08 ns.
+     - minor
+     - Table corrected (:doc:`floorplan`, section Fast grade).
+     - sign-off port budgets
+     - Closed. Worst output ``sts_field_lock``, 1.239 ns of setup
+       slack.
+   * - F5
+     - The 125 MHz estimate used the skewed 1.295 ns. With a balanced tree
+       the read would be about 0.2 ns short.
+     - minor
+     - Corrected, and 125 MHz stays unplanned.
+     - none needed
+     - Closed.
+   * - F6
+     - The SRAM clock-to-output was quoted as 7.25 to 7.5 ns in one plan and
+       7.14 to 7.55 ns in another.
+     - minor
+     - The kit's slow Liberty is quoted, 7.14 ns (fall) to 7.55 ns (rise).
+     - none needed
+     - Closed.
+   * - F7
+     - With the SRAMs' clock taken from the leaf above their read registers,
+       the first tree hung two SRAMs behind the read registers' clock gate,
+       so the SRAMs would miss every edge that the gate holds, and that net
+       then drove 9 loads.
+     - serious
+     - Only nets before any clock gate are taken, and a net with the
+       fanout limit of loads is passed over.
+     - fanout check of the tree stage; sign-off ``clocks``; the bench on
+       the final netlist
+     - Closed. Each SRAM is fed from an ungated net, largest tree fanout 8.
+   * - F8
+     - Chosen by its advance alone, the SRAMs' clock gained the reads little:
+       0.175 ns of setup slack on the final layout with 0.14 to 0.23 ns of
+       advance, against 0.221 ns with the tree builder's own SRAM clocks,
+       because the SRAM's branch parts from the registers' high in the tree
+       and the 5% derating on both branches takes part of it back.
+     - serious
+     - The tree stage keeps the tree net and buffers that give the read paths
+       the most slack at the slow corner, with the advance in its band.
+     - the no-advance layout and both choices in :doc:`../runs/fast`;
+       sign-off slack
+     - Closed. Worst read 0.281 ns at sign-off, against 0.189 ns
+       chosen by the advance and 0.235 ns without it.
+   * - F9
+     - The tree builder moved a spare clock gate 75 um towards its leaf on the
+       first layout, past the 100 um cluster radius.
+     - minor
+     - The spare set is held in place while the tree is built
+       (``spare_hold_for_tree``).
+     - spare inventory, cluster radius lines
+     - Closed. Every cluster within its radius.
+   * - F10
+     - ``clk`` stays where 1.3 put it, 25 um from the grade's own sink
+       centroid, and no pin moves after global placement.
+     - minor
+     - None, since the pins are the chip's. The tree's root stands at the
+       centroid, and the insertion delay keeps more than 1.2 ns of its
+       limit.
+     - floorplan check, pin list line, with the case
+       ``floorplan_moved_pin``; ``make fast_abstract_compare`` with its case
+     - Closed. 120 pins on the list's layers and shapes, abstracts equal.
+   * - F11
+     - The 1.3 design file clocks the bench at 9.434 ns, so sign-off could
+       not give the workload's power at 8.333 ns.
+     - minor
+     - The grade's configuration runs the workload at 8.333 ns
+       (``power.workload``).
+     - sign-off ``power`` and ``ir``
+     - Closed. 12.737 mW, 0.324 mV (0.027%) of static drop.
+   * - F12
+     - The router returned 0 after a Tcl error in a script, so a stage that
+       stopped part way passed its make rule, and the next stage failed on a
+       missing database. Every release's flow had this hole.
+     - serious
+     - The router runs its scripts with ``-exit``, which returns 1.
+     - case ``router_script_error``
+     - Closed. The case passes, and fails with the flag taken off.
+   * - F13
+     - 6 of 299 tie nets carry a Metal3 jog, as 5 of 302 did in 2.0 (C10).
+     - minor
+     - None found. Choosing each multi-input spare's site or flip from its
+       pins' access points was tried: the router's access points put every
+       tied pin on a Metal2 track in every site and flip, and judging the
+       tracks clear of the rails' via stacks moved or flipped 61 spares and
+       left 9 jogged nets, against 5 without it on the same placement. The item stands open in ``tb/pending``.
+     - tie-layer line of the spare inventory, with the case
+       ``spare_design_tie_layer``
+     - Open (``spare_inventory.log``). 6 of 299 tie nets reach Metal3,
+       ``spare_c01_low_3`` Metal4 as well.
+
+
 Runs and checks
 ---------------
 

@@ -1361,3 +1361,154 @@ On the placed design of the derivative's run the floorplan check passed 54 of
 54 checks. ``tests/cases/floorplan_compact.sh`` runs it on four edited copies
 (``sram_off_grid``, ``region_density``, ``west_pins_off`` and
 ``netlist_window``), and each must fail on the line that its case names.
+
+Fast grade
+----------
+
+Release 3.0 is the release 1.3 function closed at 120 MHz, for a chip whose
+down-converter and equalizer run at that clock. It drops into the place of
+release 1.3 unchanged: the die, the core, the SRAM places and orientations,
+the power grid and every pin's layer and shape are those of 1.3, so the chip
+keeps its own floorplan and routing. Its RTL is that of 1.3 (the 1.0 sources
+with the 1.1 and 1.3 patches), synthesized again against the constraints in
+``constraints/fast`` with ``FIELD_PHASES`` = 2. ``make fast_layout`` runs the
+stages of 1.0 on that netlist, and ``flow/settings.tcl`` then reads
+``flow/settings_fast.tcl`` last, which sets the grade's own figures.
+
+The grade's run is the layout that ``make fast_layout`` builds from the
+release commit in ``build/fast/layout``. Figures marked with it come from
+its stage logs, its floorplan check, the clock arrival script and the final
+DEF.
+
+Clocks and budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock has a period of 8.333 ns (120 MHz). The setup uncertainty
+stays at 3% of the period, 0.250 ns, and the hold uncertainty at 50 ps. Scan
+shift and ``cfg_clk`` stay at 40 ns with 1.2 ns of setup uncertainty. A
+crossing between ``clk`` and ``cfg_clk``, and each reset input, is bounded
+to one core period, 8.3 ns. The block still takes one sample every two
+cycles, now 60 Msps.
+
+The budgets outside the block stay as absolute times, so the time left
+inside shrinks with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Left inside at 8.333 ns
+   * - ``in_*``
+     - 3.8 ns
+     - 8.333 - 3.8 - 0.250 - 0.25 = 4.03 ns
+   * - ``eq_*``
+     - 4.7 ns
+     - 8.333 - 4.7 - 0.250 - 0.25 = 3.13 ns
+   * - ``sts_*``
+     - 5.0 ns
+     - 8.333 - 5.0 - 0.250 - 0.25 = 2.83 ns
+   * - ``reg_*``
+     - 18 ns on ``cfg_clk``
+     - 40 - 18 - 1.2 - 0.25 = 20.55 ns
+
+The constraints of the grade stand in ``constraints/fast/func.sdc`` and
+``constraints/fast/shift.sdc``. They differ from those of 1.0 only in the
+period, the setup uncertainty and the 8.3 ns bounds, and the 1.0 files stay
+as they are, so every earlier release builds the same database.
+
+Netlist and outline of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed core of 1,807,273 um\ :sup:`2` at 54%, the upper end of the 53%
+starting utilization within one point, admits
+
+   1,807,273 x 0.54 - 560,731 = 415,196 um\ :sup:`2`
+
+of standard cells beside the four SRAMs. ``make fast_synth_area`` holds the
+synthesized netlist to that area, and the floorplan stage stops outside 52%
+to 54%. Timing is repaired on the placed design, where the repair does not
+count in the starting utilization. The synthesized netlist of the grade has
+26,262 cells and 401,657 um\ :sup:`2` of standard cells, against 25,794
+cells and 397,153 um\ :sup:`2` for 1.3 at 9.434 ns, and starts at 53.26%
+(52.93% for 1.3).
+
+The pin stage reads every pin from ``flow/pins_release_1_3.tsv``, which
+``scripts/pin_list.py`` wrote from the final DEF of release 1.3
+(``make fast_pin_list`` writes it again), and no stage moves a pin after it.
+The floorplan check compares each pin with the list, and
+``make fast_abstract_compare`` compares the grade's LEF abstract with the
+1.3 abstract. Because ``clk`` stays where 1.3 put it, it stands 25 um from
+the grade's own sink centroid, which the check reports but does not judge.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM reads set the grade. The kit's slow Liberty gives the read data
+7.14 to 7.55 ns after the clock edge, and a read goes straight into a
+register, with the scan flop's setup time of about 0.33 ns after it. On the
+placed design with ideal clocks the four reads had 0.111 ns of slack, and
+every other group at least 0.448 ns. A read stage is not allowed, so the
+margin comes from the clock tree.
+
+The tree is built without the four SRAM clock pins
+(``sram_clock_advance`` in the settings). Each SRAM then gets a clock buffer
+of its own, or two in a row, just outside the halo of its pin edge, fed from
+a tree net before any clock gate, since the SRAM must see every edge. The
+clock tree stage tries the 12 tree nets within 600 um whose drivers switch
+nearest the wanted time, through one or two buffers of three sizes, and
+keeps the one that gives the read paths the most slack at the slow corner
+while the SRAM's clock lies 0.12 to 0.30 ns ahead of the mean arrival of its
+read registers. The slack decides, not the advance alone, because the SRAM's
+branch parts from the registers' high in the tree, and the 5% derating on
+both branches takes back part of the advance. In the grade's run the
+advances are these.
+
+.. list-table:: SRAM clock advance on the final layout, grade's run
+   :header-rows: 1
+
+   * - SRAM
+     - Fed from
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_seg_ram0``
+     - one ``sg13g2_buf_8``
+     - 0.230 ns
+     - 0.152 ns
+     - 0.102 ns
+   * - ``u_seg_ram1``
+     - one ``sg13g2_buf_8``
+     - 0.262 ns
+     - 0.182 ns
+     - 0.130 ns
+   * - ``u_delay_ram_i``
+     - one ``sg13g2_buf_8``
+     - 0.286 ns
+     - 0.187 ns
+     - 0.124 ns
+   * - ``u_delay_ram_q``
+     - two ``sg13g2_buf_4``
+     - 0.259 ns
+     - 0.172 ns
+     - 0.115 ns
+
+This is the only planned skew of the grade. The SRAMs' address, data and
+enable inputs lose as much and keep about 5 ns, and hold into the SRAMs
+gains. The skew over all sinks, SRAMs included, comes to 0.354 ns at the
+slow corner against the 0.6 ns limit, and the mean arrival of 1.314 ns lies
+in the 1.0 band. No trunk buffer was needed. The clock arrival script
+measures each advance at every corner and judges it at the slow corner, and
+the case ``tests/cases/clock_arrivals_sram_late.sh`` moves ``u_seg_ram1``
+onto the leaf of its read registers and must fail on its advance.
+
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The spare set is designed in before the tree as in 2.0, from this netlist
+and its placement: 24 clusters (16 in the west region, 8 in the channel),
+with 576 spares and 299 ties. The tree builder moved one spare clock gate
+75 um on the first layout, past the cluster radius, so the set is held in
+place while the tree is built (``spare_hold_for_tree``) and marked
+``dont_touch`` after it. Six of the 299 tie nets carry a Metal3 jog, which
+stands open in ``tb/pending`` as in 2.0 (:doc:`../runs/fast`).

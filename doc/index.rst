@@ -2,12 +2,13 @@ Piave-SYNC
 ==========
 
 Piave-SYNC is the 8-VSB synchronization front end of the ATSC demodulator. It
-takes 10-bit I/Q samples from the IF down-converter at up to 53 Msps, removes
+takes 10-bit I/Q samples from the IF down-converter at up to 53 Msps (60 Msps
+in the fast grade of release 3.0), removes
 the carrier offset, resamples to two samples per symbol, finds segment and
 field sync, and hands the equalizer a valid-qualified 12-bit stream with
 segment and field marks. It is hardened flat as ``piave_sync`` on IHP SG13G2
 at 106 MHz, with about 25,700 standard cells from synthesis (28,800 after
-layout) and four 1024 x 32 SRAMs.
+layout) and four 1024 x 32 SRAMs, and as a fast grade at 120 MHz.
 
 You start with the specification for the cycle-level behaviour and with the
 interface for what is seen at the ports and registers. The floorplan gives the

@@ -413,6 +413,110 @@ masks cover. The spare inventory of the final DEF reports them as an open
 item, and it finds every one of the 2,047 spare pins reachable and a clock
 for every cluster's spare clock gate on an ungated ``clk`` leaf.
 
+Taking release 3.0
+------------------
+
+Release 3.0 is the release 1.3 function closed at 120 MHz, for a chip whose
+down-converter and equalizer run at that clock (:doc:`floorplan`, section
+Fast grade). Its ports, registers, reset values, reset behaviour, modes,
+latencies in cycles and port budgets in nanoseconds are those of 1.3, and
+:doc:`interface` holds for it unchanged. It takes one sample every two
+cycles, 60 Msps. It is a drop-in for 1.3: the LEF abstract is the 1.3
+abstract, so you replace the block's views and keep its place, its routing
+and its feed points. Figures marked as the grade's run come from the final
+DEF, stage logs and sign-off run of the layout that ``make fast_layout``
+builds from the release commit.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast_abstract_compare`` compares the 3.0 abstract with the 1.3
+abstract and fails on any difference in the outline, a pin's name,
+direction, use, layer or shape, or a supply strap. It passes on the grade's
+run: the same 1,572.48 um by 1,179.36 um outline, the same 122 pins and the
+same 82 TopMetal1 straps. Obstructions and antenna figures are not compared,
+since they follow the new wiring.
+
+.. list-table:: Views of release 3.0 against release 1.3
+   :header-rows: 1
+
+   * - View
+     - Against 1.3
+     - What you do
+   * - ``piave_sync.lef``
+     - the same outline, pins and supply straps
+     - keep the block's place and routing, take the file for its obstructions
+   * - ``piave_sync_func.sdc``
+     - ``clk`` at 8.333 ns with 0.25 ns of setup uncertainty, 8.3 ns bounds on
+       crossings and resets, the same port budgets
+     - time the block's ports at 120 MHz with it
+   * - ``piave_sync_shift.sdc``
+     - the same clocks as 1.3, 8.3 ns bounds
+     - take it with the other views
+   * - ``piave_sync.gds``, ``piave_sync.v``
+     - new layout and netlist, with a new clock tree, new scan order and a
+       new spare set
+     - take them again, for the chip's GDS, DRC, LVS, simulation and scan
+       patterns
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - new parasitics
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - timing at the ports at 120 MHz, one session for each corner
+     - take them again for the chip's timing
+
+The nine scan chains are stitched again from the placement, so you must
+generate the scan patterns again from the 3.0 netlist. The spare set is
+designed in as in 2.0, and the 1.2 spares and the 1.3 patch are not in the
+3.0 layout. The ``lock_timed_out`` bit of 1.3 is part of the 3.0 netlist, made
+from ordinary cells by synthesis.
+
+Register writes at 60 Msps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map and the reset values are those of 1.3, so a core reset
+(``rst_n``) returns ``TIMING_NOMINAL`` to 0x2765A284, the timing step at
+53 Msps, and ``CARRIER_NOMINAL`` to 0. At 60 Msps the timing NCO must step by
+60 MHz / (2 x 4.5 MHz x 684/286) = 2.78752 input samples per output sample.
+You must write both registers after every core reset, the first one after
+power-up included, before you wait for lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value at 60 Msps
+     - How to write it
+   * - ``TIMING_NOMINAL``
+     - 0x2C99B326 (2.78752 in Q4.28)
+     - low half 0xB326 at 0x1A, then high half 0x2C99 at 0x1B
+   * - ``CARRIER_NOMINAL``
+     - round(f / 60 MHz x 2\ :sup:`32`) for a nominal carrier offset f
+     - low half at 0x18, then high half at 0x19
+
+Write one pair at a time, because both pairs share the staging register. A
+``CARRIER_NOMINAL`` value that you used at 53 Msps must be scaled by 53/60,
+and with no offset it stays 0. A configuration reset alone leaves both
+registers as they are. Without the timing write the segment sync does not
+lock, because the 53 Msps step is 12% short of the 60 Msps one: after a core
+reset in mid-traffic the bench saw no lock within 16 segments. A step 50 ppm
+off still locked in the bench, and one 167 ppm off did not, so write the
+exact value.
+
+``make fast_bench_rate`` runs the bench at the 60 Msps ratio on the RTL, with
+these writes after reset, a core reset in mid-traffic and the recovery after
+it, bit-exact against the model. ``make fast_bench_rate_netlist`` runs the
+same five runs on the grade's final netlist.
+
+Power and supplies of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the straps and the feed points are those of 1.3
+(``signoff/power_sources.toml``). Power rises with the clock, from
+11.229 mW for 1.3 to 12.737 mW at 120 MHz on the same workload at the
+typical corner, and the static drop stays far inside 3%: 0.324 mV (0.027%)
+at the 1.3 feed points, against 0.029% for 1.3.
+
 Outline and pins
 ----------------
 

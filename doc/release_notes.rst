@@ -11,6 +11,12 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 3.0
+     - this commit
+     - the release 1.3 function closed at 120 MHz on the 1.3 outline, pins
+       and supply straps, as a drop-in for 1.3
+     - SIGNOFF PASS for ``signoff/piave_sync_fast.toml`` in the development
+       run; one item of its spare plan open in ``tb/pending``
    * - 2.0
      - bb39693
      - the release 1.3 function laid out again on a compact 4:3 outline at
@@ -43,6 +49,42 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 3.0
+-----------
+
+Release 3.0 of Piave-SYNC is a fast grade for a chip whose down-converter
+and equalizer run at 120 MHz: the release 1.3 function, the same at every
+port and register, closed at 8.333 ns with 0.25 ns of setup uncertainty and
+5% OCV at the slow corner (:doc:`../runs/fast`). It takes one sample every
+two cycles, 60 Msps. The die, core, SRAM places, power grid and every pin are
+those of 1.3, and its LEF abstract equals the 1.3 abstract, so it drops into
+the place of 1.3. The port budgets stay as absolute times, the clock arrival
+bands, insertion delay and skew caps, latencies in cycles and stage balance
+are those of 1.0, and :doc:`interface` holds unchanged. The register reset
+values are those of 1.3, so your software must write ``TIMING_NOMINAL`` and
+``CARRIER_NOMINAL`` for 60 Msps after every core reset
+(:doc:`integration`, section Taking release 3.0).
+
+The 1.3 sources are synthesized again against ``constraints/fast``, within
+the 415,196 um\ :sup:`2` of cells that the fixed core admits at 54%, and the
+stages of 1.0 lay them out on the settings of ``flow/settings_fast.tcl``
+(``make fast``). The pins come from the 1.3 layout and never move. The four
+SRAM clocks are taken from the tree before any clock gate, 0.23 to 0.29 ns
+ahead of their read registers at the slow corner, through buffers of their
+own chosen by the slack of the read paths. A spare-cell set of 24 clusters
+is designed in before the tree as in 2.0. Bench runs at the 60 Msps ratio,
+with the register writes and a core reset in mid-traffic, run on the RTL and
+on the final netlist beside the locked runs. ``signoff/piave_sync_fast.toml``
+signs it off with the locked limits of
+``signoff/piave_sync_fast.limits.toml``.
+
+In the development run of commit b529f43 the grade ended SIGNOFF PASS with
+setup slack of 0.281 ns at the slow corner and hold slack of 0.072 ns at the
+fast corner, 12.737 mW at 120 MHz and 0.027% of static drop, and every own
+script passed. One item of the spare plan is open: 6 of the 299 tie nets
+carry a Metal3 jog (``tb/pending``), so 3.0 is not signed off in full until
+it is closed.
 
 Release 2.0
 -----------

@@ -200,6 +200,45 @@ the four SRAMs, in um2.
      - 1 track
      - 0
      - 1,059,377
+   * - :doc:`fast`, first layouts
+     - fast grade netlist (26,262 cells, 3,435 registers)
+     - 1.3 outline at 8.333 ns, SRAM clocks hung on the tree above their
+       read registers' leaf, then on ungated tree nets in reach; clock tree,
+       stopped
+     - 0.111
+     - 0.000
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - :doc:`fast`, third layout
+     - fast grade netlist
+     - SRAM clocks through their own buffers, chosen by the advance, to GDS,
+       whole sign-off
+     - 0.189
+     - 0.000
+     - 0.058
+     - 1 track
+     - 0
+     - 1,061,690
+   * - :doc:`fast`, no-advance layout
+     - fast grade netlist
+     - SRAM clocks left to the tree builder, to the final views
+     - 0.221
+     - 0.000
+     - 0.051
+     - 3 tracks
+     - 0
+     - 1,063,550
+   * - :doc:`fast`, b529f43 run
+     - fast grade netlist
+     - SRAM clocks chosen by the read slack, to GDS, whole sign-off
+     - 0.281
+     - 0.000
+     - 0.055
+     - 1 track
+     - 0
+     - 1,061,779
 
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
@@ -214,5 +253,8 @@ arrival band. :doc:`release` records the release runs and their release
 bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
 :doc:`spare_cells` the spare cells of release 1.2, :doc:`timeout_status`
 the metal-only change of release 1.3, and :doc:`compact` the compact
-derivative of release 2.0. The overflow column of the derivative gives what
-global routing left, which detailed routing cleared.
+derivative of release 2.0, and :doc:`fast` the fast grade of release 3.0.
+The overflow column of the derivative and the grade gives what global
+routing left, which detailed routing cleared. The grade's rows give sign-off
+setup slack where a sign-off run was made and the flow's own figure
+otherwise.

@@ -27,6 +27,20 @@ piave_sync_compact,setup_slack_ns,1.15168
 piave_sync_compact,synth_cells,25790
 piave_sync_compact,timed_endpoints,20877
 piave_sync_compact,wire_length_um,981112
+piave_sync_fast,bench_cycles_per_sample,2
+piave_sync_fast,cell_area_um2,501048
+piave_sync_fast,core_area_um2,1.80727e+06
+piave_sync_fast,die_area_um2,1.85452e+06
+piave_sync_fast,excepted_endpoints,7472
+piave_sync_fast,exceptions,16
+piave_sync_fast,hold_slack_ns,0.072177
+piave_sync_fast,max_delays_ns,8.3
+piave_sync_fast,period_ns,8.333
+piave_sync_fast,power_mw,12.7374
+piave_sync_fast,setup_slack_ns,0.281366
+piave_sync_fast,synth_cells,26262
+piave_sync_fast,timed_endpoints,20877
+piave_sync_fast,wire_length_um,1.05821e+06
 piave_sync_field_timeout,bench_cycles_per_sample,2
 piave_sync_field_timeout,cell_area_um2,486911
 piave_sync_field_timeout,core_area_um2,1.80727e+06

@@ -5,28 +5,27 @@ removes the carrier offset from the down-converter's 10-bit I/Q samples,
 resamples them to two samples per symbol with a cubic Farrow interpolator,
 finds segment and field sync, and passes a marked 12-bit stream, one segment
 late, to the equalizer. It is hardened flat as `piave_sync` on IHP SG13G2 at
-106 MHz, with four 1024 x 32 SRAMs.
+106 MHz, with four 1024 x 32 SRAMs, and as a fast grade at 120 MHz.
 
-![Routed layout of release 2.0](runs/layout.png)
+![Routed layout of release 3.0, the fast grade](runs/layout.png)
 
-This is release 2.0, the current release, at commit bb39693
-([doc/release_notes.rst](doc/release_notes.rst)). It is a compact derivative
-for a chip with less room for the front end: the release 1.3 function, bit
-for bit the same at every port and register, laid out again from the 1.3
-RTL on a 4:3 outline sized for 65% starting utilization. The die falls from
-1,854,520 to 1,515,028 um2 (18.3% less). The SRAMs keep their columns and
-orientations, the units are assigned to the west region and the channel from
-their areas, and a spare-cell set is designed in before the clock tree
-([runs/compact.rst](runs/compact.rst), [doc/floorplan.rst](doc/floorplan.rst),
-section Compact derivative). On a clean clone of that commit, `make signoff`
-ended `SIGNOFF PASS` for the derivative and again for releases 1.0 to 1.3 on
-their unchanged layouts, with the project's own scripts passing, and
-`signoff run --release` on the same build ended `SIGNOFF PASS` for all five
-([runs/release.rst](runs/release.rst)). One item of the derivative's spare
-plan is open: 5 of its 302 tie nets carry a jog of about 1 um on Metal3,
-where the plan holds them to Metal1 and Metal2 (`tb/pending`). By the
-release's own terms 2.0 is therefore not signed off in full until that item
-is closed.
+This is release 3.0 ([doc/release_notes.rst](doc/release_notes.rst)). It is
+a fast grade for a chip whose down-converter and equalizer run at 120 MHz:
+the release 1.3 function, bit for bit the same at every port and register,
+closed at 8.333 ns on the 1.3 outline, pins and supply straps, so it drops
+into the place of 1.3. It takes one sample every two cycles, 60 Msps, and
+software must write `TIMING_NOMINAL` and `CARRIER_NOMINAL` after every core
+reset ([doc/integration.rst](doc/integration.rst), section Taking release
+3.0). The 1.3 sources are synthesized again for 8.333 ns, the four SRAM
+clocks are taken from the tree about 0.25 ns ahead of their read registers,
+and a spare-cell set is designed in before the tree
+([runs/fast.rst](runs/fast.rst), [doc/floorplan.rst](doc/floorplan.rst),
+section Fast grade). In the development run of commit b529f43 the grade
+ended `SIGNOFF PASS` with every own script passing. One item of its spare
+plan is open: 6 of its 299 tie nets carry a jog on Metal3, where the plan
+holds them to Metal1 and Metal2 (`tb/pending`), as 5 of 302 do in 2.0. By
+the release's own terms 3.0 is therefore not signed off in full until that
+item is closed. Releases 1.0 to 2.0 keep building as released.
 
 ## Releases
 
@@ -39,48 +38,49 @@ Each release stays buildable from this checkout.
 | 1.2 | 392c619 | spare cells added to the 1.1 layout | those of 1.1 | `make spares` | `build/spare_cells` | `signoff/piave_sync_spare_cells.toml` | `SIGNOFF PASS` |
 | 1.3 | 15e27a2 | bit 6 of `STATUS`, `lock_timed_out`, made from the 1.2 spares in metal alone | the patches in `eco/timeout_status`, applied on top of the 1.1 patches | `make meco` | `build/eco/timeout_status` | `signoff/piave_sync_timeout_status.toml` | `SIGNOFF PASS` |
 | 2.0 | bb39693 | compact derivative, the 1.3 function on a smaller outline | the 1.3 copy's sources and synthesized netlist, with the settings of `flow/settings_compact.tcl` | `make compact` (layout, views and spare inventory) | `build/compact` | `signoff/piave_sync_compact.toml` | `SIGNOFF PASS`, one spare-plan item open |
-| 3.0 | (not released) | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | the 1.3 sources, synthesized for 120 MHz | `make fast` | `build/fast` | `signoff/piave_sync_fast.toml` | in progress |
+| 3.0 | this commit | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | the 1.3 copy's sources, synthesized against `constraints/fast`, with the settings of `flow/settings_fast.tcl` and the 60 Msps bench runs of `eco/fast_grade` | `make fast` (layout, views and spare inventory) | `build/fast` | `signoff/piave_sync_fast.toml` | `SIGNOFF PASS` in the development run, one spare-plan item open |
 
 The states of 1.0 to 2.0 are those of the release 2.0 run.
 
 ## Targets
 
-Measured in the release run on a clean clone of commit bb39693 by `make
-signoff SIGNOFF_OPTIONS="-j 7 --record"`, which builds all five layouts and
-their views, runs the project's own scripts and the five sign-off runs
-(records in [runs/](runs/runs.rst)). The 1.3 figures are those of its own
-release run, which this run reproduced on the unchanged 1.3 layout.
+Measured in the development run of the fast grade, the layout built from
+commit b529f43 and its sign-off run with `--record` (records in
+[runs/fast.rst](runs/fast.rst)). The 1.3 figures are those of its own
+release run, which the release 2.0 run reproduced on the unchanged 1.3
+layout. The figures of 2.0 stand in [doc/release_notes.rst](doc/release_notes.rst).
 
-| Target | Limit | Release 2.0 | Release 1.3 | Source |
+| Target | Limit | Release 3.0 | Release 1.3 | Source |
 |---|---|---|---|---|
-| outline | 4:3, die area at most 1,520,000 um2 (2.0); 1,854,000 to 1,855,000 um2 (1.x) | 1421.28 x 1065.96 um, 1,515,028 um2, 65.06% starting utilization | 1572.48 x 1179.36 um, 1,854,520 um2 | sign-off goals, floorplan check |
-| core clock, slow corner (1.08 V, 125 C), 5% OCV | 9.434 ns | setup slack 1.152 ns, hold slack 0.075 ns (fast corner) | 1.295 ns, 0.075 ns | sign-off slack |
+| outline | 4:3, die area 1,854,000 to 1,855,000 um2 | 1572.48 x 1179.36 um, 1,854,520 um2; the LEF abstract equals 1.3's in outline, 122 pins and 82 supply straps | 1572.48 x 1179.36 um, 1,854,520 um2 | sign-off goals, `make fast_abstract_compare` |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.333 ns with 0.25 ns uncertainty (3.0); 9.434 ns with 0.283 ns (1.3) | setup slack 0.281 ns, hold slack 0.072 ns (fast corner) | 1.295 ns, 0.075 ns | sign-off slack |
 | every mode and corner | no negative slack | met in `func` and `shift` at slow, typical and fast | met | sign-off slack |
-| static IR drop per rail | 3% | 0.0345%, at the restated feed points | 0.029% | sign-off ir |
-| core clock insertion delay | 2.7 ns | 1.567 ns (slow), 1.007 (typical), 0.675 (fast) | 1.574, 1.014, 0.680 | `scripts/clock_arrivals.tcl` |
-| mean core clock arrival, common band | slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67 | 1.434 ns, 0.919, 0.614, with one trunk buffer | 1.414, 0.908, 0.609 | `scripts/clock_arrivals.tcl` |
-| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.253 ns (slow), 0.170, 0.116 | 0.320, 0.204, 0.133 | `scripts/clock_arrivals.tcl` |
-| port registers from the mean arrival | 0.25 ns | 0.046 ns (slow), 0.036, 0.026 | 0.066, 0.045, 0.029 | `scripts/clock_arrivals.tcl` |
+| static IR drop per rail | 3% | 0.027%, at the 1.3 feed points | 0.029% | sign-off ir |
+| core clock insertion delay | 2.7 ns | 1.494 ns (slow), 0.955 (typical), 0.637 (fast) | 1.574, 1.014, 0.680 | `scripts/clock_arrivals.tcl` |
+| mean core clock arrival, common band | slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67 | 1.314 ns, 0.843, 0.563, no trunk buffer | 1.414, 0.908, 0.609 | `scripts/clock_arrivals.tcl` |
+| core clock skew, registers and SRAM clock pins | 0.6 ns | 0.354 ns (slow), 0.223, 0.150 | 0.320, 0.204, 0.133 | `scripts/clock_arrivals.tcl` |
+| SRAM clock ahead of its read registers, slow corner | 0.12 to 0.30 ns (about 0.2 ns planned) | 0.230 to 0.286 ns; 0.152 to 0.187 typical, 0.102 to 0.130 fast | not planned | `scripts/clock_arrivals.tcl` |
+| port registers from the mean arrival | 0.25 ns | 0.052 ns (slow), 0.031, 0.023 | 0.066, 0.045, 0.029 | `scripts/clock_arrivals.tcl` |
 | carrier loop round trip | 8 cycles | 4 | 4 | `scripts/latency.tcl` |
 | input port to interpolator output | 14 cycles | 6 | 6 | `scripts/latency.tcl` |
-| stage balance, S1 to S5 | 1.5 ns | 0.230 ns | 0.341 ns | `scripts/stage_balance.tcl` |
-| loads on each `mu` and strobe register | 24 | 15 (no copy needed) | 15 | `scripts/clone_loads.tcl` |
-| region densities after global placement | within 5 points of the average | channel 52.9%, west region 59.2%, average 57.2% | not assigned | floorplan check |
-| macro origins on the site grid from the core origin | every SRAM | 1,120 and 2,051 sites | west column half a site off (1.0 outline) | floorplan check |
-| standard cells | at most 52,000 | 25,790 synthesized, 29,748 placed, 854 of them spares and ties | 25,790, 29,706, 792 | synthesis, sign-off size and placement |
-| power, typical corner, workload | reported | 11.238 mW | 11.229 mW | sign-off power |
+| stage balance, S1 to S5 | 1.5 ns | 0.649 ns | 0.341 ns | `scripts/stage_balance.tcl` |
+| loads on each `mu` and strobe register | 24 | 16 (no copy needed) | 15 | `scripts/clone_loads.tcl` |
+| standard cells | at most 52,000 | 26,262 synthesized, 30,384 placed, 875 of them spares and ties | 25,790, 29,706, 792 | synthesis, sign-off size and placement |
+| standard-cell area of the netlist | 415,196 um2, the core at 54% | 401,657 um2, 53.26% starting utilization | 397,153 um2, 52.93% | `make fast_synth_area`, floorplan stage |
+| power, typical corner, workload | reported | 12.737 mW at 120 MHz | 11.229 mW at 106 MHz | sign-off power |
 | DRC, LVS, antennas, routing | clean | 0 markers, LVS matched, 0 antenna, 0 router violations | clean | sign-off |
-| equivalence, RTL to layout | complete proof | synthesized netlist proved against the 1.3 RTL, final netlist against it; the direct RTL check leaves 350 of 10,986 points to random cycles | 345 of 10,986 | `make meco_equiv_synth`, sign-off equiv and rtl |
+| equivalence, RTL to layout | complete proof | synthesized netlist proved against the 1.3 RTL, final netlist against it; the direct RTL check leaves 340 of 10,986 points to random cycles | 345 of 10,986 | `make fast_equiv_synth`, sign-off equiv and rtl |
 | scan shift through every chain | all 9 | 27 of 27 patterns pass | 27 of 27 | `scripts/scan_shift.sh` |
 | no unknown control output after reset | none | 13 of 13 | 13 of 13 | `scripts/four_state.sh` |
 | reset-domain crossings outside the listed ones | none | none (5 of 5 checks pass) | none | `scripts/reset_crossings.tcl` |
 | cycles per accepted input sample | 2.0 | 2.000 | 2.000 | bench workload |
+| bench at 60 Msps, bit-exact against the model | every run | 5 of 5 on the RTL and on the final netlist | not run | `make fast_bench_rate`, `make fast_bench_rate_netlist` |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | lines and branches covered | 90% | 99.1%, 99.0% | 99.1%, 99.0% | sign-off coverage |
-| spare pins with router access | every pin | 2,047 of 2,047 | 553 of 576 spares reachable (1.2 set) | `scripts/spare_inventory.tcl` |
-| spare clock source in reach | every cluster | 23 of 23, each spare clock gate on an ungated `clk` leaf | 6 ungated leaves with room (R43) | `scripts/spare_inventory.tcl` |
-| spare tie nets on Metal1 and Metal2 | every tie net | 297 of 302 (open, `tb/pending`) | not planned; 1.3 ordered nine masks | `scripts/spare_inventory.tcl` |
-| hand-off views | all modes and corners | view checks pass; views within 2 ps of the flat layout at every port | within 3 ps | `make compact_views` |
+| spare pins with router access | every pin | every spare of the 24 clusters reachable | 553 of 576 spares reachable (1.2 set) | `scripts/spare_inventory.tcl` |
+| spare clock source in reach | every cluster | 24 of 24, each spare clock gate on an ungated `clk` leaf | 6 ungated leaves with room (R43) | `scripts/spare_inventory.tcl` |
+| spare tie nets on Metal1 and Metal2 | every tie net | 293 of 299 (open, `tb/pending`) | not planned; 1.3 ordered nine masks | `scripts/spare_inventory.tcl` |
+| hand-off views | all modes and corners | view checks pass; views within 3 ps of the flat layout at every port | within 3 ps | `make fast_views` |
 
 ## RTL freeze
 
@@ -105,9 +105,9 @@ missing and calls the test command
     make ci
 
 It runs the steps below in order and ends with a `N passed, N failed` line:
-17 steps in 845 s on a clean clone of 88eee28. `make signoff` runs outside
-CI. It rebuilds releases 1.0 to 2.0 from the checkout to GDS and runs the
-checks in its column, with the derivative's part beside the 1.x releases.
+CI_STEPS_LINE `make signoff` runs outside CI. It rebuilds releases 1.0
+to 3.0 from the checkout to GDS and runs the checks in its column, with the
+derivative's and the grade's parts beside the 1.x releases.
 
 | Release | `make ci` | `make signoff` |
 |---|---|---|
@@ -116,21 +116,24 @@ checks in its column, with the derivative's part beside the 1.x releases.
 | 1.2 | lock, design and bench of the spare cells' configuration | the inventory's cases, the comparison of the views with 1.1's, the scan shift and four-state runs, the sign-off, the spares' leakage in sign-off's power report; the ECO's proof, bench and crossing checks stand for 1.2 |
 | 1.3 | lock, design, bench, coverage and mutants for the metal-only change's configuration on its own copy | its crossing check, proof and long bench runs, the paths into the touched registers before and after, the comparison of its views with 1.2's, its scan shift and four-state runs, its sign-off |
 | 2.0 | lock, design and bench, the layout through scan stitching with the floorplan check and its four bad cases, the early sign-off, the proof of its placed netlist | the floorplan check and cases, the crossing check, the proof, the views, the scan shift and four-state runs, the spare inventory and cases, the sign-off |
+| 3.0 | lock, design and bench of the grade's configuration, the five 60 Msps bench runs on the RTL, synthesis for 8.333 ns with the area check and its case, the layout through scan stitching with the floorplan check, the early sign-off, the proof of its placed netlist | the area check, the floorplan check and the grade's three cases, the crossing check and proof of its netlist, the views, the abstract against 1.3 with its case, the scan shift and four-state runs, the spare inventory and cases, the 60 Msps runs on the RTL and on the final netlist with their case, the sign-off |
 
-The layout ECO, the spare cells, the metal-only change and the derivative's
-routed layout stay outside CI. `SIGNOFF_OPTIONS` passes options such as
-`-j 7 --record` to the sign-off command, and the derivative's output is kept
-in `build/compact_signoff.log` and shown at the end.
+The layout ECO, the spare cells, the metal-only change and the routed
+layouts of the derivative and the grade stay outside CI. `SIGNOFF_OPTIONS`
+passes options such as `-j 5 --record` to the sign-off command, and the
+output of the derivative and the grade is kept in `build/compact_signoff.log`
+and `build/fast_signoff.log` and shown at the end.
 
-`make` builds releases 1.0 to 2.0 in the order of the table, each to GDS
+`make` builds releases 1.0 to 3.0 in the order of the table, each to GDS
 with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
 for each mode, and SPEF and Liberty for each corner), and then checks the
 views. The views stand in `build/views` for 1.0 and in `views` under the
 build folder of each later release. Along the way it synthesizes the netlist
 and the ECO's patched copy, and it builds the spare inventory of 1.2, the
-net query, inventory and mask list of 1.3, and the spare inventory of 2.0.
-`make bench`, `make eco_bench` and `make meco_bench` run the testbench on
-1.0, 1.1 and 1.3, and `make unit` the unit benches, all in the simulator
+net query, inventory and mask list of 1.3, and the spare inventories of 2.0
+and 3.0. `make bench`, `make eco_bench` and `make meco_bench` run the
+testbench on 1.0, 1.1 and 1.3, `make fast_bench_rate` the 60 Msps runs of
+3.0, and `make unit` the unit benches, all in the simulator
 named in [tools/README.rst](tools/README.rst). Put `build/` where you like;
 it is never committed.
 
@@ -158,6 +161,10 @@ something are recorded in [runs/](runs/runs.rst).
 
 | Item | State |
 |---|---|
+| 3.0 spare tie nets | 6 of 299 tie nets carry a Metal3 jog of about 1 um, one also on Metal4, at a pin of a multi-input spare or between tie nets; choosing each spare's site or flip from its pins' access points was tried and gave 9 ([runs/fast.rst](runs/fast.rst), review row F13); listed in `tb/pending` |
+| 3.0 SRAM read margin | the reads still set the grade at 0.281 ns; the planned advance gains 0.046 ns over the tree builder's own SRAM clocks, because derating on the SRAM's branch takes back part of it (review row F8) |
+| 3.0 global routing | global routing leaves one track of overflow on one gcell edge at spare cluster `spare_c07` (91% local use), which detailed routing clears; 1.0 ends global routing the same way |
+| 3.0 `clk` pin | `clk` stays where 1.3 put it, 25 um from the grade's sink centroid, since the pins are the chip's (review row F10) |
 | 2.0 spare tie nets | 5 of 302 tie nets carry a Metal3 jog of about 1 um at a pin of a multi-input spare whose access point is off the Metal2 track, so freeing such an input would touch Metal3 and Via2 too; four routes were tried ([runs/compact.rst](runs/compact.rst), review row C10); listed in `tb/pending` |
 | 2.0 global routing | global routing leaves one track of overflow on one Metal2 edge among the sine table's nets in the north-west corner, which detailed routing clears; padding the sine table was tried and dropped |
 | 2.0 `clk` pin net | the net from `clk`, held to the west half, runs 604 um unbuffered to the first trunk buffer beside the root, 372 um of it over `u_seg_ram1` (review row C7); the tree meets every limit |
