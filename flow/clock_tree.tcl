@@ -75,9 +75,9 @@ if {$spare_design} {
 
 # Clock each SRAM from the ungated clk tree, ahead of its read registers
 # The read data go straight into registers, so the read path can only gain
-# time from an earlier SRAM clock. Each SRAM gets a buffer of its own beside
-# its clock pin, fed from the free tree net that gives the advance, never from
-# behind a clock gate, since the SRAM must see every edge.
+# time from an earlier SRAM clock. Each SRAM gets one or two buffers of its
+# own beside its clock pin, fed from a tree net before any clock gate, since
+# the SRAM must see every edge.
 proc rising_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -211,9 +211,9 @@ if {[llength $advanced_srams]} {
 
     # Try each net through one or two buffers of each size, and keep the one
     # whose read paths gain most at the slow corner with the advance in its
-    # band. The SRAM's branch and the registers' part from the tree above
-    # them, so derating costs the read some of the advance that the mean
-    # arrivals show.
+    # band. The SRAM's branch leaves the registers' high in the tree, so
+    # derating on both takes back part of the advance that the mean arrivals
+    # show.
     lassign $sram_clock_advance_band low high
     set read_pins [get_pins $name/A_DOUT*]
     set best {}
