@@ -83,19 +83,20 @@ Second layout
    gets one or two buffers of its own beside its clock pin, from a net within
    600 um, which fills the gaps.
 
-Third layout (``layout_old``)
+Third layout
    The stage kept the net and buffers whose advance lay nearest 0.2 ns
    (0.14 to 0.23 ns on the final layout). The final layout met timing, but
    with 0.189 ns at sign-off, and the reads stayed worst.
 
-No-advance layout (``fast_noadv``)
-   The same stages with ``sram_clock_advance`` at 0, the tree builder's own
-   SRAM clocks, gave 0.235 ns at sign-off's timing, more than the third layout.
-   The builder hangs each SRAM near its read registers, about 0.05 ns early,
-   so the two branches share most of the tree. The third layout's SRAM
-   branches part from the registers' at about 0.8 ns, and the 5% late derate
-   on the SRAM branch and the 5% early derate on the registers' branch take
-   back most of a 0.2 ns advance.
+No-advance layout
+   The same stages, with a settings file that set ``sram_clock_advance`` to
+   0 after ``flow/settings_fast.tcl``, left the SRAM clocks to the tree
+   builder. The layout gave 0.235 ns at sign-off's timing, more than the third
+   layout. The builder hangs each SRAM near its read registers, about
+   0.05 ns early, so the two branches share most of the tree. The third
+   layout's SRAM branches part from the registers' at about 0.8 ns, and the
+   5% late derate on the SRAM branch and the 5% early derate on the
+   registers' branch took back the whole advance, and more.
 
 Grade's run
    The stage now keeps, among the candidates whose advance lies in the band,
@@ -277,8 +278,8 @@ Clock figures
      - 0.102 to 0.130 ns
 
 No trunk buffer was needed. Against 1.3 (1.574 ns insertion delay and
-0.320 ns skew at the slow corner) the skew is 0.034 ns wider, all of it the
-planned advance. The carrier loop keeps 4 register stages and the input to
+0.320 ns skew at the slow corner) the skew is 0.034 ns wider, and its
+earliest sink is the clock pin of ``u_seg_ram1``. The carrier loop keeps 4 register stages and the input to
 interpolator path 6, the stages S1 to S5 lie within 0.649 ns of the slowest,
 and no fractional-delay or strobe register drives more than 16 loads, so no
 copy was made.
@@ -308,7 +309,7 @@ that test, 61 were moved or flipped, and tie nets with Metal3 rose from 5 to
 dropped, and the item stays open in ``tb/pending``.
 
 Global routing ended with one track of overflow on one gcell edge, in the
-tightest area at (172.8, 662.4) to (201.6, 691.2) um (91%), which holds spare
+tightest area at (172.8, 662.4) to (201.6, 691.2) um (90%), which holds spare
 cluster ``spare_c07`` and its seven tie cells. 1.0 ended with the same one
 track. Detailed routing, the antenna stage and fill ended with no violation.
 

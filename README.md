@@ -164,7 +164,7 @@ something are recorded in [runs/](runs/runs.rst).
 |---|---|
 | 3.0 spare tie nets | 6 of 299 tie nets carry a Metal3 jog of about 1 um, one also on Metal4, at a pin of a multi-input spare or between tie nets; choosing each spare's site or flip from its pins' access points was tried and gave 9 ([runs/fast.rst](runs/fast.rst), review row F13); listed in `tb/pending` |
 | 3.0 SRAM read margin | the reads still set the grade at 0.281 ns; the planned advance gains 0.046 ns over the tree builder's own SRAM clocks, because derating on the SRAM's branch takes back part of it (review row F8) |
-| 3.0 global routing | global routing leaves one track of overflow on one gcell edge at spare cluster `spare_c07` (91% local use), which detailed routing clears; 1.0 ends global routing the same way |
+| 3.0 global routing | global routing leaves one track of overflow on one gcell edge at spare cluster `spare_c07` (90% local use), which detailed routing clears; 1.0 ends global routing the same way |
 | 3.0 `clk` pin | `clk` stays where 1.3 put it, 25 um from the grade's sink centroid, since the pins are the chip's (review row F10) |
 | 2.0 spare tie nets | 5 of 302 tie nets carry a Metal3 jog of about 1 um at a pin of a multi-input spare whose access point is off the Metal2 track, so freeing such an input would touch Metal3 and Via2 too; four routes were tried ([runs/compact.rst](runs/compact.rst), review row C10); listed in `tb/pending` |
 | 2.0 global routing | global routing leaves one track of overflow on one Metal2 edge among the sine table's nets in the north-west corner, which detailed routing clears; padding the sine table was tried and dropped |
