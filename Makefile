@@ -56,7 +56,10 @@ FAST_SETTINGS = flow/settings_fast.tcl
 FAST_CONFIG = signoff/piave_sync_fast.toml
 FAST_SYNTH = $(FAST_DIR)/synth
 FAST_NETLIST = $(FAST_SYNTH)/piave_sync.v
-FAST_TIMING = SYNTH_DIR=$(FAST_SYNTH) SYNTH_SDC=constraints/fast/func.sdc CONSTRAINTS_DIR=constraints/fast
+# The constraint files are named outright, because a make call that starts
+# this one exports the 1.0 files and they would win over a folder default.
+FAST_TIMING = SYNTH_DIR=$(FAST_SYNTH) SYNTH_SDC=constraints/fast/func.sdc CONSTRAINTS_DIR=constraints/fast \
+  SDC_FUNC=constraints/fast/func.sdc SDC_SHIFT=constraints/fast/shift.sdc
 FAST_MAKE = $(MECO_MAKE) $(FAST_TIMING) LAYOUT_DIR=$(FAST_DIR)/layout SYNTH_NETLIST=$(FAST_NETLIST) \
   LAYOUT_SETTINGS=$(FAST_SETTINGS) VIEWS_DIR=$(FAST_DIR)/views
 
