@@ -160,6 +160,7 @@ signoff: layout
 	wait $$fast || status=1; \
 	echo "signoff: the compact derivative"; cat build/compact_signoff.log; \
 	echo "signoff: the fast grade"; cat build/fast_signoff.log; \
+	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -508,8 +509,9 @@ fast-signoff-ci: meco_source
 # Full sign-off of the grade
 # The RTL and bench are those of 1.3, whose proof of the RTL meco_signoff
 # gives. The netlist is the grade's own, so its crossings and its proof run
-# here, with the layout's checks, the abstract against 1.3, the bench runs at
-# 60 Msps on the RTL and on the final netlist, and the command.
+# here, with the layout's checks, the bench runs at 60 Msps on the RTL and on
+# the final netlist, and the command. The abstract is compared with 1.3's
+# once the 1.3 views exist, at the end of make signoff.
 fast_signoff: meco_source
 	@status=0; \
 	$(MAKE) --no-print-directory fast_synth_area || status=1; \
@@ -519,7 +521,6 @@ fast_signoff: meco_source
 	$(MAKE) --no-print-directory fast_reset_crossings || status=1; \
 	$(MAKE) --no-print-directory fast_equiv_synth || status=1; \
 	$(MAKE) --no-print-directory fast_views || status=1; \
-	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
 	scripts/scan_shift.sh $(FAST_DIR)/layout/final.v $(FAST_DIR)/layout/scan_chains.tsv $(FAST_DIR)/netsim/scan || status=1; \
 	scripts/four_state.sh $(FAST_DIR)/layout/final.v $(FAST_DIR)/netsim/four_state || status=1; \
 	$(MAKE) --no-print-directory fast_inventory || status=1; \

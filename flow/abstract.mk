@@ -1,7 +1,9 @@
 # Abstract comparison of the fast grade
 
 # The fast grade is a drop-in for release 1.3, so its LEF abstract must match
-# the 1.3 abstract in outline, pins and supply straps.
+# the 1.3 abstract in outline, pins and supply straps. Both views must exist:
+# make fast_views and make meco build them, and make signoff compares them
+# after both.
 FAST_ABSTRACT_REFERENCE ?= build/eco/timeout_status/views/piave_sync.lef
 FAST_ABSTRACT ?= build/fast/views/piave_sync.lef
 FAST_ABSTRACT_LOG ?= build/fast/abstract_compare.log
