@@ -138,12 +138,14 @@ early: $(EARLY_DEF)
 # options such as -j 5 --record to the command. The derivative and the fast
 # grade share no layout with the 1.x releases, so they run beside them, with
 # their output kept in build/compact_signoff.log and build/fast_signoff.log
-# and shown at the end.
+# and shown at the end. Both start from the 1.3 copy of the sources, which is
+# made once before them, so that they never write it at the same time.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
 	@status=0; mkdir -p build; \
 	echo "signoff: the compact derivative and the fast grade run beside the 1.x releases, see build/compact_signoff.log and build/fast_signoff.log"; \
+	$(MAKE) --no-print-directory meco_source || status=1; \
 	$(MAKE) --no-print-directory compact_signoff > build/compact_signoff.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory fast_signoff > build/fast_signoff.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
