@@ -888,8 +888,8 @@ Release 3.0 closes the release 1.3 function at 120 MHz on the 1.3 outline,
 pins and straps (:doc:`floorplan`, section Fast grade). Its plan was
 reviewed against the requirements, the block's plan and the grade's plan
 alone, which gave six findings (F1 to F6), each fixed in the plan before
-any layout. The grade's own hazards were listed from its layouts (F7 to
-F13). The results are those of the grade's run, the layout that
+any layout. The grade's own hazards were listed from its layouts and release runs
+(F7 to F14). The results are those of the grade's run, the layout that
 ``make fast_layout`` builds in ``build/fast/layout``, and its sign-off run
 (:doc:`../runs/fast`).
 
@@ -1040,6 +1040,17 @@ F13). The results are those of the grade's run, the layout that
        ``spare_design_tie_layer``
      - Open (``spare_inventory.log``). 6 of 299 tie nets reach Metal3,
        ``spare_c01_low_3`` Metal4 as well.
+   * - F14
+     - Under ``make signoff`` and ``make ci`` the top make exports the 1.0
+       ``SDC_FUNC``, which won over the grade's folder default in the make
+       calls below it, so the grade's layout was timed at 9.434 ns. CI passed
+       that way, and the first release run stopped at the tree stage.
+     - serious
+     - The grade's make calls name both constraint files outright.
+     - the SRAM advance band of the tree stage, which stopped that run; the
+       constraints that the floorplan log names
+     - Closed (:doc:`../runs/release`, section Release 3.0 run). The release
+       run built the DEF of the grade's run, timed at 8.333 ns.
 
 
 Runs and checks

@@ -12,11 +12,12 @@ tags, so each release is named by its commit.
      - What it is
      - Sign-off
    * - 3.0
-     - this commit
+     - 0b55cdd
      - the release 1.3 function closed at 120 MHz on the 1.3 outline, pins
        and supply straps, as a drop-in for 1.3
-     - SIGNOFF PASS for ``signoff/piave_sync_fast.toml`` in the development
-       run; one item of its spare plan open in ``tb/pending``
+     - SIGNOFF PASS for ``signoff/piave_sync_fast.toml`` and the five
+       configurations of 1.0 to 2.0, and with ``--release``; one item of its
+       spare plan open in ``tb/pending``
    * - 2.0
      - bb39693
      - the release 1.3 function laid out again on a compact 4:3 outline at
@@ -53,7 +54,8 @@ tags, so each release is named by its commit.
 Release 3.0
 -----------
 
-Release 3.0 of Piave-SYNC is a fast grade for a chip whose down-converter
+Release 3.0 of Piave-SYNC is commit 0b55cdd. It is a fast grade for a chip
+whose down-converter
 and equalizer run at 120 MHz: the release 1.3 function, the same at every
 port and register, closed at 8.333 ns with 0.25 ns of setup uncertainty and
 5% OCV at the slow corner (:doc:`../runs/fast`). It takes one sample every
@@ -79,12 +81,15 @@ on the final netlist beside the locked runs. ``signoff/piave_sync_fast.toml``
 signs it off with the locked limits of
 ``signoff/piave_sync_fast.limits.toml``.
 
-In the development run of commit b529f43 the grade ended SIGNOFF PASS with
+The release run rebuilt all six configurations on a clean clone of commit
+0b55cdd with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff``
+ended SIGNOFF PASS for each, with every own script passing, and ``signoff
+run --release`` on the same build ended SIGNOFF PASS for each. The grade's
+final DEF equals that of its development run (:doc:`../runs/fast`), with
 setup slack of 0.281 ns at the slow corner and hold slack of 0.072 ns at the
-fast corner, 12.737 mW at 120 MHz and 0.027% of static drop, and every own
-script passed. One item of the spare plan is open: 6 of the 299 tie nets
-carry a Metal3 jog (``tb/pending``), so 3.0 is not signed off in full until
-it is closed.
+fast corner, 12.737 mW at 120 MHz and 0.027% of static drop. One item of the
+spare plan is open: 6 of the 299 tie nets carry a Metal3 jog
+(``tb/pending``), so 3.0 is not signed off in full until it is closed.
 
 Release 2.0
 -----------

@@ -10,8 +10,10 @@ under ``build/fast``), and ``signoff/piave_sync_fast.toml`` signs it off
 against the locked limits of ``signoff/piave_sync_fast.limits.toml``. The
 grade's run is the layout built from commit b529f43 in the working tree,
 whose final DEF (MD5 ``261627dd``) a clean build of the same commit gave
-again, and its sign-off run. Four earlier layouts of the same netlist led to
-it, and their figures are marked with their names below.
+again, and its sign-off run. The release run of commit 0b55cdd built the
+same DEF on a clean clone and signed it off with the same figures
+(:doc:`release`). Four earlier layouts of the same netlist led to it, and
+their figures are marked with their names below.
 
 Synthesis against 1.3
 ---------------------

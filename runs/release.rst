@@ -1,6 +1,105 @@
 Release runs
 ============
 
+Release 3.0 run
+---------------
+
+Release 3.0 was rebuilt on a clean clone of commit 0b55cdd beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 5 --record"``, which builds the 1.0 layout, the ECO of
+1.1, the spare cells of 1.2 and the metal-only change of 1.3 one after the
+other, and the compact derivative of 2.0 and the fast grade of 3.0 beside
+them, each to GDS with its views, runs the project's own scripts on each,
+signs each off with its configuration, and at the end compares the grade's
+LEF abstract with the 1.3 abstract. It ended with all six verdicts SIGNOFF
+PASS, every own script passing and the abstracts equal, in 110 minutes
+(23:34 to 01:24 by the machine's clock). The final DEFs of 1.0 to 2.0 have
+the MD5 sums of their releases (``d09770fa``, ``12bed9a4``, ``e952a330``,
+``85c3c6bd`` and ``25289b29``).
+
+The grade's part, from its synthesis to its verdict, ended after
+31 minutes, and the derivative's after 28. Its final DEF has the MD5 ``261627dd``, that of the grade's run
+of :doc:`fast`, and every figure of that record holds for this run. Its own
+scripts passed: the area check and its case, the floorplan check (46 of 46)
+and the grade's three cases, the clock arrival script (17 of 17) with the
+SRAM advances, latency, stage balance and clone loads, the reset crossings
+(5 of 5), the proof of the synthesized netlist, the view checks and the
+Liberty views against flat timing, the scan shift (27 of 27), the four-state
+run (13 of 13), the spare inventory with its cases, and the five 60 Msps
+runs on the RTL and on the final netlist with their case. The spare inventory
+passed with the grade's one open item, the tie nets of ``tb/pending``:
+
+.. code-block:: text
+
+   OPEN every tie net only on Metal1 and Metal2 (7 off: spare_c01_low_3 on Metal3, spare_c01_low_3 on Metal4, ...)
+   136 passed, 0 failed, 1 open
+
+The comparison of the abstracts at the end read the 1.3 abstract that the
+1.x chain had just built:
+
+.. code-block:: text
+
+   PASS outline: CLASS BLOCK, FOREIGN piave_sync 0 0 N, ORIGIN 0 0, SIZE 1572.48 BY 1179.36
+   PASS pin set: the same 122 pin names
+   PASS per-pin shapes: 120 signal pins with 120 shapes have the same DIRECTION, USE, layers and shapes
+   PASS supply straps: VDD, VSS have the same 82 straps
+   4 passed, 0 failed
+
+On the same build, ``signoff run signoff/NAME.toml --release -j 4 --out
+build/signoff_release_NAME`` judged the release bars of each configuration
+as its verdict came in, at most three side by side. All six ended SIGNOFF PASS
+with nothing open: 30 checks passed for 1.0, 2.0 and 3.0, 31 for 1.1, 1.2
+and 1.3, the record check among them.
+
+.. list-table:: Verdicts of the release 3.0 run
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Final DEF (MD5)
+   * - ``piave_sync`` (1.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``d09770fa``, as released
+   * - ``piave_sync_field_timeout`` (1.1)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``12bed9a4``, as released
+   * - ``piave_sync_spare_cells`` (1.2)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``e952a330``, as released
+   * - ``piave_sync_timeout_status`` (1.3)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``85c3c6bd``, as released
+   * - ``piave_sync_compact`` (2.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``25289b29``, as released
+   * - ``piave_sync_fast`` (3.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``261627dd``, as in :doc:`fast`
+
+``--record`` wrote the grade's 14 figures to ``runs/signoff.csv`` with the
+values of the grade's run (setup slack 0.281 ns, hold slack 0.072 ns, power
+12.737 mW) and left the rows of 1.0 to 2.0 unchanged.
+
+Two earlier release runs were stopped. The first, on commit 1ed51f9, laid
+the grade out against the 1.0 constraints: the top make exports
+``SDC_FUNC``, which won over the grade's folder default in the make calls
+below it, so the placed design read 1.173 ns of slack at 9.434 ns and the
+tree stage stopped on an SRAM advance of 0.302 ns. CI had passed on the same
+commit with the grade's placement timed the same way. The grade's make calls
+now name both constraint files (bfec498). The second run, on bfec498, built
+the grade's DEF of the development run but compared its abstract before the
+1.x chain had built the 1.3 views, and the derivative's and the grade's
+parts could both write the 1.3 copy of the sources at once. The comparison
+now runs at the end of ``make signoff``, and the copy is made before both
+parts start (c60058e, 0b55cdd).
+
 Release 2.0 run
 ---------------
 

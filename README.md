@@ -20,8 +20,11 @@ reset ([doc/integration.rst](doc/integration.rst), section Taking release
 clocks are taken from the tree about 0.25 ns ahead of their read registers,
 and a spare-cell set is designed in before the tree
 ([runs/fast.rst](runs/fast.rst), [doc/floorplan.rst](doc/floorplan.rst),
-section Fast grade). In the development run of commit b529f43 the grade
-ended `SIGNOFF PASS` with every own script passing. One item of its spare
+section Fast grade). Release 3.0 is commit 0b55cdd. On a clean clone of
+that commit, `make signoff` ended `SIGNOFF PASS` for the grade and again for
+releases 1.0 to 2.0 on their unchanged layouts, with the project's own
+scripts passing, and `signoff run --release` on the same build ended
+`SIGNOFF PASS` for all six ([runs/release.rst](runs/release.rst)). One item of its spare
 plan is open: 6 of its 299 tie nets carry a jog on Metal3, where the plan
 holds them to Metal1 and Metal2 (`tb/pending`), as 5 of 302 do in 2.0. By
 the release's own terms 3.0 is therefore not signed off in full until that
@@ -38,17 +41,20 @@ Each release stays buildable from this checkout.
 | 1.2 | 392c619 | spare cells added to the 1.1 layout | those of 1.1 | `make spares` | `build/spare_cells` | `signoff/piave_sync_spare_cells.toml` | `SIGNOFF PASS` |
 | 1.3 | 15e27a2 | bit 6 of `STATUS`, `lock_timed_out`, made from the 1.2 spares in metal alone | the patches in `eco/timeout_status`, applied on top of the 1.1 patches | `make meco` | `build/eco/timeout_status` | `signoff/piave_sync_timeout_status.toml` | `SIGNOFF PASS` |
 | 2.0 | bb39693 | compact derivative, the 1.3 function on a smaller outline | the 1.3 copy's sources and synthesized netlist, with the settings of `flow/settings_compact.tcl` | `make compact` (layout, views and spare inventory) | `build/compact` | `signoff/piave_sync_compact.toml` | `SIGNOFF PASS`, one spare-plan item open |
-| 3.0 | this commit | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | the 1.3 copy's sources, synthesized against `constraints/fast`, with the settings of `flow/settings_fast.tcl` and the 60 Msps bench runs of `eco/fast_grade` | `make fast` (layout, views and spare inventory) | `build/fast` | `signoff/piave_sync_fast.toml` | `SIGNOFF PASS` in the development run, one spare-plan item open |
+| 3.0 | 0b55cdd | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | the 1.3 copy's sources, synthesized against `constraints/fast`, with the settings of `flow/settings_fast.tcl` and the 60 Msps bench runs of `eco/fast_grade` | `make fast` (layout, views and spare inventory) | `build/fast` | `signoff/piave_sync_fast.toml` | `SIGNOFF PASS`, one spare-plan item open |
 
-The states of 1.0 to 2.0 are those of the release 2.0 run.
+The states are those of the release 3.0 run.
 
 ## Targets
 
-Measured in the development run of the fast grade, the layout built from
-commit b529f43 and its sign-off run with `--record` (records in
-[runs/fast.rst](runs/fast.rst)). The 1.3 figures are those of its own
-release run, which the release 2.0 run reproduced on the unchanged 1.3
-layout. The figures of 2.0 stand in [doc/release_notes.rst](doc/release_notes.rst).
+Measured in the release run on a clean clone of commit 0b55cdd by `make
+signoff SIGNOFF_OPTIONS="-j 5 --record"`, which builds all six layouts and
+their views, runs the project's own scripts and the six sign-off runs
+(records in [runs/](runs/runs.rst)). The grade's final DEF is that of its
+development run of commit b529f43 ([runs/fast.rst](runs/fast.rst)). The 1.3
+figures are those of its own release run, which this run reproduced on the
+unchanged 1.3 layout. The figures of 2.0 stand in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 | Target | Limit | Release 3.0 | Release 1.3 | Source |
 |---|---|---|---|---|
@@ -105,7 +111,9 @@ missing and calls the test command
     make ci
 
 It runs the steps below in order and ends with a `N passed, N failed` line:
-24 steps in 1,053 s on a clean clone of 8f0db34. `make signoff` runs
+24 steps in 1,053 s on a clean clone of 8f0db34, and in 1,392 s on the
+release commit 0b55cdd beside the release run, at lower priority. `make
+signoff` runs
 outside CI. It rebuilds releases 1.0 to 3.0 from the checkout to GDS and runs
 the checks in its column, with the derivative's and the grade's parts beside
 the 1.x releases.
