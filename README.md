@@ -111,8 +111,9 @@ missing and calls the test command
     make ci
 
 It runs the steps below in order and ends with a `N passed, N failed` line:
-24 steps in 1,053 s on a clean clone of 8f0db34, and in 1,392 s on the
-release commit 0b55cdd beside the release run, at lower priority. `make
+24 steps in 1,088 s on a clean clone of c592cc3, which records the release
+run (1,392 s on the release commit 0b55cdd beside the release run, at lower
+priority). `make
 signoff` runs
 outside CI. It rebuilds releases 1.0 to 3.0 from the checkout to GDS and runs
 the checks in its column, with the derivative's and the grade's parts beside
