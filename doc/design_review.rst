@@ -982,18 +982,21 @@ any layout. The grade's own hazards were listed from its layouts and release run
        the final netlist
      - Closed. Each SRAM is fed from an ungated net, largest tree fanout 8.
    * - F8
-     - Chosen by its advance alone, the SRAMs' clock gained the reads little:
-       0.175 ns of setup slack on the final layout with 0.14 to 0.23 ns of
-       advance, against 0.221 ns with the tree builder's own SRAM clocks,
-       because the SRAM's branch parts from the registers' high in the tree
-       and the 5% derating on both branches takes part of it back.
+     - Chosen by its advance alone, the SRAMs' clock gained the reads little.
+       The third layout, with 0.14 to 0.23 ns of advance, kept 0.189 ns of
+       setup slack in its whole sign-off run, against 0.235 ns in a run of
+       sign-off ``--only slack`` on the no-advance layout, where the tree
+       builder hung the SRAM clocks itself. The SRAM's branch parts from the
+       registers' high in the tree, and the 5% derating on both branches
+       takes part of the advance back.
      - serious
      - The tree stage keeps the tree net and buffers that give the read paths
        the most slack at the slow corner, with the advance in its band.
      - the no-advance layout and both choices in :doc:`../runs/fast`;
        sign-off slack
-     - Closed. Worst read 0.281 ns at sign-off, against 0.189 ns
-       chosen by the advance and 0.235 ns without it.
+     - Closed. Worst read 0.281 ns in the grade's sign-off run, against
+       0.189 ns in the third layout's sign-off run and 0.235 ns in the
+       no-advance layout's slack run.
    * - F9
      - The tree builder moved a spare clock gate 75 um towards its leaf on the
        first layout, past the 100 um cluster radius.

@@ -14,7 +14,8 @@ You start with the specification for the cycle-level behaviour and with the
 interface for what is seen at the ports and registers. The floorplan gives the
 physical plan with its derived sizes and margins. The integration notes are
 for the team that places the block in the demodulator, and the release notes
-say what each release holds.
+say what each release holds. Building and testing says how you build each
+release and what CI and sign-off run.
 
 .. toctree::
    :maxdepth: 1
@@ -25,3 +26,4 @@ say what each release holds.
    integration
    design_review
    release_notes
+   building

@@ -91,6 +91,192 @@ fast corner, 12.737 mW at 120 MHz and 0.027% of static drop. One item of the
 spare plan is open: 6 of the 299 tie nets carry a Metal3 jog
 (``tb/pending``), so 3.0 is not signed off in full until it is closed.
 
+The figures below were measured in the release run on a clean clone of
+commit 0b55cdd by ``make signoff SIGNOFF_OPTIONS="-j 5 --record"``, which
+builds all six layouts and their views and runs the project's own scripts
+and the six sign-off runs (:doc:`../runs/runs`). The grade's final DEF is
+that of its development run of commit b529f43 (:doc:`../runs/fast`). The 1.3
+figures are those of its own release run, which this run reproduced on the
+unchanged 1.3 layout.
+
+.. list-table:: Targets of the specification against the release run, release 3.0
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.0
+     - Release 1.3
+     - Source
+   * - outline
+     - 4:3, die area 1,854,000 to 1,855,000 um\ :sup:`2`
+     - 1572.48 x 1179.36 um, 1,854,520 um\ :sup:`2`. The LEF abstract equals
+       1.3's in outline, 122 pins and 82 supply straps.
+     - 1572.48 x 1179.36 um, 1,854,520 um\ :sup:`2`
+     - sign-off goals, ``make fast_abstract_compare``
+   * - core clock, slow corner (1.08 V, 125 C), 5% OCV
+     - 8.333 ns with 0.25 ns uncertainty (3.0), 9.434 ns with 0.283 ns (1.3)
+     - setup slack 0.281 ns, hold slack 0.072 ns (fast corner)
+     - 1.295 ns, 0.075 ns
+     - sign-off ``slack``
+   * - every mode and corner
+     - no negative slack
+     - met in ``func`` and ``shift`` at slow, typical and fast
+     - met
+     - sign-off ``slack``
+   * - static IR drop per rail
+     - 3%
+     - 0.027%, at the 1.3 feed points
+     - 0.029%
+     - sign-off ``ir``
+   * - core clock insertion delay
+     - 2.7 ns
+     - 1.494 ns (slow), 0.955 (typical), 0.637 (fast)
+     - 1.574, 1.014, 0.680
+     - ``scripts/clock_arrivals.tcl``
+   * - mean core clock arrival, common band
+     - slow 1.25 to 1.55 ns, typical 0.80 to 1.00, fast 0.53 to 0.67
+     - 1.314 ns, 0.843, 0.563, no trunk buffer
+     - 1.414, 0.908, 0.609
+     - ``scripts/clock_arrivals.tcl``
+   * - core clock skew, registers and SRAM clock pins
+     - 0.6 ns
+     - 0.354 ns (slow), 0.223, 0.150
+     - 0.320, 0.204, 0.133
+     - ``scripts/clock_arrivals.tcl``
+   * - SRAM clock ahead of its read registers, slow corner
+     - 0.12 to 0.30 ns (about 0.2 ns planned)
+     - 0.230 to 0.286 ns (0.152 to 0.187 typical, 0.102 to 0.130 fast)
+     - not planned
+     - ``scripts/clock_arrivals.tcl``
+   * - port registers from the mean arrival
+     - 0.25 ns
+     - 0.052 ns (slow), 0.031, 0.023
+     - 0.066, 0.045, 0.029
+     - ``scripts/clock_arrivals.tcl``
+   * - carrier loop round trip
+     - 8 cycles
+     - 4
+     - 4
+     - ``scripts/latency.tcl``
+   * - input port to interpolator output
+     - 14 cycles
+     - 6
+     - 6
+     - ``scripts/latency.tcl``
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.649 ns
+     - 0.341 ns
+     - ``scripts/stage_balance.tcl``
+   * - loads on each ``mu`` and strobe register
+     - 24
+     - 16 (no copy needed)
+     - 15
+     - ``scripts/clone_loads.tcl``
+   * - standard cells
+     - at most 52,000
+     - 26,262 synthesized, 30,384 placed, 875 of them spares and ties
+     - 25,790, 29,706, 792
+     - synthesis, sign-off size and placement
+   * - standard-cell area of the netlist
+     - 415,196 um\ :sup:`2`, the core at 54%
+     - 401,657 um\ :sup:`2`, 53.26% starting utilization
+     - 397,153 um\ :sup:`2`, 52.93%
+     - ``make fast_synth_area``, floorplan stage
+   * - power, typical corner, workload
+     - reported
+     - 12.737 mW at 120 MHz
+     - 11.229 mW at 106 MHz
+     - sign-off ``power``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 markers, LVS matched, 0 antenna, 0 router violations
+     - clean
+     - sign-off
+   * - equivalence, RTL to layout
+     - complete proof
+     - synthesized netlist proved against the 1.3 RTL, final netlist against
+       it. The direct RTL check leaves 340 of 10,986 points to random cycles.
+     - 345 of 10,986
+     - ``make fast_equiv_synth``, sign-off ``equiv`` and ``rtl``
+   * - scan shift through every chain
+     - all 9
+     - 27 of 27 patterns pass
+     - 27 of 27
+     - ``scripts/scan_shift.sh``
+   * - no unknown control output after reset
+     - none
+     - 13 of 13
+     - 13 of 13
+     - ``scripts/four_state.sh``
+   * - reset-domain crossings outside the listed ones
+     - none
+     - none (5 of 5 checks pass)
+     - none
+     - ``scripts/reset_crossings.tcl``
+   * - cycles per accepted input sample
+     - 2.0
+     - 2.000
+     - 2.000
+     - bench workload
+   * - bench at 60 Msps, bit-exact against the model
+     - every run
+     - 5 of 5 on the RTL and on the final netlist
+     - not run
+     - ``make fast_bench_rate``, ``make fast_bench_rate_netlist``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - sign-off ``mutants``
+   * - lines and branches covered
+     - 90%
+     - 99.1%, 99.0%
+     - 99.1%, 99.0%
+     - sign-off ``coverage``
+   * - spare pins with router access
+     - every pin
+     - every spare of the 24 clusters reachable
+     - 553 of 576 spares reachable (1.2 set)
+     - ``scripts/spare_inventory.tcl``
+   * - spare clock source in reach
+     - every cluster
+     - 24 of 24, each spare clock gate on an ungated ``clk`` leaf
+     - 6 ungated leaves with room (:doc:`design_review`, R43)
+     - ``scripts/spare_inventory.tcl``
+   * - spare tie nets on Metal1 and Metal2
+     - every tie net
+     - 293 of 299 (open, ``tb/pending``)
+     - not planned, 1.3 ordered nine masks
+     - ``scripts/spare_inventory.tcl``
+   * - hand-off views
+     - all modes and corners
+     - view checks pass, views within 3 ps of the flat layout at every port
+     - within 3 ps
+     - ``make fast_views``
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of 1.3 hold for 3.0, but for those of the 1.2 spare set,
+which 3.0 does not use. These are added.
+
+- 6 of the 299 spare tie nets carry a Metal3 jog of about 1 um, one of them
+  also on Metal4, at a pin of a multi-input spare or between tie nets.
+  Choosing each spare's site or flip from its pins' access points was tried
+  and gave 9 (:doc:`../runs/fast`, :doc:`design_review`, F13). The item
+  stands in ``tb/pending``.
+- The SRAM reads still set the grade, at 0.281 ns. The planned advance gains
+  0.046 ns over the tree builder's own SRAM clocks, because derating on the
+  SRAM's branch takes back part of it (:doc:`design_review`, F8).
+- Global routing leaves one track of overflow on one gcell edge at spare
+  cluster ``spare_c07`` (90% local use), which detailed routing clears. 1.0
+  ends global routing the same way.
+- ``clk`` stays where 1.3 put it, 25 um from the grade's sink centroid,
+  since the pins are the chip's (:doc:`design_review`, F10).
+- The sign-off RTL check leaves 340 of 10,986 compare points of 3.0 to
+  random cycles. The proof through the synthesized netlist is complete.
+
 Release 2.0
 -----------
 
@@ -165,15 +351,27 @@ The open items of 1.3 hold for 2.0, but for those of the 1.2 spare set,
 which 2.0 does not use. These are added.
 
 - 5 of the 302 spare tie nets carry a jog of about 1 um on Metal3, where the
-  spare plan holds them to Metal1 and Metal2. A change that frees such an
-  input would then touch Via2 and Metal3 as well. Four routes were tried,
-  and the item stands in ``tb/pending`` (:doc:`design_review`, C10).
+  spare plan holds them to Metal1 and Metal2. Each is at a pin of a
+  multi-input spare whose access point is off the Metal2 track, so a change
+  that frees such an input would then touch Via2 and Metal3 as well. Four
+  routes were tried (:doc:`../runs/compact`), and the item stands in
+  ``tb/pending`` (:doc:`design_review`, C10).
 - Global routing leaves one track of overflow on one Metal2 edge among the
-  sine table's nets, which detailed routing clears.
-- The ``clk`` pin net runs 604 um unbuffered to the first trunk buffer, 372
-  um of it over ``u_seg_ram1`` (:doc:`design_review`, C7).
-- The region densities are measured on the placed design before the spare
-  set and the clock tree.
+  sine table's nets in the north-west corner, which detailed routing clears.
+  Padding the sine table was tried and dropped.
+- The net from ``clk``, held to the west half, runs 604 um unbuffered to the
+  first trunk buffer beside the root, 372 um of it over ``u_seg_ram1``
+  (:doc:`design_review`, C7). The tree meets every limit.
+- The floorplan check and CI read the region densities on the placed design
+  before the spare set and the clock tree. With the spares the channel lies
+  at 56.1% and the west region at 62.2% against 60.2%, and later stages are
+  not measured per region.
+- The sign-off RTL check leaves 350 of 10,986 compare points of 2.0 to
+  random cycles. The proof through the synthesized netlist is complete
+  (:doc:`../runs/compact`).
+- The IR figure assumes the chip's TopMetal2 straps at the pitch that
+  :doc:`integration` states. On 2.0 three rows fit on the straps, and the top
+  295 um of each strap is fed from below.
 
 Release 1.3
 -----------
@@ -272,9 +470,9 @@ with these changes and additions.
 
 - A timeout in the same cycle as a loss of segment lock cannot be driven,
   since segment lock changes only a few cycles after a wrap, so only the
-  proofs cover that row of the rule. The two hand-made mutants that drop the
-  segment-lock or field-sync term of the set condition survive for the same
-  kind of reason (:doc:`../runs/mutants`).
+  proofs cover that row of the rule. Of 15 hand-made mutants of the flag,
+  the two that drop the segment-lock or field-sync term of the set condition
+  survive for the same kind of reason (:doc:`../runs/mutants`).
 - 23 output pins of the 1.2 spares have no access point under the routed
   wiring. Over the reachable spares, a mux lies up to 390.0 um from a logic
   cell, beyond the 350 um bound.
@@ -285,6 +483,8 @@ with these changes and additions.
 - The sign-off RTL check leaves 345 of 10,986 compare points of 1.3 to
   random cycles. The equivalence check of the synthesized copy against the
   patched RTL and sign-off ``equiv`` complete the proof.
+- The register's longest cases run only in ``make eco_bench_long`` and
+  ``make meco_bench_long``, as in 1.2.
 
 Release 1.2
 -----------
@@ -522,6 +722,17 @@ project's own scripts and the whole sign-off run, and ended SIGNOFF PASS with
 ``signoff run signoff/piave_sync.toml --release`` ended SIGNOFF PASS with 30
 checks passed, the record check among them, and nothing open.
 
+The RTL was frozen at commit 5c10ae8 (:doc:`../runs/rtl_freeze`). The
+outline is fixed at a die of 1572.48 x 1179.36 um (1.855 mm\ :sup:`2`) and a
+core of 1552.32 x 1164.24 um (1.807 mm\ :sup:`2`), 4:3, sized for 52.87%
+starting utilization of the synthesized netlist's cells and the four SRAMs.
+A later RTL change needs a reason from a report, a review or a failing test.
+Commit e865b86 changed the RTL once since, for findings R11 and R13 of
+:doc:`design_review` (synchronized configuration reset, four-cycle spacing of
+the output samples), and left the outline as frozen (52.93% starting
+utilization). The die and core are now set figures in the flow's settings,
+and the locked limits hold the die area as a goal.
+
 Targets
 ~~~~~~~
 
@@ -604,8 +815,8 @@ Open and unchecked items
      - Reason
    * - mutants 4, 29 and 91 survive
      - no input can show them (:doc:`../runs/mutants`)
-   * - the sign-off RTL check leaves 345 of 10,956 compare points to random
-       cycles
+   * - the sign-off RTL check leaves 345 of 10,956 compare points to 20,000
+       random cycles
      - synthesis builds the multipliers from radix-4 digits and the
        population counts as compressor trees, which the check cannot match
        within its limits. The equivalence check of the synthesized netlist
@@ -620,9 +831,11 @@ Open and unchecked items
    * - a core access performed inside the last period before ``rst_n``
        falls
      - allowed by the interface, and never seen in simulation, which has no
-       cell delays
+       cell delays. The ``reset_access`` run shows the rule in zero-delay
+       simulation.
    * - the clock arrival band before routing
-     - judged on a placement estimate less an excess taken from one layout;
-       the routed check decides
+     - judged on a placement estimate less an excess taken from one layout
+       (0.12 to 0.17 ns), which moved by up to 0.06 ns between layouts. The
+       routed check decides.
    * - density and metal fill, chip-level DRC, LVS and antennas
      - the chip's job (:doc:`integration`, section What was not checked)

@@ -145,16 +145,17 @@ set mean_arrival_bands {
 set mean_arrival_estimate_excess {slow 0.17 typ 0.14 fast 0.12}
 set trunk_buffer sg13g2_buf_4
 set trunk_buffer_limit 6
-# SRAM clock advance at the slow corner, ahead of the mean arrival of each
-# SRAM's read registers. At 0 the tree builder takes the SRAM clock pins, as
-# in 1.0. Otherwise the tree is built without them, each then gets its clock
-# from an ungated tree net near it, and the measured advance must fall in the
-# band.
+# SRAM clock advance aimed at, at the slow corner, ahead of the mean arrival
+# of each SRAM's read registers. At 0 the tree builder takes the SRAM clock
+# pins, as in 1.0. Otherwise the tree is built without them, and each SRAM
+# then gets its clock from an ungated tree net near it. Of the nets nearest
+# the aim, the one that leaves the read paths the most slack at the slow
+# corner is kept, and its measured advance must fall in the band.
 set sram_clock_advance 0
 set sram_clock_advance_band {0.12 0.30}
-# Each advanced SRAM gets a clock buffer of its own, of one of these sizes,
-# beside its clock pin, fed from a tree net whose driver stands at most this
-# far away, in um along both axes
+# Each advanced SRAM gets one or two clock buffers of its own, of one of
+# these sizes, beside its clock pin, fed from a tree net whose driver stands
+# at most this far away, in um along both axes
 set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_reach 600
 

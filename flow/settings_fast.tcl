@@ -1,8 +1,4 @@
-# Fast grade: layout settings
-#
-# The release 1.3 function at 120 MHz as a drop-in for release 1.3. The
-# stages of 1.0 run unchanged on these figures, which flow/settings.tcl reads
-# last when LAYOUT_SETTINGS names this file. doc/floorplan.rst derives each.
+# Fast grade layout settings
 
 # Floorplan
 # The die, core, rows, tracks, SRAM places and power grid are those of the
@@ -15,9 +11,11 @@
 set pin_list flow/pins_release_1_3.tsv
 
 # Clock tree
-# At 8.333 ns the SRAM reads keep about 0.13 ns with a balanced tree, so the
-# four SRAM clock pins are taken from the level above their read registers'
-# leaf, about one buffer delay (0.2 ns at the slow corner) ahead.
+# At 8.333 ns a balanced tree leaves the SRAM reads about 0.13 ns, so the four
+# SRAM clock pins are taken off clk before the tree is built. Each SRAM then
+# gets one or two buffers of its own from an ungated tree net, aimed at about
+# 0.2 ns ahead of its read registers and kept where the reads have the most
+# slack at the slow corner, with the advance inside sram_clock_advance_band.
 set sram_clock_advance 0.2
 
 # Spare cells

@@ -223,8 +223,9 @@ the four SRAMs, in um2.
      - 1,061,690
    * - :doc:`fast`, no-advance layout
      - fast grade netlist
-     - SRAM clocks left to the tree builder, to the final views
-     - 0.221
+     - SRAM clocks left to the tree builder, to the final views, sign-off
+       ``--only slack``
+     - 0.235
      - 0.000
      - 0.051
      - 3 tracks
@@ -255,6 +256,8 @@ bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
 the metal-only change of release 1.3, and :doc:`compact` the compact
 derivative of release 2.0, and :doc:`fast` the fast grade of release 3.0.
 The overflow column of the derivative and the grade gives what global
-routing left, which detailed routing cleared. The grade's rows give sign-off
-setup slack where a sign-off run was made and the flow's own figure
-otherwise.
+routing left, which detailed routing cleared. The WNS of the grade's rows is sign-off's
+setup slack, from the whole sign-off runs of the third layout and the
+b529f43 run and from a run of ``--only slack`` on the final DEF of the
+no-advance layout. The first layouts' WNS and the no-advance layout's hold
+are the flow's own figures.

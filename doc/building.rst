@@ -1,0 +1,241 @@
+Building and testing
+====================
+
+Every release of Piave-SYNC is built with make from this checkout and the
+installed tools. You point ``PDK_ROOT`` at the folder that holds
+``ihp-sg13g2`` and ``FLOW_HOME`` at the flow folder that holds
+``platforms/ihp-sg13g2``, and make stops at once without them. On the build
+machine they are ``/opt/pdk`` and ``/opt/orfs/flow``, which ``.ci/run``
+takes when they are unset. You can put ``build/`` where you like, and it is
+never committed.
+
+Building
+--------
+
+``make`` builds releases 1.0 to 3.0 in the order of the table below, each to
+GDS with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
+for each mode, and SPEF and Liberty for each corner), and then checks the
+views. Along the way it synthesizes the netlist and the ECO's patched copy,
+and it builds the spare inventory of 1.2, the net query, inventory and mask
+list of 1.3, and the spare inventories of 2.0 and 3.0.
+
+.. list-table:: Sources, targets and folders of each release
+   :header-rows: 1
+
+   * - Release
+     - Sources
+     - Make target
+     - Build folder
+     - Sign-off configuration
+   * - 1.0
+     - ``rtl/``, ``model/``, ``tb/``
+     - ``make layout views``
+     - ``build/layout``, with the views in ``build/views``
+     - ``signoff/piave_sync.toml``
+   * - 1.1
+     - the patches in ``eco/field_timeout``, which make applies to a copy in
+       ``build/eco/field_timeout/src``
+     - ``make eco``
+     - ``build/eco/field_timeout``
+     - ``signoff/piave_sync_field_timeout.toml``
+   * - 1.2
+     - those of 1.1
+     - ``make spares``
+     - ``build/spare_cells``
+     - ``signoff/piave_sync_spare_cells.toml``
+   * - 1.3
+     - the patches in ``eco/timeout_status``, applied on top of the 1.1
+       patches
+     - ``make meco``
+     - ``build/eco/timeout_status``
+     - ``signoff/piave_sync_timeout_status.toml``
+   * - 2.0
+     - the 1.3 copy's sources and synthesized netlist, with the settings of
+       ``flow/settings_compact.tcl``
+     - ``make compact`` (layout, views and spare inventory)
+     - ``build/compact``
+     - ``signoff/piave_sync_compact.toml``
+   * - 3.0
+     - the 1.3 copy's sources, synthesized against ``constraints/fast``,
+       with the settings of ``flow/settings_fast.tcl`` and the 60 Msps bench
+       runs of ``eco/fast_grade``
+     - ``make fast`` (layout, views and spare inventory)
+     - ``build/fast``
+     - ``signoff/piave_sync_fast.toml``
+
+The views of every release after 1.0 stand in ``views`` under its build
+folder. ``make bench``, ``make eco_bench`` and ``make meco_bench`` run the
+testbench on 1.0, 1.1 and 1.3, ``make fast_bench_rate`` the 60 Msps runs of
+3.0, and ``make unit`` the unit benches, all in the simulator named in
+:doc:`../tools/README`.
+
+Testing in CI
+-------------
+
+CI runs ``.ci/run``, which installs the Debian packages that the scripts
+call where they are missing and then calls the test command::
+
+    make ci
+
+The command runs the steps below once each, in order, and ends with a
+``N passed, N failed`` line. A step whose input step failed is counted as
+failed without running, so one fault does not start a layout twice. On a
+clean clone of c592cc3, which records the release run, the 24 steps took
+1,088 s. On the release commit 0b55cdd, run beside the release run at lower
+priority, they took 1,392 s.
+
+.. list-table:: Steps of ``make ci``
+   :header-rows: 1
+
+   * - Step
+     - Release
+     - Runs after
+     - What it runs
+   * - ``signoff-ci``
+     - 1.0
+     -
+     - the sign-off command's lock, design, bench, coverage and mutant
+       checks
+   * - ``eco-signoff-ci``
+     - 1.1
+     -
+     - the same five checks for the ECO's configuration on the patched copy
+   * - ``spare-signoff-ci``
+     - 1.2
+     -
+     - lock, design and bench of the spare cells' configuration
+   * - ``meco-signoff-ci``
+     - 1.3
+     -
+     - lock, design, bench, coverage and mutants for the metal-only change's
+       configuration on its own copy
+   * - ``compact-signoff-ci``
+     - 2.0
+     -
+     - lock, design and bench of the derivative's configuration
+   * - ``unit``
+     - all
+     -
+     - the unit benches
+   * - ``synth``
+     - 1.0
+     -
+     - synthesis
+   * - ``reset_crossings``
+     - 1.0
+     - ``synth``
+     - the reset-domain crossing check and its bad case
+   * - ``layout_scan_chains``
+     - 1.0
+     - ``synth``
+     - the layout through global placement and scan stitching
+   * - ``equiv``
+     - 1.0
+     - ``layout_scan_chains``
+     - the equivalence check of that netlist against the RTL
+   * - ``early``
+     - 1.0
+     - ``layout_scan_chains``
+     - the early sign-off on the placed DEF
+   * - ``layout_check``
+     - 1.0
+     - ``layout_scan_chains``
+     - the floorplan check
+   * - ``layout_check_test``
+     - 1.0
+     - ``layout_scan_chains``
+     - the floorplan check's two bad cases (a flipped SRAM and a moved
+       outline)
+   * - ``compact_ci_layout``
+     - 2.0
+     -
+     - the layout through scan stitching, with the floorplan check
+   * - ``compact_check_cases``
+     - 2.0
+     - ``compact_ci_layout``
+     - the floorplan check's four bad cases
+   * - ``compact_early``
+     - 2.0
+     - ``compact_ci_layout``
+     - the early sign-off
+   * - ``compact_equiv``
+     - 2.0
+     - ``compact_ci_layout``
+     - the proof of the placed netlist
+   * - ``fast-signoff-ci``
+     - 3.0
+     -
+     - lock, design and bench of the grade's configuration
+   * - ``fast_bench_rate``
+     - 3.0
+     -
+     - the five 60 Msps bench runs on the RTL
+   * - ``fast_synth``
+     - 3.0
+     -
+     - synthesis for 8.333 ns
+   * - ``fast_synth_area``
+     - 3.0
+     - ``fast_synth``
+     - the area check and its case
+   * - ``fast_ci_layout``
+     - 3.0
+     - ``fast_synth``
+     - the layout through scan stitching, with the floorplan check
+   * - ``fast_early``
+     - 3.0
+     - ``fast_ci_layout``
+     - the early sign-off
+   * - ``fast_equiv``
+     - 3.0
+     - ``fast_ci_layout``
+     - the proof of the placed netlist
+
+The layout ECO, the spare cells, the metal-only change and the routed
+layouts of the derivative and the grade stay outside CI.
+
+Sign-off
+--------
+
+``make signoff`` runs outside CI. It rebuilds releases 1.0 to 3.0 from the
+checkout to GDS and runs the checks below for each. It builds the 1.0 layout
+and the 1.3 copy of the sources first, and then starts the derivative and
+the grade, which share no layout with the 1.x releases, beside 1.0 to 1.3.
+Their output is kept in ``build/compact_signoff.log`` and
+``build/fast_signoff.log`` and shown at the end. Every check runs even after
+one fails, and the target fails at the end. ``SIGNOFF_OPTIONS`` passes
+options such as ``-j 5 --record`` to the sign-off command.
+
+.. list-table:: Checks of ``make signoff``
+   :header-rows: 1
+
+   * - Release
+     - Checks
+   * - 1.0
+     - the reset-domain crossing check, the proof of the synthesized netlist,
+       the long bench runs, the views, the scan shift and four-state runs,
+       the whole sign-off
+   * - 1.1
+     - the ECO, its crossing check, proof and long bench runs, its own cases,
+       the paths into the changed registers before and after, the comparison
+       of its views with 1.0's, its scan shift and four-state runs, its
+       sign-off
+   * - 1.2
+     - the inventory's cases, the comparison of the views with 1.1's, the
+       scan shift and four-state runs, the sign-off, the spares' leakage in
+       sign-off's power report. The ECO's proof, bench and crossing checks
+       stand for 1.2.
+   * - 1.3
+     - its crossing check, proof and long bench runs, the paths into the
+       touched registers before and after, the comparison of its views with
+       1.2's, its scan shift and four-state runs, its sign-off
+   * - 2.0
+     - the floorplan check and cases, the crossing check, the proof, the
+       views, the scan shift and four-state runs, the spare inventory and
+       cases, the sign-off
+   * - 3.0
+     - the area check, the floorplan check and the grade's three cases, the
+       crossing check and proof of its netlist, the views, the spare
+       inventory and cases, the scan shift and four-state runs, the 60 Msps
+       runs on the RTL and on the final netlist with their case, the
+       sign-off, and at the end the abstract against 1.3 with its case
