@@ -16,13 +16,19 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
 
 # Restrict the cells
-# Registers map to sg13g2_dfrbp_1 alone, so that the layout can swap each one
-# for sg13g2_sdfrbp_1 in place. Latches, tri-state drivers and delay cells are
-# never inferred.
-set_dont_use {
-  sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
-  sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+# Registers map to one cell alone, sg13g2_dfrbp_1 unless SYNTH_REGISTER names
+# another, so that the layout can swap each one for its scan twin in place.
+# Latches, tri-state drivers and delay cells are never inferred.
+set register_cell [expr {[info exists ::env(SYNTH_REGISTER)] ? $::env(SYNTH_REGISTER) : "sg13g2_dfrbp_1"}]
+set register_cells {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+if {[lsearch -exact $register_cells $register_cell] < 0} {
+  error "SYNTH_REGISTER $register_cell is not one of $register_cells"
 }
+puts "synthesis: registers map to $register_cell"
+set_dont_use [concat [lsearch -all -inline -not -exact $register_cells $register_cell] {
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}]
 
 # Keep registers as written
 # Registers that are constant or equal from reset on stay, and none holds its

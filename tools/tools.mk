@@ -6,6 +6,9 @@ SYNTH_THREADS := 4
 # The functional constraints that synthesis times, which a faster grade names
 SYNTH_SDC ?= constraints/func.sdc
 export SYNTH_SDC
+# The one register cell that synthesis maps to, which a build for power names
+SYNTH_REGISTER ?= sg13g2_dfrbp_1
+export SYNTH_REGISTER
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 
 # Run synthesis into $(1) with FIELD_PHASES $(2), then count the cells
