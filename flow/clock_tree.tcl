@@ -61,7 +61,11 @@ if {$spare_design} {
 
 # Build the trees
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+set tree_options $clock_tree_options
+if {$clock_sink_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_sink_buffer
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
 # Mark the spare clock gates dont_touch now that each has its leaf
 if {$spare_design} {

@@ -39,7 +39,11 @@ foreach inst [$block getInsts] {
 
   set scan [odb::dbInst_create $block $scan_master $name]
   dict for {pin net} $nets {
-    [$scan findITerm $pin] connect $net
+    set iterm [$scan findITerm $pin]
+    if {$iterm eq "NULL"} {
+      stop_flow "$name uses pin $pin, which $scan_flop does not have"
+    }
+    $iterm connect $net
   }
   if {![dict exists $nets Q]} {
     [$scan findITerm Q] connect [odb::dbNet_create $block ${name}_scan_q]

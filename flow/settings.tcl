@@ -127,6 +127,9 @@ set clone_suffix _copy
 set clock_tree_options [expr {[info exists ::env(ROUTER_CTS_OPTIONS)] ? $::env(ROUTER_CTS_OPTIONS) : ""}]
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Cell that drives each cluster of register clock pins; empty leaves the
+# choice to the tree builder, as in 1.0
+set clock_sink_buffer {}
 set clock_fanout_limit 8
 set insertion_delay_limit 2.7
 set clock_skew_limit 0.6
@@ -178,6 +181,28 @@ set layer_adjustments {
   TopMetal1 0.15
 }
 
+# Interpolation pipeline
+# Registers of each stage from the derotator's complex multiply through the
+# interpolator, whose worst arrivals must lie within balance_limit of the
+# slowest stage's
+set pipeline_stages {
+  S1 {{^u_derotator\.(derot_i|derot_q|valid)(\\?\[|\$)} {^u_timing_nco\.} {^u_carrier_nco\.phase(\\?\[|\$)}}
+  S2 {{^u_farrow_[iq]\.(c[0-3]|mu2|strobe2)(\\?\[|\$)}}
+  S3 {{^u_farrow_[iq]\.(v3|mu3|strobe3)(\\?\[|\$)}}
+  S4 {{^u_farrow_[iq]\.(v4|mu4|strobe4)(\\?\[|\$)}}
+  S5 {{^u_farrow_[iq]\.(y|strobe5)(\\?\[|\$)}}
+}
+set balance_limit 1.5
+
+# Downsizing
+# Where downsize is set, a stage after routing makes cells smaller on paths
+# with setup slack, down to downsize_floor at the slow corner. It first
+# leaves the pipeline's cones alone, then takes them too, as far as the stage
+# balance keeps balance_guard inside its limit.
+set downsize 0
+set downsize_floor 0.35
+set balance_guard 0.1
+
 # Antennas and fill
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -189,6 +214,12 @@ set spare_design 0
 # Whether the spare cells stay where they are while the tree is built; the
 # tree builder otherwise may move a spare clock gate towards its leaf
 set spare_hold_for_tree 0
+# Fewest clusters of a designed-in set, whatever its share of the placed cells
+# gives; 0 leaves the count to the share
+set spare_cluster_floor 0
+# Whether the design cells near a crowded cluster centre may shift, within
+# the displacement limit, to let its spares in; 0 keeps them where they are
+set spare_make_room 0
 
 # Derivative settings
 # A derivative runs these same stages on settings of its own, in the file

@@ -106,6 +106,7 @@ foreach {master count} $spare_cluster_cells {
   incr cluster_spares $count
 }
 set cluster_total [expr {max(1, round($spare_share * $placed_cells / $cluster_spares))}]
+set cluster_total [expr {max($cluster_total, $spare_cluster_floor)}]
 set total_area 0.0
 dict for {name box} $regions {
   foreach kind {registers logic} {
@@ -289,6 +290,90 @@ proc legalize_new {} {
   }
 }
 legalize_new
+
+# Make room at crowded centres, where the settings allow
+# Where the gaps near a centre are too narrow for the spare flops, the spares
+# that landed outside the window go back to the centre, and the design cells
+# near it may shift to let them in. The legalizer does not hold cells to a
+# bound, so the area that it may change narrows until no cell of the design
+# moves further than the displacement limit.
+proc spread_of {name x y} {
+  set spread 0.0
+  foreach inst $::spares($name) {
+    lassign [centre_of $inst] spare_x spare_y
+    set spread [expr {max($spread, abs($spare_x - $x), abs($spare_y - $y))}]
+  }
+  return $spread
+}
+proc largest_displacement {} {
+  set largest 0.0
+  dict for {inst place} $::start_places {
+    lassign $place x1 y1
+    lassign [$inst getLocation] x2 y2
+    set largest [expr {max($largest, [$::block dbuToMicrons [expr {abs($x2 - $x1) + abs($y2 - $y1)}]])}]
+  }
+  return $largest
+}
+if {$spare_make_room} {
+  set crowded {}
+  foreach name $cluster_names item $cluster_centres {
+    lassign $item region x y
+    if {[spread_of $name $x $y] > $spare_window} {
+      lappend crowded $name $x $y
+      puts [format "spares: %s crowded at %.1f %.1f um" $name $x $y]
+    }
+  }
+  if {[llength $crowded]} {
+    set saved {}
+    foreach inst [$block getInsts] {
+      lappend saved $inst [$inst getLocation] [$inst getPlacementStatus]
+    }
+    foreach reach [list $spare_window 30.0 20.0 12.0] {
+      foreach {inst location status} $saved {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+      }
+      foreach {name x y} $crowded {
+        foreach inst $spares($name) {
+          lassign [centre_of $inst] spare_x spare_y
+          if {max(abs($spare_x - $x), abs($spare_y - $y)) > $spare_window} {
+            place_at $inst [list $x $y]
+          }
+        }
+      }
+      dict for {inst place} $start_places {
+        if {[$inst isFixed]} {
+          continue
+        }
+        lassign [centre_of $inst] cell_x cell_y
+        set inside 0
+        foreach {name x y} $crowded {
+          if {abs($cell_x - $x) <= $reach && abs($cell_y - $y) <= $reach} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      foreach {inst location status} $saved {
+        $inst setPlacementStatus $status
+      }
+      set spread 0.0
+      foreach {name x y} $crowded {
+        set spread [expr {max($spread, [spread_of $name $x $y])}]
+      }
+      set largest [largest_displacement]
+      puts [format "spares: room made within %.0f um of the crowded centres, design cells moved up to %.2f um, spares within %.1f um" \
+        $reach $largest $spread]
+      if {$largest <= $spare_displacement_limit && $spread <= $spare_window} {
+        break
+      }
+    }
+  }
+}
 
 # Sort the inputs by the tie that holds them
 # The clock gate's clock comes from the clock port's net, so that the tree

@@ -160,14 +160,27 @@ $(LAYOUT_DIR)/13_antennas.odb: flow/antennas.tcl $(BACK_END) $(LAYOUT_DIR)/12_de
 $(LAYOUT_DIR)/14_fill.odb: flow/fill.tcl $(BACK_END) $(LAYOUT_DIR)/13_antennas.odb | layout_tool
 	$(call late_stage,fill,14_fill)
 
+# Downsizing on the routed layout
+# Where the settings set downsize, cells on paths with slack are made smaller
+# after routing, and the final views come from that stage.
+DOWNSIZE := $(shell awk '$$1 == "set" && $$2 == "downsize" { value = $$3 } END { print value + 0 }' \
+  flow/settings.tcl $(LAYOUT_SETTINGS))
+FINAL_START = $(if $(filter 1,$(DOWNSIZE)),15_downsize,14_fill)
+export FINAL_FROM = $(FINAL_START)
+
+$(LAYOUT_DIR)/15_downsize.odb: flow/downsize.tcl $(BACK_END) $(LAYOUT_DIR)/14_fill.odb | layout_tool
+	$(call late_stage,downsize,15_downsize)
+	@grep -E '^(pass|stage|S[1-5] |downsized|hold buffers)' $(LAYOUT_DIR)/15_downsize.log || true
+
 # In the make calls that the ECO, the spare cells and the metal-only change
 # start for their own folders, the final database is theirs alone. A second
 # rule there would add the 1.0 stages to its prerequisites and rebuild the 1.0
 # flow in that folder.
 ifeq ($(filter $(LAYOUT_DIR),$(ECO_DIR)/layout $(SPARE_DIR)/layout $(MECO_DIR)/layout),)
-$(LAYOUT_DIR)/final.odb: flow/final.tcl $(BACK_END) $(LAYOUT_DIR)/14_fill.odb | layout_tool
+$(LAYOUT_DIR)/final.odb: flow/final.tcl $(BACK_END) $(LAYOUT_DIR)/$(FINAL_START).odb | layout_tool
 	$(call late_stage,final,15_final)
 endif
+
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 	@test -f $@

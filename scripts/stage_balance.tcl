@@ -5,7 +5,6 @@ source flow/common.tcl
 source flow/back_end.tcl
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$layout_dir/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$layout_dir/stage_balance.spef"}]
-set balance_limit 1.5
 set passed 0
 set failed 0
 
@@ -70,13 +69,7 @@ if {$routed} {
 }
 
 # Find the worst register-to-register path into each stage at the slow corner
-set stages {
-  S1 {{^u_derotator\.(derot_i|derot_q|valid)(\\?\[|\$)} {^u_timing_nco\.} {^u_carrier_nco\.phase(\\?\[|\$)}}
-  S2 {{^u_farrow_[iq]\.(c[0-3]|mu2|strobe2)(\\?\[|\$)}}
-  S3 {{^u_farrow_[iq]\.(v3|mu3|strobe3)(\\?\[|\$)}}
-  S4 {{^u_farrow_[iq]\.(v4|mu4|strobe4)(\\?\[|\$)}}
-  S5 {{^u_farrow_[iq]\.(y|strobe5)(\\?\[|\$)}}
-}
+set stages $pipeline_stages
 puts [format "%-6s %9s %9s  %-44s %s" stage slack arrival startpoint endpoint]
 set arrivals {}
 foreach {name expressions} $stages {
