@@ -234,19 +234,30 @@ spare-signoff-ci: eco_source
 meco-signoff-ci: meco_source
 	signoff run $(MECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_meco_ci
 
-# Each step runs once, in order. A step whose input step failed is counted as
-# failed without running, so one fault does not start the layout twice.
-CI_STEPS := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: compact-signoff-ci: unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
-  early:layout_scan_chains layout_check:layout_scan_chains \
-  layout_check_test:layout_scan_chains \
-  compact_ci_layout: compact_check_cases:compact_ci_layout compact_early:compact_ci_layout \
-  compact_equiv:compact_ci_layout \
-  fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fast_synth fast_ci_layout:fast_synth fast_early:fast_ci_layout \
-  fast_equiv:fast_ci_layout
+# CI runs four lanes side by side, one for the 1.x releases and one for each
+# later build. Within a lane each step runs once, in order, and a step whose
+# input step failed is counted as failed without running, so one fault does
+# not start the layout twice. The copies of the sources and the 1.3 netlist
+# that several lanes read are made first, so that no two lanes write them.
+CI_SHARED := eco_source meco_source meco_synth fast_source low_power_source
+CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: unit: synth: reset_crossings:synth \
+  layout_scan_chains:synth equiv:layout_scan_chains early:layout_scan_chains layout_check:layout_scan_chains \
+  layout_check_test:layout_scan_chains
+CI_LANE_COMPACT := compact-signoff-ci: compact_ci_layout: compact_check_cases:compact_ci_layout \
+  compact_early:compact_ci_layout compact_equiv:compact_ci_layout
+CI_LANE_FAST := fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fast_synth fast_ci_layout:fast_synth \
+  fast_early:fast_ci_layout fast_equiv:fast_ci_layout
+CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_synth: low_power_synth_area:low_power_synth \
+  low_power_ci_layout:low_power_synth low_power_early:low_power_ci_layout low_power_equiv:low_power_ci_layout
+CI_LANES := releases compact fast low_power
+CI_DIR := build/ci
 
-ci:
+.PHONY: ci ci_lane
+
+# Run the steps of one lane, CI_LANE, and end with its count
+ci_lane:
 	@passed=0; failed=0; failed_steps=" "; start=$$(date +%s); \
-	for entry in $(CI_STEPS); do \
+	for entry in $(CI_LANE_$(shell echo $(CI_LANE) | tr a-z A-Z)); do \
 	  step=$${entry%%:*}; needs=$${entry#*:}; \
 	  if [ -n "$$needs" ] && [ "$${failed_steps#* $$needs }" != "$$failed_steps" ]; then \
 	    echo "ci: $$step FAIL, not run because $$needs failed"; \
@@ -260,9 +271,26 @@ ci:
 	    echo "ci: $$step FAIL in $$(( $$(date +%s) - step_start )) s"; \
 	  fi; \
 	done; \
+	echo "ci: lane $(CI_LANE), $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+ci:
+	@start=$$(date +%s); status=0; mkdir -p $(CI_DIR); \
+	echo "ci: shared sources and the 1.3 netlist"; \
+	$(MAKE) --no-print-directory $(CI_SHARED) || status=1; \
+	pids=""; for lane in $(CI_LANES); do \
+	  echo "ci: lane $$lane, log in $(CI_DIR)/$$lane.log"; \
+	  $(MAKE) --no-print-directory ci_lane CI_LANE=$$lane > $(CI_DIR)/$$lane.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for lane in $(CI_LANES); do echo "ci: ---- lane $$lane"; cat $(CI_DIR)/$$lane.log; done; \
+	passed=0; failed=0; for lane in $(CI_LANES); do \
+	  passed=$$((passed + $$(grep -c '^ci: .* PASS in' $(CI_DIR)/$$lane.log))); \
+	  failed=$$((failed + $$(grep -c '^ci: .* FAIL' $(CI_DIR)/$$lane.log))); \
+	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # Patched copy of the sources, its synthesis, bench and proof
 # These rules belong to the top make alone: the make calls that they start
@@ -532,4 +560,6 @@ fast_signoff: meco_source
 	$(MAKE) --no-print-directory fast_bench_rate_netlist || status=1; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
+
+include flow/low_power.mk
 endif
