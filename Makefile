@@ -83,7 +83,7 @@ include tests/rate/rate.mk
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
   eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage meco_signoff meco-signoff-ci
 
-all: synth layout views eco spares meco compact fast
+all: synth layout views eco spares meco compact fast low_power
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -129,25 +129,27 @@ early: $(EARLY_DEF)
 
 # Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
 # on the ECO's layout, of the metal-only change on the spares' layout and of
-# the compact derivative and the fast grade
+# the compact derivative, the fast grade and the low-power build
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
 # and the sign-off command with its own configuration. Every check runs even
 # after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
-# options such as -j 5 --record to the command. The derivative and the fast
-# grade share no layout with the 1.x releases, so they run beside them, with
-# their output kept in build/compact_signoff.log and build/fast_signoff.log
-# and shown at the end. Both start from the 1.3 copy of the sources, which is
-# made once before them, so that they never write it at the same time.
+# options such as -j 5 --record to the command. The derivative, the fast
+# grade and the low-power build share no layout with the 1.x releases, so
+# they run beside them, with their output kept in build/compact_signoff.log,
+# build/fast_signoff.log and build/low_power_signoff.log and shown at the
+# end. All three start from the 1.3 copy of the sources, which is made once
+# before them, so that they never write it at the same time.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
 	@status=0; mkdir -p build; \
-	echo "signoff: the compact derivative and the fast grade run beside the 1.x releases, see build/compact_signoff.log and build/fast_signoff.log"; \
+	echo "signoff: the compact derivative, the fast grade and the low-power build run beside the 1.x releases, see build/compact_signoff.log, build/fast_signoff.log and build/low_power_signoff.log"; \
 	$(MAKE) --no-print-directory meco_source || status=1; \
 	$(MAKE) --no-print-directory compact_signoff > build/compact_signoff.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory fast_signoff > build/fast_signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory low_power_signoff > build/low_power_signoff.log 2>&1 & low_power=$$!; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
@@ -160,9 +162,12 @@ signoff: layout
 	$(MAKE) --no-print-directory meco_signoff || status=1; \
 	wait $$compact || status=1; \
 	wait $$fast || status=1; \
+	wait $$low_power || status=1; \
 	echo "signoff: the compact derivative"; cat build/compact_signoff.log; \
 	echo "signoff: the fast grade"; cat build/fast_signoff.log; \
+	echo "signoff: the low-power build"; cat build/low_power_signoff.log; \
 	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
+	$(MAKE) --no-print-directory low_power_abstract_compare || status=1; \
 	exit $$status
 
 eco_signoff: eco_source

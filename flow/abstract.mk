@@ -22,3 +22,18 @@ fast_abstract_compare:
 	  ABSTRACT_REFERENCE=$(FAST_ABSTRACT_REFERENCE) ABSTRACT_CASE_DIR=$(FAST_ABSTRACT_CASE_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    bash tests/cases/abstract_moved_pin.sh || status=1; \
 	  exit $$status
+
+# The low-power build is a drop-in for release 1.3 in the same way, and its
+# abstract is compared with the same script
+LOW_POWER_ABSTRACT ?= build/low_power/views/piave_sync.lef
+LOW_POWER_ABSTRACT_LOG ?= build/low_power/abstract_compare.log
+
+.PHONY: low_power_abstract_compare
+
+low_power_abstract_compare:
+	@mkdir -p $(dir $(LOW_POWER_ABSTRACT_LOG))
+	@echo "abstract: $(LOW_POWER_ABSTRACT) against $(FAST_ABSTRACT_REFERENCE)"
+	@python3 scripts/compare_abstract.py $(FAST_ABSTRACT_REFERENCE) $(LOW_POWER_ABSTRACT) > $(LOW_POWER_ABSTRACT_LOG) 2>&1; status=$$?; \
+	  grep -E '^(abstract:|ignored:|PASS|FAIL|ERROR|[0-9]+ passed)' $(LOW_POWER_ABSTRACT_LOG); \
+	  grep -qE '^[0-9]+ passed' $(LOW_POWER_ABSTRACT_LOG) || { echo "abstract: stopped early, see $(LOW_POWER_ABSTRACT_LOG)"; status=1; }; \
+	  exit $$status

@@ -163,3 +163,28 @@ low_power_signoff: meco_source
 	signoff run $(LOW_POWER_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory low_power_power_table || status=1; \
 	exit $$status
+
+# Bench run of the sample counter's carries
+# The locked bench never reads SAMPLES with its low byte near 0xFF, so a carry
+# gate that opens a sample early passes it. eco/low_power_bench/tb.patch adds
+# the run test=sample_carry to a copy of the 1.3 bench, beside the build's own
+# patches, and the case shows that the run catches such a gate.
+LOW_POWER_CARRY_DIR = $(LOW_POWER_DIR)/carry_bench
+LOW_POWER_CARRY_PATCHES = $(LOW_POWER_PATCHES) eco/low_power_bench/tb.patch
+LOW_POWER_CARRY_RUNS = test=sample_carry test=sample_carry,seed=2
+
+$(LOW_POWER_CARRY_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(LOW_POWER_CARRY_PATCHES) | cmp -s - $@ || echo $(LOW_POWER_CARRY_PATCHES) > $@
+
+$(LOW_POWER_CARRY_DIR)/src/design.json: $(ECO_SOURCES) $(LOW_POWER_CARRY_PATCHES) $(LOW_POWER_CARRY_DIR)/patches.txt
+	$(call patch_copy,$(LOW_POWER_CARRY_DIR)/src,$(LOW_POWER_CARRY_PATCHES))
+
+.PHONY: low_power_bench_carry low_power_bench_carry_case
+
+low_power_bench_carry: $(LOW_POWER_CARRY_DIR)/src/design.json
+	@$(MAKE) --no-print-directory DESIGN_JSON=$(LOW_POWER_CARRY_DIR)/src/design.json bench-long \
+	  BENCH_DIR=$(LOW_POWER_CARRY_DIR)/bench LONG_RUNS="$(LOW_POWER_CARRY_RUNS)"
+
+low_power_bench_carry_case: $(LOW_POWER_CARRY_DIR)/src/design.json
+	@bash tests/cases/sample_carry_early.sh $(LOW_POWER_CARRY_DIR)/src $(LOW_POWER_CARRY_DIR)/case

@@ -27,10 +27,12 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_sink_buffer sg13g2_buf_4
 
 # Downsizing
-# Cells on paths with setup slack are made smaller after routing, down to
-# 0.35 ns at the slow corner in the flow's own timing, 0.05 ns above the
-# build's floor of 0.30 ns at sign-off.
-set downsize 1
+# The downsizing stage took the slow corner from 0.708 to 0.439 ns of setup
+# slack on the first full layout and saved nothing that the power run could
+# see (9.465 mW with it, 9.462 mW without), because nearly all logic is
+# already of the smallest size. It stays off, which keeps that slack for a
+# later change on the spares.
+set downsize 0
 
 # Spare cells
 # The set is placed with the design before the clock tree and held while the
