@@ -252,7 +252,7 @@ CI_LANE_COMPACT := compact-signoff-ci: compact_ci_layout: compact_check_cases:co
   compact_early:compact_ci_layout compact_equiv:compact_ci_layout
 CI_LANE_FAST := fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fast_synth fast_ci_layout:fast_synth \
   fast_early:fast_ci_layout fast_equiv:fast_ci_layout
-CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_synth: low_power_synth_area:low_power_synth \
+CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_bench_carry: low_power_synth: low_power_synth_area:low_power_synth \
   low_power_ci_layout:low_power_synth low_power_early:low_power_ci_layout low_power_equiv:low_power_ci_layout
 CI_LANES := releases compact fast low_power
 CI_DIR := build/ci

@@ -76,8 +76,9 @@ low_power_equiv: low_power_synth
 low_power_equiv_synth: low_power_synth
 	@$(LOW_POWER_MAKE) equiv_synth EQ_SYNTH_DIR=$(LOW_POWER_DIR)/eqcheck/synth
 
+# The build's read gate adds one crossing to the allowed list of 1.3
 low_power_reset_crossings: low_power_synth
-	@$(LOW_POWER_MAKE) reset_crossings
+	@RESET_ALLOWED=scripts/reset_crossings_allowed_low_power.tcl $(LOW_POWER_MAKE) reset_crossings
 
 low_power_views: low_power_synth
 	@$(LOW_POWER_MAKE) views
@@ -155,6 +156,8 @@ low_power_signoff: meco_source
 	$(MAKE) --no-print-directory low_power_equiv_synth || status=1; \
 	$(MAKE) --no-print-directory low_power_bench_long || status=1; \
 	$(MAKE) --no-print-directory low_power_gate_case || status=1; \
+	$(MAKE) --no-print-directory low_power_bench_carry || status=1; \
+	$(MAKE) --no-print-directory low_power_bench_carry_case || status=1; \
 	$(MAKE) --no-print-directory low_power_views || status=1; \
 	scripts/scan_shift.sh $(LOW_POWER_LAYOUT)/final.v $(LOW_POWER_LAYOUT)/scan_chains.tsv $(LOW_POWER_DIR)/netsim/scan || status=1; \
 	scripts/four_state.sh $(LOW_POWER_LAYOUT)/final.v $(LOW_POWER_DIR)/netsim/four_state || status=1; \
