@@ -239,22 +239,23 @@ spare-signoff-ci: eco_source
 meco-signoff-ci: meco_source
 	signoff run $(MECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_meco_ci
 
-# CI runs four lanes side by side, one for the 1.x releases and one for each
+# CI runs five lanes side by side, two for the 1.x releases (the sign-off
+# command's quick checks, and the layout with its checks) and one for each
 # later build. Within a lane each step runs once, in order, and a step whose
 # input step failed is counted as failed without running, so one fault does
 # not start the layout twice. The copies of the sources and the 1.3 netlist
 # that several lanes read are made first, so that no two lanes write them.
 CI_SHARED := eco_source meco_source meco_synth fast_source low_power_source
-CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: unit: synth: reset_crossings:synth \
-  layout_scan_chains:synth equiv:layout_scan_chains early:layout_scan_chains layout_check:layout_scan_chains \
-  layout_check_test:layout_scan_chains
+CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci:
+CI_LANE_RELEASE_LAYOUT := unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
+  early:layout_scan_chains layout_check:layout_scan_chains layout_check_test:layout_scan_chains
 CI_LANE_COMPACT := compact-signoff-ci: compact_ci_layout: compact_check_cases:compact_ci_layout \
   compact_early:compact_ci_layout compact_equiv:compact_ci_layout
 CI_LANE_FAST := fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fast_synth fast_ci_layout:fast_synth \
   fast_early:fast_ci_layout fast_equiv:fast_ci_layout
 CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_bench_carry: low_power_synth: low_power_synth_area:low_power_synth \
   low_power_ci_layout:low_power_synth low_power_early:low_power_ci_layout low_power_equiv:low_power_ci_layout
-CI_LANES := releases compact fast low_power
+CI_LANES := releases release_layout compact fast low_power
 CI_DIR := build/ci
 
 .PHONY: ci ci_lane
@@ -512,7 +513,7 @@ fast_reset_crossings: fast_synth
 fast_views: fast_synth
 	@$(FAST_MAKE) views
 
-# Picture of the grade's final layout, which runs/layout.png copies
+# Picture of the grade's final layout
 fast_picture: fast_synth
 	@$(FAST_MAKE) layout_final_picture
 

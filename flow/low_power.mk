@@ -83,6 +83,7 @@ low_power_reset_crossings: low_power_synth
 low_power_views: low_power_synth
 	@$(LOW_POWER_MAKE) views
 
+# Picture of the build's final layout, which runs/layout.png copies
 low_power_picture: low_power_synth
 	@$(LOW_POWER_MAKE) layout_final_picture
 

@@ -434,7 +434,7 @@ endef
 eco_views_compare: $(VIEW_FILES)
 	$(call compare_views,$(VIEWS_DIR),$(ECO_VIEWS),eco,eco_views)
 
-# Picture of the changed layout, which runs/layout.png copies
+# Picture of the changed layout
 eco_picture: eco_layout
 	@$(ECO_LAYOUT_MAKE) layout_final_picture
 
