@@ -55,6 +55,20 @@ piave_sync_field_timeout,setup_slack_ns,1.29521
 piave_sync_field_timeout,synth_cells,25794
 piave_sync_field_timeout,timed_endpoints,20871
 piave_sync_field_timeout,wire_length_um,1.05967e+06
+piave_sync_low_power,bench_cycles_per_sample,2
+piave_sync_low_power,cell_area_um2,482182
+piave_sync_low_power,core_area_um2,1.80727e+06
+piave_sync_low_power,die_area_um2,1.85452e+06
+piave_sync_low_power,excepted_endpoints,7486
+piave_sync_low_power,exceptions,16
+piave_sync_low_power,hold_slack_ns,0.084725
+piave_sync_low_power,max_delays_ns,9.4
+piave_sync_low_power,period_ns,9.434
+piave_sync_low_power,power_mw,9.46206
+piave_sync_low_power,setup_slack_ns,1.09649
+piave_sync_low_power,synth_cells,26948
+piave_sync_low_power,timed_endpoints,20893
+piave_sync_low_power,wire_length_um,1.00255e+06
 piave_sync_spare_cells,bench_cycles_per_sample,2
 piave_sync_spare_cells,cell_area_um2,497318
 piave_sync_spare_cells,core_area_um2,1.80727e+06
