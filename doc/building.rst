@@ -12,12 +12,12 @@ never committed.
 Building
 --------
 
-``make`` builds releases 1.0 to 3.0 in the order of the table below, each to
+``make`` builds releases 1.0 to 4.0 in the order of the table below, each to
 GDS with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
 for each mode, and SPEF and Liberty for each corner), and then checks the
 views. Along the way it synthesizes the netlist and the ECO's patched copy,
 and it builds the spare inventory of 1.2, the net query, inventory and mask
-list of 1.3, and the spare inventories of 2.0 and 3.0.
+list of 1.3, and the spare inventories of 2.0, 3.0 and 4.0.
 
 .. list-table:: Sources, targets and folders of each release
    :header-rows: 1
@@ -62,11 +62,20 @@ list of 1.3, and the spare inventories of 2.0 and 3.0.
      - ``make fast`` (layout, views and spare inventory)
      - ``build/fast``
      - ``signoff/piave_sync_fast.toml``
+   * - 4.0
+     - the 1.3 copy with the patches of ``eco/low_power``, synthesized with
+       registers that lack ``Q_N``, with the settings of
+       ``flow/settings_low_power.tcl`` and the carry bench run of
+       ``eco/low_power_bench``
+     - ``make low_power`` (layout, views and spare inventory)
+     - ``build/low_power``
+     - ``signoff/piave_sync_low_power.toml``
 
 The views of every release after 1.0 stand in ``views`` under its build
 folder. ``make bench``, ``make eco_bench`` and ``make meco_bench`` run the
 testbench on 1.0, 1.1 and 1.3, ``make fast_bench_rate`` the 60 Msps runs of
-3.0, and ``make unit`` the unit benches, all in the simulator named in
+3.0, ``make low_power_bench_carry`` the carry run of 4.0, and ``make unit``
+the unit benches, all in the simulator named in
 :doc:`../tools/README`.
 
 Testing in CI
@@ -77,18 +86,21 @@ call where they are missing and then calls the test command::
 
     make ci
 
-The command runs the steps below once each, in order, and ends with a
-``N passed, N failed`` line. A step whose input step failed is counted as
-failed without running, so one fault does not start a layout twice. On a
-clean clone of c592cc3, which records the release run, the 24 steps took
-1,088 s. On the release commit 0b55cdd, run beside the release run at lower
-priority, they took 1,392 s.
+The command first makes the copies of the sources and the 1.3 netlist that
+several releases read, and then runs five lanes side by side: two for the
+1.x releases, one with the sign-off command's quick checks and one with the
+layout and its checks, and one each for 2.0, 3.0 and 4.0. Within a lane the steps run
+once each, in order, and a step whose input step failed is counted as failed
+without running, so one fault does not start a layout twice. Each lane's
+output is kept in ``build/ci`` and shown at the end, and the command ends
+with a ``N passed, N failed`` line over all lanes. On a clean clone of 5f359fa, with four lanes, the 32 steps passed in
+893 s.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1
 
    * - Step
-     - Release
+     - Release and lane
      - Runs after
      - What it runs
    * - ``signoff-ci``
@@ -190,19 +202,54 @@ priority, they took 1,392 s.
      - 3.0
      - ``fast_ci_layout``
      - the proof of the placed netlist
+   * - ``low_power-signoff-ci``
+     - 4.0
+     -
+     - lock, design and bench of the build's configuration
+   * - ``low_power_gate_case``
+     - 4.0
+     -
+     - the bench on a copy whose timing step gate skips a load, which must
+       fail on its assertion
+   * - ``low_power_bench_carry``
+     - 4.0
+     -
+     - the carry run on the RTL
+   * - ``low_power_synth``
+     - 4.0
+     -
+     - synthesis with registers that lack ``Q_N``
+   * - ``low_power_synth_area``
+     - 4.0
+     - ``low_power_synth``
+     - the area check
+   * - ``low_power_ci_layout``
+     - 4.0
+     - ``low_power_synth``
+     - the layout through scan stitching, with the floorplan check
+   * - ``low_power_early``
+     - 4.0
+     - ``low_power_ci_layout``
+     - the early sign-off
+   * - ``low_power_equiv``
+     - 4.0
+     - ``low_power_ci_layout``
+     - the proof of the placed netlist
 
 The layout ECO, the spare cells, the metal-only change and the routed
-layouts of the derivative and the grade stay outside CI.
+layouts of the derivative, the grade and the low-power build stay outside
+CI.
 
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It rebuilds releases 1.0 to 3.0 from the
+``make signoff`` runs outside CI. It rebuilds releases 1.0 to 4.0 from the
 checkout to GDS and runs the checks below for each. It builds the 1.0 layout
-and the 1.3 copy of the sources first, and then starts the derivative and
-the grade, which share no layout with the 1.x releases, beside 1.0 to 1.3.
-Their output is kept in ``build/compact_signoff.log`` and
-``build/fast_signoff.log`` and shown at the end. Every check runs even after
+and the 1.3 copy of the sources first, and then starts the derivative, the
+grade and the low-power build, which share no layout with the 1.x releases,
+beside 1.0 to 1.3. Their output is kept in ``build/compact_signoff.log``,
+``build/fast_signoff.log`` and ``build/low_power_signoff.log`` and shown at
+the end. Every check runs even after
 one fails, and the target fails at the end. ``SIGNOFF_OPTIONS`` passes
 options such as ``-j 5 --record`` to the sign-off command.
 
@@ -239,3 +286,10 @@ options such as ``-j 5 --record`` to the sign-off command.
        inventory and cases, the scan shift and four-state runs, the 60 Msps
        runs on the RTL and on the final netlist with their case, the
        sign-off, and at the end the abstract against 1.3 with its case
+   * - 4.0
+     - the area check, the floorplan check and the build's four cases, the
+       crossing check and proof of its netlist, the long bench runs, the
+       gate's case, the carry run with its case, the views, the scan shift
+       and four-state runs, the spare inventory and cases, the sign-off, the
+       power tables of its power run, and at the end the abstract against
+       1.3

@@ -1056,6 +1056,162 @@ any layout. The grade's own hazards were listed from its layouts and release run
        run built the DEF of the grade's run, timed at 8.333 ns.
 
 
+Low-power build review
+----------------------
+
+Release 4.0 cuts the release 1.3 function's power on the workload to at most
+10.1 mW at 106 MHz, on the 1.3 outline, pins and straps. Its plan was
+reviewed against the requirements, the block's plan and the low-power plan
+alone, which gave four findings (P1 to P4), each fixed in the plan before any
+change. The build's own hazards were listed from its layouts (L1 to L8). The
+results are those of the build's run, the layout that ``make
+low_power_layout`` builds in ``build/low_power/layout``, and its sign-off run
+(:doc:`../runs/low_power`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the build's run
+   * - P1
+     - Downsizing every path to a common 0.30 ns floor breaks the stage
+       balance when the slowest stage slows by 1.2 ns and a fast stage, with
+       few cells to shrink, by 0.4 ns.
+     - serious
+     - The downsizing stage takes the pipeline's cones in a pass of their
+       own, with a margin that keeps the slowest stage within the balance
+       limit less 0.1 ns of the fastest, reports every stage after each pass
+       and stops past that bound.
+     - ``flow/downsize.tcl`` with the case ``downsize_balance``; stage
+       balance script on every layout
+     - Closed. On the first full layout the passes left 0.232, 0.232 and
+       0.267 ns between the stages, and the case stops the stage. The stage
+       saved nothing there, so the build leaves it off; the stage balance
+       script gives 0.232 ns on the final layout.
+   * - P2
+     - A finer gate leaves a register with an older value on skipped
+       cycles, so a register-by-register proof against 1.3 fails at it, and
+       a mutant that holds its qualifier high behaves as 1.3 at every port.
+     - serious
+     - No value-changing gate was kept: every patch moves registers behind a
+       gate whose enable is their own load condition, so no register differs
+       from 1.3 on any cycle. The timing step's gate, whose enable is a
+       registered qualifier, carries an assertion that the step would not
+       have changed on a skipped cycle. The proof of the changed RTL against
+       1.3 at the ports and the mutant check of the first patch were run.
+     - the assertion in every bench run, with the case
+       ``low_power_gate_skipped_load``; the proof of the netlist against the
+       changed RTL; sign-off mutants
+     - Open in part. No value-changing gate was kept. The netlist is proved
+       equal to the changed RTL, but the proof of the changed RTL against
+       1.3 ended without an answer and stays open. The mutant check caught
+       29 of 30 and 19 of 20, as in 1.3, with no mutant in a new enable; of
+       27 hand mutants of the enables, those holding a gate open behave as
+       1.3, and two of the carry gate that the locked bench missed are caught
+       by the carry run of ``eco/low_power_bench``.
+   * - P3
+     - Merging the I and Q copies of ``mu`` gives about 28 loads, over the
+       24-load cap.
+     - minor
+     - No register was merged.
+     - clone-load script
+     - Closed. At most 12 loads on a ``mu`` or strobe register, and no copy was
+       made.
+   * - P4
+     - One gate's saving of about 19 uW is below a 1% change of the clock
+       network between builds, so the total cannot show it.
+     - minor
+     - Each change's saving is read from the instances it touches, and the
+       spread between two builds of one netlist is measured.
+     - ``scripts/power_compare.py`` on ``eco/low_power/changes.tsv``;
+       ``make low_power_baseline`` twice
+     - Closed. Two builds gave the same DEF and 10.217 mW, a spread of 0,
+       and the five patches saved 59 to 240 uW each.
+   * - L1
+     - The register cell without ``Q_N`` has no pin for the 2,432 registers
+       whose ``Q_N`` output the 1.3 netlist uses, and a scan swap that
+       connects pins by name would leave those nets open.
+     - serious
+     - Synthesis maps the build's registers to that cell, and the scan swap
+       stops on any pin that the scan twin lacks.
+     - the case ``scan_swap_missing_pin``, which swaps the 1.3 netlist
+     - Closed. The case stops on ``u_carrier_nco.phase[10]``.
+   * - L2
+     - The spare share gave 23 clusters on the 1.3 netlist, which left a
+       register 355 um from the nearest spare flops, past the 350 um bound.
+     - minor
+     - The build keeps the 24 clusters of 2.0 and 3.0.
+     - distance line of the spare stage; spare inventory
+     - Closed. 24 clusters, every register within 225.0 um of spare flops and
+       every logic cell within 272.3 um of a cluster.
+   * - L3
+     - On the changed netlist the spare flops of one cluster found no gap
+       within 50 um of their centre among the field-sync registers.
+     - minor
+     - The stage lets the design cells near a crowded centre shift, within
+       the 10 um displacement limit, to take them in.
+     - spread and displacement lines of the spare stage
+     - Closed. On the layout of the 1.3 sources one cluster was crowded and
+       the stage made room, moving design cells by at most 7.68 um. On the
+       build's layout no centre was crowded, and every spare lies within
+       42.8 um of its centre.
+   * - L4
+     - The read data register has a synchronous clear from the handshake
+       reset. Behind a gate without the clear in its enable it would keep
+       its value through that reset.
+     - serious
+     - The read gate's enable includes the clear.
+     - bench runs ``cfg_reset`` and ``reset_access`` on the changed RTL and
+       the final netlist
+     - Closed. All 16 bench items of sign-off pass on the changed RTL and 24
+       gate-level items on the final netlist, and a hand mutant without the
+       clear in the enable fails ``cfg_reset_write``.
+   * - L5
+     - Every new gate's enable is timed to the gate, earlier in the tree than
+       its registers, and a gate without ``scan_en`` as its test enable
+       leaves its registers out of scan shift.
+     - serious
+     - Every new gate is a ``clock_gate`` with ``scan_en`` on its test
+       enable.
+     - sign-off slack at every corner, which times each gate's enable pin;
+       scan shift through the nine chains
+     - Closed. The five new gates' enables keep at least 5.66 ns of setup and
+       0.328 ns of hold slack over the three corners, and scan shift passes 27
+       of 27 patterns through the nine chains.
+   * - L6
+     - The timing step's gate opens on a registered copy of the filter load
+       or a nominal write. Without it open from reset the step could miss
+       the first load.
+     - serious
+     - The qualifier resets to 1, and the assertion checks every skipped
+       cycle.
+     - the assertion in every bench run; the case
+       ``low_power_gate_skipped_load``
+     - Closed. The case fails 11 of the 12 bench runs on the assertion.
+   * - L7
+     - Without ``sg13g2_buf_16`` the tree is slower, and the slow mean
+       arrival rose to 1.546 ns in the first such tree, 4 ps below the band.
+       Tree trials with ``sg13g2_buf_4`` alone or at the root passed it.
+     - serious
+     - The build keeps ``sg13g2_buf_8`` at the root and in the tree, and the
+       clock stage stops on a mean outside the band.
+     - clock arrival script at every corner
+     - Closed. Slow mean arrival 1.448 ns on the final layout, typical
+       0.922 ns, fast 0.608 ns, all inside their bands.
+   * - L8
+     - The registers without ``Q_N`` and the moved registers change the
+       netlist's area, which the floorplan must keep at 53% within one point.
+     - minor
+     - None needed.
+     - synthesis area check and floorplan check
+     - Closed. 391,875 um\ :sup:`2` of cells, 52.71% starting utilization.
+
+
 Runs and checks
 ---------------
 

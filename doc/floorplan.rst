@@ -1512,3 +1512,56 @@ with 576 spares and 299 ties. The tree builder moved one spare clock gate
 place while the tree is built (``spare_hold_for_tree``) and marked
 ``dont_touch`` after it. Six of the 299 tie nets carry a Metal3 jog, which
 stands open in ``tb/pending`` as in 2.0 (:doc:`../runs/fast`).
+
+Low-power build
+---------------
+
+Release 4.0 is the release 1.3 function at 106 MHz with less power, and it
+drops into the place of release 1.3 in the same way as the fast grade: the
+die, the core, the SRAM places and orientations, the power grid and every
+pin's layer and shape are those of 1.3. Its RTL is the 1.3 copy with the
+patches of ``eco/low_power``, synthesized against the 1.0 constraints with
+every register mapped to ``sg13g2_dfrbpq_1``. ``make low_power_layout`` runs
+the stages of 1.0 on that netlist, and ``flow/settings.tcl`` then reads
+``flow/settings_low_power.tcl`` last. The clocks, budgets, caps and bands are
+those of 1.0, and the build adds a floor of 0.30 ns of setup slack at the
+slow corner, kept for a later change on the spares. The build's run is the
+layout that ``make low_power_layout`` builds from the release commit
+(:doc:`../runs/low_power`).
+
+The netlist holds 26,948 cells in 391,875 um\ :sup:`2`, which starts the
+fixed core at 52.71%, inside the window of 52% to 54%. The registers without
+``Q_N`` are smaller than ``sg13g2_dfrbp_1``, and the inverters that take over
+the complement outputs make up most of the difference.
+
+Scan flops
+~~~~~~~~~~
+
+The scan swap replaces each ``sg13g2_dfrbpq_1`` with ``sg13g2_sdfrbpq_1``,
+its scan twin without ``Q_N``, and stops if a register uses a pin that the
+twin lacks (``tests/cases/scan_swap_missing_pin.sh``). The nine chains are
+stitched from the placement as in 1.0.
+
+Clock tree of the build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built from ``sg13g2_buf_2``, ``_4`` and ``_8``, with
+``sg13g2_buf_8`` at the root and ``sg13g2_buf_4`` at every cluster of
+register pins. Without ``sg13g2_buf_16`` the tree is slower, and a tree of
+``sg13g2_buf_4`` alone, or with it at the root, put the slow mean arrival
+above its 1.55 ns band. The build's tree has 776 buffers on ``clk`` and
+draws 1.86 mW against 2.13 mW in 1.3, and it keeps the insertion delay,
+skew, mean-arrival and port-register figures of 1.0 (:doc:`../runs/low_power`).
+
+Spares of the build
+~~~~~~~~~~~~~~~~~~~
+
+The spare set is designed in before the tree as in 2.0 and 3.0. The share of
+the placed cells gave 23 clusters on the first layout of the 1.3 netlist,
+which left a register 355 um from the nearest spare flops, so the build keeps
+24 clusters (``spare_cluster_floor``). Where the gaps near a cluster centre
+are too narrow for its spare flops, the design cells inside the 50 um window
+may shift by up to the 10 um displacement limit to let them in
+(``spare_make_room``). The spare flops keep ``sg13g2_sdfrbp_1`` with its
+``Q_N`` output. Four of the 297 tie nets carry a Metal3 jog, which stands
+open in ``tb/pending`` as in 2.0 and 3.0.

@@ -8,7 +8,8 @@ the carrier offset, resamples to two samples per symbol, finds segment and
 field sync, and hands the equalizer a valid-qualified 12-bit stream with
 segment and field marks. It is hardened flat as ``piave_sync`` on IHP SG13G2
 at 106 MHz, with about 25,700 standard cells from synthesis (28,800 after
-layout) and four 1024 x 32 SRAMs, and as a fast grade at 120 MHz.
+layout) and four 1024 x 32 SRAMs, as a fast grade at 120 MHz, and as a
+low-power build at 106 MHz.
 
 You start with the specification for the cycle-level behaviour and with the
 interface for what is seen at the ports and registers. The floorplan gives the

@@ -517,6 +517,99 @@ The grid, the straps and the feed points are those of 1.3
 typical corner, and the static drop stays far inside 3%: 0.324 mV (0.027%)
 at the 1.3 feed points, against 0.029% for 1.3.
 
+Taking release 4.0
+------------------
+
+Release 4.0 is the release 1.3 function at 106 MHz with less power, for a
+chip whose budget for this block is 10.1 mW on the workload. Its ports,
+registers, reset values, reset behaviour, modes, latencies in cycles and port
+budgets are those of 1.3, and :doc:`interface` holds for it unchanged. It is
+a drop-in for 1.3: the LEF abstract is the 1.3 abstract, so you replace the
+block's views and keep its place, its routing and its feed points. Figures
+marked as the build's run come from the final DEF, stage logs and sign-off
+run of the layout that ``make low_power_layout`` builds from the release
+commit (:doc:`../runs/low_power`).
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make low_power_abstract_compare`` compares the 4.0 abstract with the 1.3
+abstract in the same way as for 3.0, and passes on the build's run.
+
+.. list-table:: Views of release 4.0 against release 1.3
+   :header-rows: 1
+
+   * - View
+     - Against 1.3
+     - What you do
+   * - ``piave_sync.lef``
+     - the same outline, pins and supply straps
+     - keep the block's place and routing, take the file for its obstructions
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - the 1.3 constraints, ``clk`` at 9.434 ns
+     - take them with the other views
+   * - ``piave_sync.gds``, ``piave_sync.v``
+     - new layout and netlist, with a new clock tree, scan order and spare set
+     - take them again, for the chip's GDS, DRC, LVS, simulation and scan
+       patterns
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - new parasitics
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - timing at the ports at 106 MHz, one session for each corner
+     - take them again for the chip's timing
+
+No register was added to the map or changed, and every port behaves as in 1.3
+on every cycle. Inside, 92 registers that were clocked on every cycle now
+sit behind clock gates that open only when their value can change, the
+sample counter's upper 24 bits load on the carry out of its low byte, and
+every register is a scan flop without a complement output
+(``sg13g2_sdfrbpq_1``). The nine scan chains are
+stitched again from the placement, so you must generate the scan patterns
+again from the 4.0 netlist. The spare set is designed in as in 2.0 and 3.0.
+Its spare flops keep the ``Q_N`` output.
+
+Power of 4.0
+~~~~~~~~~~~~
+
+Sign-off measures power on the locked workload run, a sustained 53 Msps
+stream from reset through segment lock, field lock and two field marks, on
+the final netlist with extracted parasitics at the typical corner (1.20 V,
+25 C) and at 106 MHz. Its activity comes from a simulation without cell
+delays, so glitch power is left out of the 1.3 and 4.0 figures alike.
+
+.. list-table:: Power on the workload, build's run
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (mW)
+     - Release 4.0 (mW)
+   * - registers
+     - 5.364
+     - 3.797
+   * - logic
+     - 2.502
+     - 2.558
+   * - clock tree buffers and clock gates
+     - 2.293
+     - 2.021
+   * - SRAMs
+     - 1.008
+     - 1.008
+   * - hold buffers and spare cells
+     - 0.062
+     - 0.078
+   * - total
+     - 11.229
+     - 9.462
+
+The power depends on the workload. With the comb off, as in the workload,
+the NTSC comb's history still shifts on every symbol (:doc:`specification`,
+section NTSC comb), and a stream with more register writes or reads opens
+the new read and step gates more often. The grid, the straps and the feed
+points are those of 1.3 (``signoff/power_sources.toml``), and the static drop
+is 0.26 mV (0.022%) at those feed points, against 0.029% for 1.3.
+
 Outline and pins
 ----------------
 

@@ -11,6 +11,13 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 4.0
+     - this commit
+     - the release 1.3 function at 106 MHz in at most 10.1 mW on the
+       workload, on the 1.3 outline, pins and supply straps, as a drop-in for
+       1.3
+     - SIGNOFF PASS for ``signoff/piave_sync_low_power.toml`` in the build's
+       run; one item of its spare plan open in ``tb/pending``
    * - 3.0
      - 0b55cdd
      - the release 1.3 function closed at 120 MHz on the 1.3 outline, pins
@@ -50,6 +57,62 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 4.0
+-----------
+
+Release 4.0 of Piave-SYNC is a low-power build for
+a chip whose power budget for this block is 10.1 mW on the workload: the
+release 1.3 function at 106 MHz, the same at every port and register on
+every cycle (:doc:`../runs/low_power`). The die, core, SRAM places, power
+grid and every pin are those of 1.3, and its LEF abstract equals the 1.3
+abstract, so it drops into the place of 1.3. The clocks, port budgets,
+latencies, caps and bands are those of 1.0, and :doc:`interface` holds
+unchanged (:doc:`integration`, section Taking release 4.0).
+
+Three changes make the saving. Five RTL patches on the 1.3 copy
+(``eco/low_power``) move 92 registers that were clocked on every cycle
+behind clock gates that open only when their value can change, and give
+the sample
+counter's upper 24 bits a gate on the carry out of its low byte. Every new
+gate takes ``scan_en`` as its test enable, and no register holds another
+value than in 1.3 on any cycle. Synthesis maps
+every register to ``sg13g2_dfrbpq_1``, and the layout swaps it for
+``sg13g2_sdfrbpq_1``, whose missing complement output no longer switches
+with the data. The clock tree is built of ``sg13g2_buf_2`` to ``_8``, with
+``sg13g2_buf_4`` at every cluster of register pins. Downsizing after routing
+is scripted but left off, because it spent 0.27 ns of slack for no
+measurable saving. The spare set of 24 clusters is designed in before the
+tree as in 2.0 and 3.0. ``signoff/piave_sync_low_power.toml`` signs it off
+with the locked limits of ``signoff/piave_sync_low_power.limits.toml``,
+which add the power goal, and a goal of its own for 0.30 ns of setup slack.
+
+In the build's run, ``make low_power_signoff`` on commit 5f359fa ended
+SIGNOFF PASS with 29 checks and every own script passing: 9.462 mW on the
+workload, setup slack 1.096 ns at the slow corner and hold slack 0.085 ns at
+the fast corner, and 0.022% of static drop (:doc:`../runs/low_power`).
+
+Open items of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 4 of the 297 spare tie nets carry a Metal3 jog of about 1 um at a pin of a
+  spare cell, as in 2.0 and 3.0 (``tb/pending``).
+- No tool on this machine proved the changed RTL equal to the 1.3 RTL at the
+  ports. The equivalence checker returned no answer against the 1.3 RTL,
+  with and without the timing step's patch, because the new gates let paired
+  registers differ from an unreachable start state that no port shows. The
+  synthesized netlist is proved equal to the changed RTL, and the locked
+  bench, the timing step's assertion and the carry run carry the function
+  against 1.3.
+- The sign-off mutant check left the survivors of 1.3 (5 and 91). None of
+  its 50 mutants fell in a new gate's enable. By hand, 27 mutants of the new
+  enables were run against the locked bench; those that only open a gate
+  more often behave as 1.3 at every port, and the two of the carry gate that
+  the bench let through are caught by the carry run
+  (``eco/low_power_bench``).
+- Global routing leaves 2 tracks of overflow on two edges, which detailed
+  routing clears.
+- The open items of 1.3 hold for 4.0, but for those of the 1.2 spare set.
 
 Release 3.0
 -----------

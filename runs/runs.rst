@@ -240,6 +240,53 @@ the four SRAMs, in um2.
      - 1 track
      - 0
      - 1,061,779
+   * - :doc:`low_power`, first layout of the 1.3 netlist
+     - 1.3 netlist (25,790 cells, 3,435 registers)
+     - 1.3 outline and pins, spares designed in; spare stage, stopped at
+       23 clusters
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - :doc:`low_power`, first settings
+     - 1.3 netlist
+     - 24 spare clusters, the 1.0 tree cells, to GDS, power run
+     - 1.066
+     - 0.000
+     - 0.050
+     - 1 track
+     - 0
+     - 1,060,553
+   * - :doc:`low_power`, tree without ``sg13g2_buf_16``
+     - 1.3 netlist
+     - ``sg13g2_buf_4`` at the leaves, to GDS, power run
+     - 0.692
+     - 0.000
+     - 0.042
+     - 1 track
+     - 0
+     - 1,057,546
+   * - :doc:`low_power`, first full layout
+     - changed netlist, registers without ``Q_N`` (26,948 cells, 3,436
+       registers)
+     - the build's tree, downsizing on, to GDS, whole sign-off
+     - 0.777
+     - 0.000
+     - 0.085
+     - 2 tracks
+     - 0
+     - 1,043,258
+   * - :doc:`low_power`, build's run
+     - changed netlist
+     - downsizing off, to GDS, whole sign-off
+     - 1.096
+     - 0.000
+     - 0.085
+     - 2 tracks
+     - 0
+     - 1,042,913
 
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
@@ -254,7 +301,9 @@ arrival band. :doc:`release` records the release runs and their release
 bars, :doc:`eco_field_timeout` the functional ECO of release 1.1, and
 :doc:`spare_cells` the spare cells of release 1.2, :doc:`timeout_status`
 the metal-only change of release 1.3, and :doc:`compact` the compact
-derivative of release 2.0, and :doc:`fast` the fast grade of release 3.0.
+derivative of release 2.0, :doc:`fast` the fast grade of release 3.0, and
+:doc:`low_power` the low-power build of release 4.0. Its first two rows and
+the tree row give the flow's own slack, and its last two sign-off's.
 The overflow column of the derivative and the grade gives what global
 routing left, which detailed routing cleared. The WNS of the grade's rows is sign-off's
 setup slack, from the whole sign-off runs of the third layout and the
