@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
 # Saving of each register change between two power runs
-#
-# Each register's cost is its own power and an even share of every clock
-# buffer between it and its gate or the root. Each new gate's cost is its own
-# power and its share of the buffers above it, counting the gate as one sink.
-# Usage: power_compare.py BASE_NETLIST BASE_TSV NEW_NETLIST NEW_TSV CHANGES
-# CHANGES has one line per change: label, then a register pattern and the new
-# gates, separated by tabs; gate names may be empty.
+
 import collections
 import re
 import sys
@@ -17,13 +11,18 @@ import power_table  # noqa: E402
 SINK_PINS = {"CLK", "A_CLK"}
 
 
+def fail(message):
+    print(f"power_compare: FAIL {message}")
+    sys.exit(1)
+
+
 def sink_costs(netlist, tsv):
     print(f"power_compare: reading {netlist}")
     cells, drivers, loads = power_table.read_netlist(netlist)
     power = power_table.read_power(tsv)
     missing = [name for name in cells if name not in power]
     if missing:
-        power_table.fail(f"{len(missing)} instances of {netlist} have no power row, first {missing[0]}")
+        fail(f"{len(missing)} instances of {netlist} have no power row, first {missing[0]}")
 
     # count the sinks under each clock buffer
     def is_buffer(name):
@@ -44,7 +43,9 @@ def sink_costs(netlist, tsv):
         sinks_under[name] = max(total, 1)
         return sinks_under[name]
 
-    # walk each sink up to its gate or the root
+    # Walk each sink up to its gate or the root
+    # A sink's cost is its own power and an even share of every clock buffer
+    # above it, so a gate counts as one sink of the buffers that feed it.
     cost = {}
     for name, (cell, pins) in cells.items():
         pin = "A_CLK" if cell.startswith("RM_") else "CLK"
@@ -66,7 +67,7 @@ def sink_costs(netlist, tsv):
 
 def main():
     if len(sys.argv) != 6:
-        power_table.fail("usage: power_compare.py BASE_NETLIST BASE_TSV NEW_NETLIST NEW_TSV CHANGES")
+        fail("usage: power_compare.py BASE_NETLIST BASE_TSV NEW_NETLIST NEW_TSV CHANGES")
     base_cost, base_power = sink_costs(sys.argv[1], sys.argv[2])
     new_cost, new_power = sink_costs(sys.argv[3], sys.argv[4])
     print("change\tregisters\tbefore_uW\tafter_uW\tgates_uW\tsaving_uW")
@@ -75,19 +76,19 @@ def main():
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) < 2:
-            power_table.fail(f"unparsed change line: {line.strip()}")
+            fail(f"unparsed change line: {line.strip()}")
         label, pattern, gates = fields[0], re.compile(fields[1]), [g for g in fields[2:] if g]
         registers = [name for name in new_cost if pattern.search(name) and not name.startswith("spare_")
                      and name not in gates]
         gates = [re.sub(r"\$.*$", "", gate) for gate in gates]
         if not registers:
-            power_table.fail(f"{label}: no register matches {fields[1]}")
+            fail(f"{label}: no register matches {fields[1]}")
         absent = [name for name in registers if name not in base_cost]
         before = sum(base_cost.get(name, 0.0) for name in registers)
         after = sum(new_cost[name] for name in registers)
         for gate in gates:
             if gate not in new_cost:
-                power_table.fail(f"{label}: gate {gate} not found in the new netlist")
+                fail(f"{label}: gate {gate} not found in the new netlist")
         gate_cost = sum(new_cost[gate] for gate in gates)
         saving = before - after - gate_cost
         note = f" ({len(absent)} registers new)" if absent else ""

@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
 # Power by unit, clock gate and tree
-#
-# Reads a final netlist, the per-instance power report of a sign-off power run
-# and that run's activity file, and writes the tables of runs/low_power.rst.
-# Usage: power_table.py NETLIST INSTANCES_TSV ACTIVITY_TCL OUT_PREFIX
+
 import collections
 import csv
 import re
