@@ -889,7 +889,8 @@ pins and straps (:doc:`floorplan`, section Fast grade). Its plan was
 reviewed against the requirements, the block's plan and the grade's plan
 alone, which gave six findings (F1 to F6), each fixed in the plan before
 any layout. The grade's own hazards were listed from its layouts and release runs
-(F7 to F14). The results are those of the grade's run, the layout that
+(F7 to F14), and a reading of the release as handed over gave three more
+(F15 to F17). The results are those of the grade's run, the layout that
 ``make fast_layout`` builds in ``build/fast/layout``, and its sign-off run
 (:doc:`../runs/fast`).
 
@@ -1054,6 +1055,34 @@ any layout. The grade's own hazards were listed from its layouts and release run
        constraints that the floorplan log names
      - Closed (:doc:`../runs/release`, section Release 3.0 run). The release
        run built the DEF of the grade's run, timed at 8.333 ns.
+   * - F15
+     - A reading of release 3.0 as handed over found that
+       ``flow/settings_fast.tcl`` opened with a summary, and its clock tree
+       comment still took the SRAM clocks from the level above their read
+       registers' leaf, while the stage gives each SRAM buffers of its own
+       chosen by read slack.
+     - minor
+     - The comments follow the stage, and the file opens with its title.
+     - reading of the settings against ``flow/clock_tree.tcl``
+     - Closed. Comments only; the grade's DEF stays ``261627dd``.
+   * - F16
+     - Row F8 gave the flow's own slack (0.175 and 0.221 ns) beside
+       sign-off's 0.189 and 0.235 ns, and the no-advance row of
+       :doc:`../runs/runs` gave 0.221 ns.
+     - minor
+     - Both give sign-off's figures and name the run that made them.
+     - reading of F8, :doc:`../runs/fast` and :doc:`../runs/runs`
+     - Closed.
+   * - F17
+     - The README had grown to about 19,000 characters, where a short one
+       is asked for.
+     - minor
+     - The README keeps the design, the picture, the releases, the newest
+       targets, building and testing and the pointer to ``tools/``; the CI
+       and sign-off tables moved to :doc:`building` and the per-release
+       detail to :doc:`release_notes`.
+     - reading of the README
+     - Closed. About 7,000 characters.
 
 
 Low-power build review

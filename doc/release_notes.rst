@@ -12,12 +12,13 @@ tags, so each release is named by its commit.
      - What it is
      - Sign-off
    * - 4.0
-     - this commit
+     - 7c90c8b
      - the release 1.3 function at 106 MHz in at most 10.1 mW on the
        workload, on the 1.3 outline, pins and supply straps, as a drop-in for
        1.3
-     - SIGNOFF PASS for ``signoff/piave_sync_low_power.toml`` in the build's
-       run; one item of its spare plan open in ``tb/pending``
+     - SIGNOFF PASS for ``signoff/piave_sync_low_power.toml`` and the six
+       configurations of 1.0 to 3.0, and with ``--release``; one item of its
+       spare plan open in ``tb/pending``
    * - 3.0
      - 0b55cdd
      - the release 1.3 function closed at 120 MHz on the 1.3 outline, pins
@@ -61,8 +62,8 @@ tags, so each release is named by its commit.
 Release 4.0
 -----------
 
-Release 4.0 of Piave-SYNC is a low-power build for
-a chip whose power budget for this block is 10.1 mW on the workload: the
+Release 4.0 of Piave-SYNC is commit 7c90c8b. It is a low-power build for a
+chip whose power budget for this block is 10.1 mW on the workload: the
 release 1.3 function at 106 MHz, the same at every port and register on
 every cycle (:doc:`../runs/low_power`). The die, core, SRAM places, power
 grid and every pin are those of 1.3, and its LEF abstract equals the 1.3
@@ -73,11 +74,9 @@ unchanged (:doc:`integration`, section Taking release 4.0).
 Three changes make the saving. Five RTL patches on the 1.3 copy
 (``eco/low_power``) move 92 registers that were clocked on every cycle
 behind clock gates that open only when their value can change, and give
-the sample
-counter's upper 24 bits a gate on the carry out of its low byte. Every new
-gate takes ``scan_en`` as its test enable, and no register holds another
-value than in 1.3 on any cycle. Synthesis maps
-every register to ``sg13g2_dfrbpq_1``, and the layout swaps it for
+the sample counter's upper 24 bits a gate on the carry out of its low byte.
+Every new gate takes ``scan_en`` as its test enable, and no register holds
+another value than in 1.3 on any cycle. Synthesis maps every register to ``sg13g2_dfrbpq_1``, and the layout swaps it for
 ``sg13g2_sdfrbpq_1``, whose missing complement output no longer switches
 with the data. The clock tree is built of ``sg13g2_buf_2`` to ``_8``, with
 ``sg13g2_buf_4`` at every cluster of register pins. Downsizing after routing
@@ -87,10 +86,141 @@ tree as in 2.0 and 3.0. ``signoff/piave_sync_low_power.toml`` signs it off
 with the locked limits of ``signoff/piave_sync_low_power.limits.toml``,
 which add the power goal, and a goal of its own for 0.30 ns of setup slack.
 
-In the build's run, ``make low_power_signoff`` on commit 5f359fa ended
-SIGNOFF PASS with 29 checks and every own script passing: 9.462 mW on the
-workload, setup slack 1.096 ns at the slow corner and hold slack 0.085 ns at
-the fast corner, and 0.022% of static drop (:doc:`../runs/low_power`).
+The release run rebuilt all seven configurations on a clean clone of commit
+7c90c8b with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff``
+ended SIGNOFF PASS for each, with every own script passing and both
+abstracts equal to 1.3's, and ``signoff run --release`` on the same build
+ended SIGNOFF PASS for each. The build's final DEF equals that of its
+development run (:doc:`../runs/low_power`): 9.462 mW on the workload, setup
+slack 1.096 ns at the slow corner and hold slack 0.085 ns at the fast
+corner, and 0.022% of static drop. One item of the spare plan is open: 4 of
+the 297 tie nets carry a Metal3 jog (``tb/pending``), so 4.0 is not signed
+off in full until it is closed.
+
+The figures below were measured in the release run on a clean clone of
+commit 7c90c8b by ``make signoff SIGNOFF_OPTIONS="-j 5 --record"``, which
+builds all seven layouts and their views and runs the project's own scripts
+and the seven sign-off runs. The 1.3 figures are those of its own release
+run, which this run reproduced on the unchanged 1.3 layout.
+
+.. list-table:: Targets of the specification against the release run, release 4.0
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 4.0
+     - Release 1.3
+     - Source
+   * - power, typical corner, workload
+     - 10.1 mW
+     - 9.462 mW
+     - 11.229 mW
+     - sign-off ``power`` and goals
+   * - outline
+     - 4:3, die area 1,854,000 to 1,855,000 um\ :sup:`2`
+     - 1572.48 x 1179.36 um, 1,854,520 um\ :sup:`2`; the LEF abstract equals
+       1.3's in outline, 122 pins and 82 supply straps
+     - the same
+     - sign-off goals, ``make low_power_abstract_compare``
+   * - core clock, slow corner, 5% OCV
+     - 9.434 ns with 0.283 ns uncertainty, setup slack at least 0.30 ns
+     - setup slack 1.096 ns, hold slack 0.085 ns (fast corner)
+     - 1.295 ns, 0.075 ns
+     - sign-off ``slack`` and goals
+   * - static IR drop per rail
+     - 3%
+     - 0.022%, at the 1.3 feed points
+     - 0.029%
+     - sign-off ``ir``
+   * - core clock insertion delay
+     - 2.7 ns
+     - 1.591 ns (slow), 1.016 (typical), 0.675 (fast)
+     - 1.574, 1.014, 0.680
+     - ``scripts/clock_arrivals.tcl``
+   * - mean clock arrival
+     - 1.25 to 1.55, 0.80 to 1.00, 0.53 to 0.67 ns
+     - 1.448, 0.922, 0.608 ns
+     - 1.414, 0.908, 0.609
+     - ``scripts/clock_arrivals.tcl``
+   * - core clock skew
+     - 0.6 ns
+     - 0.281 ns (slow), 0.180, 0.124
+     - 0.320, 0.204, 0.133
+     - ``scripts/clock_arrivals.tcl``
+   * - port registers from the mean arrival
+     - 0.25 ns
+     - 0.060 ns (slow), 0.039, 0.028
+     - 0.066, 0.045, 0.029
+     - ``scripts/clock_arrivals.tcl``
+   * - carrier loop round trip, input port to interpolator output
+     - 8 and 14 cycles
+     - 4 and 6
+     - 4 and 6
+     - ``scripts/latency.tcl``
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.232 ns
+     - 0.341 ns
+     - ``scripts/stage_balance.tcl``
+   * - loads on each ``mu`` and strobe register
+     - 24
+     - 12 (no copy needed)
+     - 15
+     - ``scripts/clone_loads.tcl``
+   * - standard cells
+     - at most 52,000
+     - 26,948 synthesized, 30,957 placed, 873 of them spares and ties
+     - 25,790, 29,706, 792
+     - synthesis, sign-off size and placement
+   * - standard-cell area of the netlist
+     - 379,051 to 415,196 um\ :sup:`2`, the core at 52% to 54%
+     - 391,875 um\ :sup:`2`, 52.71% starting utilization
+     - 397,153 um\ :sup:`2`, 52.93%
+     - ``make low_power_synth_area``, floorplan stage
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 markers, LVS matched, 0 antenna, 0 router violations
+     - clean
+     - sign-off
+   * - equivalence, RTL to layout
+     - complete proof
+     - synthesized and placed netlists proved against the changed RTL, final
+       netlist against the synthesized one; the direct RTL check leaves 360
+       of 10,989 points to random cycles. The changed RTL against 1.3 is
+       not proved (open).
+     - 345 of 10,986
+     - ``make low_power_equiv_synth``, ``make low_power_equiv``, sign-off
+       ``equiv`` and ``rtl``
+   * - scan shift through every chain, no unknown control output after reset
+     - all 9, none
+     - 27 of 27 patterns, 13 of 13
+     - 27 of 27, 13 of 13
+     - ``scripts/scan_shift.sh``, ``scripts/four_state.sh``
+   * - reset-domain crossings outside the listed ones
+     - none
+     - none (5 of 5), with the read gate's enable listed
+     - none
+     - ``scripts/reset_crossings.tcl``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - sign-off ``mutants``
+   * - lines and branches covered
+     - 90%
+     - 99.1%, 98.5%
+     - 99.1%, 99.0%
+     - sign-off ``coverage``
+   * - spare tie nets on Metal1 and Metal2
+     - every tie net
+     - 293 of 297 (open, ``tb/pending``)
+     - not planned
+     - ``scripts/spare_inventory.tcl``
+   * - hand-off views
+     - all modes and corners
+     - view checks pass, views within 3 ps of the flat layout at every port
+     - within 3 ps
+     - ``make low_power_views``
 
 Open items of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

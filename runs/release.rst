@@ -1,6 +1,44 @@
 Release runs
 ============
 
+Release 4.0 run
+---------------
+
+Release 4.0 was rebuilt on a clean clone of commit 7c90c8b beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 5 --record"``, which builds the 1.0 layout, the ECO of
+1.1, the spare cells of 1.2 and the metal-only change of 1.3 one after the
+other, and the compact derivative of 2.0, the fast grade of 3.0 and the
+low-power build of 4.0 beside them, each to GDS with its views, runs the
+project's own scripts on each, signs each off with its configuration, and at
+the end compares the abstracts of 3.0 and 4.0 with the 1.3 abstract. It
+ended with all seven verdicts SIGNOFF PASS, every own script passing and
+both abstracts equal, in 129 minutes (04:43 to 06:53 by the machine's
+clock). The final DEFs of 1.0 to 3.0 have the MD5 sums of their releases
+(``d09770fa``, ``12bed9a4``, ``e952a330``, ``85c3c6bd``, ``25289b29`` and
+``261627dd``), and the recorded figures in ``runs/signoff.csv`` were written
+again unchanged.
+
+The low-power build's part, from its synthesis to its verdict, ended after
+38 minutes. Its final DEF has the MD5 ``5e75cf67``, that of the
+build's run of :doc:`low_power`, and every figure of that record holds for
+this run: 9.462 mW on the workload, setup slack 1.096 ns and hold slack
+0.085 ns. Its own scripts passed: the area check, the floorplan check (46 of
+46) and the build's four cases, the clock arrival script (13 of 13), latency,
+stage balance and clone loads, the reset crossings (5 of 5), the proof of the
+synthesized netlist, the long bench runs, the gate's case, the carry run and
+its case, the view checks and the Liberty views against flat timing, the
+scan shift (27 of 27), the four-state run (13 of 13), the spare inventory
+with its cases, and the power tables of its power run. The spare inventory
+passed with the build's one open item, the tie nets of ``tb/pending``:
+
+.. code-block:: text
+
+   OPEN every tie net only on Metal1 and Metal2 (4 off: spare_c03_low_1 on Metal3, spare_c05_low_0 on Metal3, spare_c10_low_1 on Metal3, spare_c20_low_4 on Metal3)
+   136 passed, 0 failed, 1 open
+
+{{abstract and release paragraph}}
+
 Release 3.0 run
 ---------------
 

@@ -10,12 +10,12 @@ low-power build.
 
 ![Routed layout of release 4.0, the low-power build](runs/layout.png)
 
-This is release 4.0, the low-power build for a chip whose
-budget for this block is 10.1 mW on the workload. It is the release 1.3
+This is release 4.0, commit 7c90c8b, the low-power build for a chip
+whose budget for this block is 10.1 mW on the workload. It is the release 1.3
 function at 106 MHz, the same at every port and register on every cycle, on
 the 1.3 outline, pins and supply straps, so it drops into the place of 1.3.
 It draws 9.462 mW on the workload against 11.229 mW for 1.3, because
-registers with a hold condition sit behind clock gates of their own, every
+registers that rarely change sit behind clock gates of their own, every
 register is a scan flop without a complement output, and the clock tree uses
 smaller buffers (see the [integration notes](doc/integration.rst), section
 Taking release 4.0, and the [run record](runs/low_power.rst)). The
@@ -35,13 +35,14 @@ release's sources, build folder and sign-off configuration.
 | 1.3 | 15e27a2 | bit 6 of `STATUS`, `lock_timed_out`, made from the 1.2 spares in metal alone | `make meco` | `SIGNOFF PASS` |
 | 2.0 | bb39693 | compact derivative, the 1.3 function on a smaller outline | `make compact` | `SIGNOFF PASS`, one spare-plan item open |
 | 3.0 | 0b55cdd | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | `make fast` | `SIGNOFF PASS`, one spare-plan item open |
-| 4.0 | this commit | low-power build, the 1.3 function at 106 MHz in at most 10.1 mW as a drop-in for 1.3 | `make low_power` | `SIGNOFF PASS` in the build's run, one spare-plan item open |
+| 4.0 | 7c90c8b | low-power build, the 1.3 function at 106 MHz in at most 10.1 mW as a drop-in for 1.3 | `make low_power` | `SIGNOFF PASS`, one spare-plan item open |
 
 ## Targets
 
-The 4.0 figures come from the build's run, `make low_power_signoff` on
-commit 5f359fa ([run record](runs/low_power.rst)). The 1.3 figures are those
-of its own release run. The release notes give the full table with the source of
+The figures come from the release run of `make signoff` on a clean clone of
+commit 7c90c8b, which built the DEF of the build's run
+([run record](runs/low_power.rst)). The 1.3 figures are those of its own
+release run, which this run reproduced. The release notes give the full table with the source of
 each figure, and the targets of the other releases.
 
 | Target | Limit | Release 4.0 | Release 1.3 |
@@ -67,10 +68,10 @@ each figure, and the targets of the other releases.
 
 ## Sign-off state
 
-In the build's run, sign-off of the low-power build ended `SIGNOFF PASS`
-with 9.462 mW on the workload and every own script passing. The release run
-of 3.0 signed off releases 1.0 to 3.0 on their layouts, which 4.0 leaves as
-they are. One item of the spare
+On a clean clone of commit 7c90c8b, `make signoff` ended `SIGNOFF PASS` for
+the low-power build and for releases 1.0 to 3.0 on their unchanged layouts,
+with the project's own scripts passing, and `signoff run --release` on the
+same build ended `SIGNOFF PASS` for all seven. One item of the spare
 plan is open in each of 2.0, 3.0 and 4.0, so those releases are not signed
 off in full until it is closed. These items stay open:
 
