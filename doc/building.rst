@@ -93,7 +93,9 @@ layout and its checks, and one each for 2.0, 3.0 and 4.0. Within a lane the step
 once each, in order, and a step whose input step failed is counted as failed
 without running, so one fault does not start a layout twice. Each lane's
 output is kept in ``build/ci`` and shown at the end, and the command ends
-with a ``N passed, N failed`` line over all lanes. On a clean clone of 5f359fa, with four lanes, the 32 steps passed in
+with a ``N passed, N failed`` line over all lanes. On a clean clone of 8372636, which records the release 4.0 run, the
+32 steps passed in 666 s, beside one sign-off run of 1.3. With four lanes,
+on a clean clone of 5f359fa beside the build's sign-off run, they took
 893 s.
 
 .. list-table:: Steps of ``make ci``

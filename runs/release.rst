@@ -37,7 +37,62 @@ passed with the build's one open item, the tie nets of ``tb/pending``:
    OPEN every tie net only on Metal1 and Metal2 (4 off: spare_c03_low_1 on Metal3, spare_c05_low_0 on Metal3, spare_c10_low_1 on Metal3, spare_c20_low_4 on Metal3)
    136 passed, 0 failed, 1 open
 
-{{abstract and release paragraph}}
+The comparisons of the abstracts at the end read the 1.3 abstract that the
+1.x chain had just built. For the low-power build:
+
+.. code-block:: text
+
+   PASS outline: CLASS BLOCK, FOREIGN piave_sync 0 0 N, ORIGIN 0 0, SIZE 1572.48 BY 1179.36
+   PASS pin set: the same 122 pin names
+   PASS per-pin shapes: 120 signal pins with 120 shapes have the same DIRECTION, USE, layers and shapes
+   PASS supply straps: VDD, VSS have the same 82 straps
+
+On the same build, ``signoff run signoff/NAME.toml --release -j 4 --out
+build/signoff_release_NAME`` judged the release bars of each configuration
+as its verdict came in, at most three side by side, from 05:15 to 07:16. All
+seven ended SIGNOFF PASS with nothing open: 30 checks passed for 1.0, 2.0,
+3.0 and 4.0, 31 for 1.1, 1.2 and 1.3, the record check among them.
+
+.. list-table:: Verdicts of the release 4.0 run
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Final DEF (MD5)
+   * - ``piave_sync`` (1.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``d09770fa``, as released
+   * - ``piave_sync_field_timeout`` (1.1)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``12bed9a4``, as released
+   * - ``piave_sync_spare_cells`` (1.2)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``e952a330``, as released
+   * - ``piave_sync_timeout_status`` (1.3)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``85c3c6bd``, as released
+   * - ``piave_sync_compact`` (2.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``25289b29``, as released
+   * - ``piave_sync_fast`` (3.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``261627dd``, as released
+   * - ``piave_sync_low_power`` (4.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``5e75cf67``, that of the build's run
+
+CI (``.ci/run``, 32 steps in five lanes) passed on a clean clone of commit
+7c90c8b in 3,916 s, run at low priority beside the release run, and on a
+clean clone of 8372636, which records this run, in 666 s beside the last
+``--release`` run.
 
 Release 3.0 run
 ---------------
