@@ -71,10 +71,10 @@ low_power_early: low_power_synth
 	@$(LOW_POWER_MAKE) early CONFIG=$(LOW_POWER_CONFIG) EARLY_OUT=build/signoff_low_power_early
 
 low_power_equiv: low_power_synth
-	@$(LOW_POWER_MAKE) equiv EQ_DIR=$(LOW_POWER_DIR)/eqcheck/check
+	@$(LOW_POWER_MAKE) equiv EQ_DIR=$(LOW_POWER_DIR)/equiv/check
 
 low_power_equiv_synth: low_power_synth
-	@$(LOW_POWER_MAKE) equiv_synth EQ_SYNTH_DIR=$(LOW_POWER_DIR)/eqcheck/synth
+	@$(LOW_POWER_MAKE) equiv_synth EQ_SYNTH_DIR=$(LOW_POWER_DIR)/equiv/synth
 
 # The build's read gate adds one crossing to the allowed list of 1.3
 low_power_reset_crossings: low_power_synth
