@@ -8,10 +8,12 @@ NETSIM_SEED ?= 1
 NETSIM_BUILD_THREADS ?= 2
 
 # Kit cell and SRAM models
+# The SRAM macro is the 1024x32 unless SRAM_MACRO names another
 NETSIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACRO ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
 NETSIM_MODELS := $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+                 $(NETSIM_KIT)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
                  $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Run testbench $(2) with top $(1) on the netlist

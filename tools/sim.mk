@@ -8,8 +8,8 @@ BENCH_THREADS ?= 2
 
 # Sources and runs as the design file lists them
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_CELLS  := tb/cells/sg13g2_slgcp_1.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+BENCH_CELLS   = tb/cells/sg13g2_slgcp_1.v \
+                $(SRAM_VERILOG)/$(SRAM_MACRO).v \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_RTL  = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))')
 BENCH_TB   = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["bench"]["files"]))')

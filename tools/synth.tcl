@@ -8,12 +8,18 @@ set_thread_count $threads
 puts "synthesis: FIELD_PHASES=$field_phases, $threads threads, [llength $rtl_files] files, into $out_dir"
 
 # Read the slow corner and the technology
+# The SRAM macro is the 1024x32 unless SRAM_MACRO names another
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] && $::env(SRAM_MACRO) ne "" ? $::env(SRAM_MACRO) : "RM_IHPSG13_1P_1024x32_c2_bm_bist"}]
+if {[llength $sram_macro] != 1} {
+  error "SRAM_MACRO must name one macro, not '$sram_macro'"
+}
+puts "synthesis: SRAM macro $sram_macro"
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_macro}_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram_macro.lef
 
 # Restrict the cells
 # Registers map to one cell alone, sg13g2_dfrbp_1 unless SYNTH_REGISTER names

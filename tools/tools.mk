@@ -9,6 +9,12 @@ export SYNTH_SDC
 # The one register cell that synthesis maps to, which a build for power names
 SYNTH_REGISTER ?= sg13g2_dfrbp_1
 export SYNTH_REGISTER
+# The SRAM macro that the design uses, from its design file; synthesis, the
+# bench, netlist simulation and the equivalence check read its views. It is
+# set, not defaulted, so that a make call for another design file never takes
+# the caller's exported name.
+SRAM_MACRO := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+export SRAM_MACRO
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 
 # Run synthesis into $(1) with FIELD_PHASES $(2), then count the cells

@@ -15,7 +15,7 @@ wall=$6
 shift 6
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 stdcell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$kit/sg13g2_sram/lib/${SRAM_MACRO:-RM_IHPSG13_1P_1024x32_c2_bm_bist}_slow_1p08V_125C.lib
 
 # Check the inputs
 for input in "$netlist" "$stages/hints.lec"; do
