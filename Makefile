@@ -568,4 +568,5 @@ fast_signoff: meco_source
 	exit $$status
 
 include flow/low_power.mk
+include flow/two_sram.mk
 endif
