@@ -106,8 +106,9 @@ proc check_macros {} {
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set core [$block getCoreArea]
   set macros [macro_instances]
-  if {[llength $macros] != 4} {
-    stop_flow "expected 4 macros, found [llength $macros]"
+  set expected [expr {[llength $::srams] / 3}]
+  if {[llength $macros] != $expected} {
+    stop_flow "expected $expected macros, found [llength $macros]"
   }
   set boxes {}
   foreach inst $macros {

@@ -47,6 +47,17 @@ set sram_width [$block dbuToMicrons [$master getWidth]]
 set sram_height [$block dbuToMicrons [$master getHeight]]
 set column_x(east) [expr {$core_x2 - $sram_width}]
 set column_x(west) [expr {$column_x(east) - $column_gap - $sram_width}]
+
+# Move each column in to the site grid, where the settings ask it
+# A macro whose origin lies between sites leaves its pins out of phase with
+# the routing tracks.
+if {$macro_site_grid} {
+  set site_width [$block dbuToMicrons [[[lindex [[ord::get_db] getLibs] 0] findSite $site] getWidth]]
+  foreach column {east west} {
+    set sites [expr {floor(($column_x($column) - $core_x1) / $site_width + 1e-6)}]
+    set column_x($column) [expr {$core_x1 + $sites * $site_width}]
+  }
+}
 set row_y(north) [expr {$core_y2 - $sram_height}]
 set row_y(south) $core_y1
 

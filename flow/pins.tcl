@@ -25,6 +25,77 @@ if {$pin_list ne ""} {
   save_stage 3_pins
   exit 0
 }
+
+# Keep each edge's order and spacing from a released list, where the settings
+# name one, and centre each edge's group at the same fraction of the edge
+if {$pin_order ne ""} {
+  set listed [read_pin_list $pin_order]
+  set listed_width 0.0
+  set listed_height 0.0
+  foreach {name layer x1 y1 x2 y2} $listed {
+    set listed_width [expr {max($listed_width, $x2)}]
+    set listed_height [expr {max($listed_height, $y2)}]
+  }
+  set die [$block getDieArea]
+  set die_width [$block dbuToMicrons [$die xMax]]
+  set die_height [$block dbuToMicrons [$die yMax]]
+  foreach {name layer x1 y1 x2 y2} $listed {
+    if {$x1 == 0} {
+      set edge west
+    } elseif {$x2 == $listed_width} {
+      set edge east
+    } elseif {$y1 == 0} {
+      set edge south
+    } elseif {$y2 == $listed_height} {
+      set edge north
+    } else {
+      stop_flow "pin $name in $pin_order lies on no edge"
+    }
+    lappend edge_pins($edge) $name $layer $x1 $y1 $x2 $y2
+    set along [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+    set low($edge) [expr {[info exists low($edge)] ? min($low($edge), $along) : $along}]
+    set high($edge) [expr {[info exists high($edge)] ? max($high($edge), $along) : $along}]
+  }
+  set placed 0
+  foreach edge [lsort [array names edge_pins]] {
+    set middle [expr {($low($edge) + $high($edge)) / 2.0}]
+    if {$edge in {west east}} {
+      set pitch 0.42
+      set wanted [expr {$middle * $die_height / $listed_height}]
+    } else {
+      set pitch 0.48
+      set wanted [expr {$middle * $die_width / $listed_width}]
+    }
+    set shift [expr {round(($wanted - $middle) / $pitch) * $pitch}]
+    puts [format "pins: %d on the %s edge, centred at %.2f um (%.2f um in the list)" \
+      [expr {[llength $edge_pins($edge)] / 6}] $edge [expr {$middle + $shift}] $middle]
+    foreach {name layer x1 y1 x2 y2} $edge_pins($edge) {
+      set x [expr {($x1 + $x2) / 2.0}]
+      set y [expr {($y1 + $y2) / 2.0}]
+      switch $edge {
+        west { set y [expr {$y + $shift}] }
+        east { set x [expr {$die_width - ($listed_width - $x)}]; set y [expr {$y + $shift}] }
+        south { set x [expr {$x + $shift}] }
+        north { set x [expr {$x + $shift}]; set y [expr {$die_height - ($listed_height - $y)}] }
+      }
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr placed
+    }
+  }
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    stop_flow "pins not in $pin_order: $unplaced"
+  }
+  puts "pins: $placed placed in the order of $pin_order"
+  save_stage 3_pins
+  exit 0
+}
+
 set core [$block getCoreArea]
 set core_x1 [$block dbuToMicrons [$core xMin]]
 set core_y1 [$block dbuToMicrons [$core yMin]]

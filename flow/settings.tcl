@@ -70,6 +70,10 @@ set placement_density 0.60
 # that release's list (scripts/pin_list.py writes it from the final DEF) and
 # never moves one; empty places the pins by the rules below, as in 1.0.
 set pin_list {}
+# A derivative on an outline of its own can keep a released layout's pin
+# order instead: each edge's pins keep their order and spacing from that list,
+# and the group is centred at the same fraction of the edge as there
+set pin_order {}
 # Units whose registers the west pins are centred on after global placement;
 # empty keeps the west pins in the middle of the edge, as in 1.0
 set west_pin_units {}

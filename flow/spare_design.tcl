@@ -557,11 +557,16 @@ foreach point $registers {
   set register_worst [expr {max($register_worst, [manhattan $point [lindex $all_centres [nearest_index $point $all_centres]]])}]
 }
 set logic_worst 0.0
+set logic_worst_point {0 0}
 foreach point $logic {
-  set logic_worst [expr {max($logic_worst, [manhattan $point [lindex $all_centres [nearest_index $point $all_centres]]])}]
+  set distance [manhattan $point [lindex $all_centres [nearest_index $point $all_centres]]]
+  if {$distance > $logic_worst} {
+    set logic_worst $distance
+    set logic_worst_point $point
+  }
 }
-puts [format "distance: register to spare flops at most %.1f um, logic cell to a cluster at most %.1f um, bound %.1f um" \
-  $register_worst $logic_worst $spare_distance_bound]
+puts [format "distance: register to spare flops at most %.1f um, logic cell to a cluster at most %.1f um (at %.1f %.1f um), bound %.1f um" \
+  $register_worst $logic_worst {*}[lrange $logic_worst_point 0 1] $spare_distance_bound]
 if {$register_worst > $spare_distance_bound || $logic_worst > $spare_distance_bound} {
   stop_flow "the clusters leave cells beyond the bound of $spare_distance_bound um"
 }

@@ -117,9 +117,9 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # The same LEF views as flow/settings.tcl gives the layout
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
+  $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MACRO).gds
 BACK_END = flow/back_end.tcl $(LAYOUT_COMMON)
 export ROUTER_CTS_OPTIONS
 

@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-judge [expr {[llength $macros] == 4}] "[llength $macros] SRAMs"
+judge [expr {[llength $macros] == [llength $srams] / 3}] "[llength $macros] SRAMs ([expr {[llength $srams] / 3}] planned)"
 set grid [[ord::get_db_tech] getManufacturingGrid]
 
 # North SRAMs keep the LEF orientation when their pins are on its lower edge
@@ -354,6 +354,64 @@ if {$pin_list ne ""} {
   }
   judge [expr {$listed > 0 && ![llength $moved]}] \
     "$listed pins on the layer and shape of $pin_list[expr {[llength $moved] ? ", moved: [join [lrange $moved 0 9] {, }]" : ""}]"
+}
+
+# Pins in the order of a released list on each edge, where the settings name
+# one, with the edges of 1.0
+if {$pin_order ne ""} {
+  set listed [read_pin_list $pin_order]
+  set listed_width 0.0
+  set listed_height 0.0
+  foreach {name layer x1 y1 x2 y2} $listed {
+    set listed_width [expr {max($listed_width, $x2)}]
+    set listed_height [expr {max($listed_height, $y2)}]
+  }
+  set sides {}
+  foreach {name layer x1 y1 x2 y2} $listed {
+    set side [expr {$x1 == 0 ? "west" : $x2 == $listed_width ? "east" : $y1 == 0 ? "south" : "north"}]
+    lappend listed_order($side) [list $name [expr {$side in {west east} ? $y1 + $y2 : $x1 + $x2}]]
+    lappend sides $side
+  }
+  foreach side [lsort -unique $sides] {
+    set names {}
+    foreach pair [lsort -real -index 1 $listed_order($side)] {
+      lappend names [lindex $pair 0]
+    }
+    set placed {}
+    set off_edge {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        lappend off_edge $name
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set on_edge [switch $side {
+        west { expr {[$box xMin] == [$die xMin]} }
+        east { expr {[$box xMax] == [$die xMax]} }
+        south { expr {[$box yMin] == [$die yMin]} }
+        north { expr {[$box yMax] == [$die yMax]} }
+      }]
+      if {!$on_edge} {
+        lappend off_edge $name
+      }
+      lappend placed [list $name [expr {$side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]]
+    }
+    set order {}
+    foreach pair [lsort -integer -index 1 $placed] {
+      lappend order [lindex $pair 0]
+    }
+    set first_change ""
+    foreach want $names have $order {
+      if {$want ne $have} {
+        set first_change "$have where the list has $want"
+        break
+      }
+    }
+    judge [expr {![llength $off_edge] && $first_change eq ""}] [format "%d pins on the %s edge in the order of %s%s%s" \
+      [llength $names] $side $pin_order [expr {[llength $off_edge] ? ", off the edge: [join $off_edge {, }]" : ""}] \
+      [expr {$first_change ne "" ? ", out of order: $first_change" : ""}]]
+  }
 }
 
 # Clock pin below the centroid of the core clock sinks

@@ -10,7 +10,7 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 80
 set_thread_count 4
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+read_lef $kit_dir/sg13g2_sram/lef/[expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "RM_IHPSG13_1P_1024x32_c2_bm_bist"}].lef
 if {![file exists $def]} {
   puts "ERROR: $def not found"
   exit 1
