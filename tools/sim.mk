@@ -17,7 +17,11 @@ BENCH_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)
 BENCH_FILES  = $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 
 POPPY_DIR := $(BENCH_DIR)/poppy
-POPPY_SIM  = poppy sim --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS)
+# BENCH_START=zero starts every register and SRAM word at zero instead of
+# unknown, for a case that must see a fault past the power-up contents
+BENCH_START ?= unknown
+POPPY_START = $(if $(filter zero,$(BENCH_START)),--x-initial 0)
+POPPY_SIM  = poppy sim --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS) $(POPPY_START)
 
 # Run every entry of BENCH_RUNS, or of the third argument, with the command in
 # the first argument, log into the folder in the second, and print each result
