@@ -590,3 +590,144 @@ Size
 511-bit shift register and a 511-input pipelined count. It is set after the
 first synthesis to come nearest 33,000 cells; the counts are in
 ``runs/synthesis.rst``.
+
+Two-SRAM derivative
+-------------------
+
+Release 5.0 is the release 4.0 build with its four 1024 x 32 SRAMs replaced
+by two ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros. Its RTL is the 4.0 copy
+with the patches of ``eco/two_sram``. The register map, reset values, modes,
+ports and latencies in cycles are those of 1.3 and 4.0, and every port is
+cycle-exact and bit-exact against them. Only the contents of the macros and
+the cycles on which they are accessed change.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both instances are ``sram_1024x64`` around the macro, with ``A_DLY`` tied to
+1, the BIST port tied off and the bit mask all ones. ``A_MEN`` is high only in
+a cycle with a read or a write. The address is the position ``j`` (0 to 831)
+for both, and addresses 832 to 1023 are never used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bits
+     - Contents
+   * - ``u_seg_ram``
+     - 23:0
+     - ``A0``, the phase-0 integral of position ``j``
+   * -
+     - 31:24
+     - zero
+   * -
+     - 55:32
+     - ``A1``, the phase-1 integral of position ``j``
+   * -
+     - 63:56
+     - zero
+   * - ``u_delay_ram``
+     - 11:0, 23:12
+     - I of the phase-0 and the phase-1 sample of symbol ``j``
+   * -
+     - 24
+     - segment mark, stored once
+   * -
+     - 31:25
+     - zero
+   * -
+     - 43:32, 55:44
+     - Q of the phase-0 and the phase-1 sample of symbol ``j``
+   * -
+     - 63:56
+     - zero
+
+The segment-sync word of position ``j`` is accessed once per pass as a pair.
+Its phase-0 sample falls in cycle ``t`` and its phase-1 sample in cycle
+``t1``, at least four cycles later. The comb passes the phase-1 sample on in
+cycle ``u = t1 + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``u_seg_ram``
+     - ``u_delay_ram``
+   * - ``t``
+     - read of ``j``
+     -
+   * - ``t+1``
+     - both halves registered at the macro's pins
+     -
+   * - ``t+2``
+     - no access; peak tracking acts on ``A0``
+     -
+   * - ``t1+1`` (``u``)
+     -
+     - read of ``j``
+   * - ``t1+2``
+     - write of ``j`` with ``A0`` and ``A1``; the timing error acts on ``A1``
+     - old word registered at the macro's pins
+   * - ``t1+3``
+     -
+     - write of ``j``
+
+``A0`` and ``A1`` are formed as in `Segment sync`_, with ``r`` taken from bits
+23:0 and 55:32 of the word read in cycle ``t``. The operands of ``A0`` stand
+from cycle ``t`` to the next phase-0 sample, so ``A0`` written in cycle
+``t1+2`` equals the value that peak tracking took in cycle ``t+2``. The
+output delay keeps the schedule of 1.3 (see `Segment delay`_). Each macro
+therefore sees one read and one write per position.
+
+Three rules hold in every pass and are checked by assertions in simulation:
+
+- No phase-0 sample falls from the read of a pair to its write, the write
+  cycle included.
+- A word read while the first-pass flag is clear has been written since the
+  last core reset.
+- Both halves of a write carry the same position and first-pass flag.
+
+Events that reach the segment sync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair whose read has been issued and whose write has not is broken when
+its write is lost. The word then keeps its old contents in both halves,
+where 1.3 had already written ``A0`` once cycle ``t+2`` had passed. The table
+lists every event that changes the phase, the position or a first-pass flag
+out of turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Segment sync and output delay
+     - Effect on an open pair
+   * - core reset (``rst_n`` low, through ``reset_sync``, or the pin itself
+       while ``test_mode`` is 1)
+     - ``phase`` and ``position`` go to 0 and both first-pass flags are set
+       at once, with the enable chains and the comb's position cleared
+     - The write is lost in both macros. The first pass restarts at position
+       0, takes every prior as zero and writes all 832 words before its flag
+       clears, so no stale word is used.
+   * - scan shift (``scan_en`` = 1)
+     - every clock gate is open and the chains load every flip-flop, so
+       ``phase``, ``position`` and the flags take shifted values
+     - Pairs are lost and words can be written with arbitrary data. A core
+       reset must follow before functional operation, as in 1.3.
+   * - phase-1 sample at position 831 (``seg_wrap``)
+     - clears the segment-sync first pass, the normal end of the first pass
+     - None. Both halves of the last pair have registered the set flag by
+       then.
+   * - phase-1 comb sample at position 831
+     - clears the output delay's first pass
+     - None, as above.
+
+Nothing else reaches them. The configuration reset acts only on the register
+handshake. Writes to ``CONTROL`` (loops, comb, overrun clear, timeout clear)
+and to every other register change no position or flag. The comb output
+carries the position and phase whether the comb is on or off. Loss and
+re-acquisition of segment or field lock move only the peak, confidence and
+locks. A gap or overrun in the input stream delays the phase-1 sample and
+keeps the pair open with its operands held, and the clamped timing step keeps
+samples at least four cycles apart.
