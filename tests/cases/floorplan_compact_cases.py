@@ -11,6 +11,11 @@ if case == "sram_off_grid":
     # Move the west column's north SRAM half a site west
     text, count = re.subn(r"(- u_seg_ram0\.u_macro \S+ \+ FIXED \( )(\d+)( \d+ \))",
                           lambda m: m.group(1) + str(int(m.group(2)) - 240) + m.group(3), text)
+elif case == "sram_off_grid_east":
+    # Move the two-SRAM derivative's north SRAM back out to the east core
+    # edge, two thirds of a site east of the site grid
+    text, count = re.subn(r"(- u_seg_ram\.u_macro \S+ \+ FIXED \( )(\d+)( \d+ \))",
+                          lambda m: m.group(1) + str(int(m.group(2)) + 320) + m.group(3), text)
 elif case == "region_density":
     # Move every placed cell of the channel into the west region
     def move(match):
