@@ -559,8 +559,11 @@ abstract in the same way as for 3.0, and passes on the build's run.
      - timing at the ports at 106 MHz, one session for each corner
      - take them again for the chip's timing
 
-No register was added to the map or changed, and every port behaves as in 1.3
-on every cycle. Inside, 92 registers that were clocked on every cycle now
+No register was added to the map or changed. The patches are built so that
+every port behaves as in 1.3 on every cycle, which the locked testbench, the
+timing step's assertion and the carry run show; the changed RTL is not
+proved equal to the 1.3 RTL, because the equivalence check ended without an
+answer. Inside, 92 registers that were clocked on every cycle now
 sit behind clock gates that open only when their value can change, the
 sample counter's upper 24 bits load on the carry out of its low byte, and
 every register is a scan flop without a complement output

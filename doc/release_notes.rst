@@ -64,8 +64,11 @@ Release 4.0
 
 Release 4.0 of Piave-SYNC is commit 7c90c8b. It is a low-power build for a
 chip whose power budget for this block is 10.1 mW on the workload: the
-release 1.3 function at 106 MHz, the same at every port and register on
-every cycle (:doc:`../runs/low_power`). The die, core, SRAM places, power
+release 1.3 function at 106 MHz (:doc:`../runs/low_power`). Its patches
+are built to leave every port and register as in 1.3 on every cycle, which
+the locked testbench, the timing step's assertion and the carry run show,
+but the changed RTL is not proved equal to the 1.3 RTL, because the
+equivalence check ended without an answer. The die, core, SRAM places, power
 grid and every pin are those of 1.3, and its LEF abstract equals the 1.3
 abstract, so it drops into the place of 1.3. The clocks, port budgets,
 latencies, caps and bands are those of 1.0, and :doc:`interface` holds
