@@ -261,7 +261,7 @@ CI_LANE_FAST := fast-signoff-ci: fast_bench_rate: fast_synth: fast_synth_area:fa
 CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_bench_carry: low_power_synth: low_power_synth_area:low_power_synth \
   low_power_ci_layout:low_power_synth low_power_early:low_power_ci_layout low_power_equiv:low_power_ci_layout
 CI_LANE_TWO_SRAM := two_sram-signoff-ci: two_sram_bench_pair: two_sram_delay_proof: two_sram_synth: two_sram_ci_layout:two_sram_synth \
-  two_sram_early:two_sram_ci_layout two_sram_equiv:two_sram_ci_layout
+  two_sram_check_cases:two_sram_ci_layout two_sram_early:two_sram_ci_layout two_sram_equiv:two_sram_ci_layout
 CI_LANES := releases release_layout compact fast low_power two_sram
 CI_DIR := build/ci
 

@@ -52,7 +52,7 @@ set pin_order flow/pins_release_1_3.tsv
 set open_items_name two_sram_spare_inventory
 
 # Spare cells
-# The channel is 815 um long against 662 um in 4.0, and the six clusters that
-# its share of 24 gives it left a cell at its east end 369 um from the
+# The channel holds 27% of the cells against 36% in 4.0, so 24 clusters give
+# it six instead of nine, and six left a cell at its east end 369 um from the
 # nearest one. A floor of 26 gives the channel seven.
 set spare_cluster_floor 26

@@ -172,7 +172,6 @@ two_sram_signoff: two_sram_source
 	$(MAKE) --no-print-directory two_sram_bench_long || status=1; \
 	$(MAKE) --no-print-directory two_sram_bench_carry || status=1; \
 	$(MAKE) --no-print-directory two_sram_bench_pair || status=1; \
-	$(MAKE) --no-print-directory two_sram_bench_pair_case || status=1; \
 	$(MAKE) --no-print-directory two_sram_pair_cases || status=1; \
 	$(MAKE) --no-print-directory two_sram_views || status=1; \
 	$(MAKE) --no-print-directory two_sram_scan_shift || status=1; \
