@@ -1092,7 +1092,8 @@ Release 4.0 cuts the release 1.3 function's power on the workload to at most
 10.1 mW at 106 MHz, on the 1.3 outline, pins and straps. Its plan was
 reviewed against the requirements, the block's plan and the low-power plan
 alone, which gave four findings (P1 to P4), each fixed in the plan before any
-change. The build's own hazards were listed from its layouts (L1 to L8). The
+change. The build's own hazards were listed from its layouts (L1 to L8), and
+a reading of the release as handed over gave two more (L9 and L10). The
 results are those of the build's run, the layout that ``make
 low_power_layout`` builds in ``build/low_power/layout``, and its sign-off run
 (:doc:`../runs/low_power`).
@@ -1239,7 +1240,255 @@ low_power_layout`` builds in ``build/low_power/layout``, and its sign-off run
      - None needed.
      - synthesis area check and floorplan check
      - Closed. 391,875 um\ :sup:`2` of cells, 52.71% starting utilization.
+   * - L9
+     - The README and the release notes called 4.0 the same as 1.3 at every
+       port and register on every cycle, while the proof of the changed RTL
+       against 1.3 at the ports ended without an answer and stays open.
+     - minor
+     - The release notes and the integration notes say that the patches are
+       built to that end, what shows it and that the proof is open.
+     - reading of :doc:`release_notes` and :doc:`integration`
+     - Closed in the release notes and the integration notes (commit
+       50d8c9d). Open in the README, whose opening still uses the old
+       wording.
+   * - L10
+     - The run table, the release notes and the records gave 4.0 as leaving
+       2 tracks of overflow on two edges at the end of global routing, and
+       3.0 one track at spare cluster ``spare_c07``, with 1.0 the same. Each
+       figure was the router's progress line after an extra round, which a
+       later round cleared. The final congestion tables total 0 and no
+       congestion report was written, where the compact build does end with
+       one track and its report.
+     - minor
+     - The records give the final table's figure and the cause of the early
+       overflow. TopMetal1 strap columns lose about 5 of the 15 Metal2 and
+       Metal4 tracks of a gcell to the via stacks down to the Metal1 rails,
+       and held 17 of the 19 vertical edges still over before the extra
+       rounds in 4.0 and 23 of 28 in 3.0. Dense logic (73 to 86% over
+       28.8 um), spare tie cells on gcell boundaries (``spare_c07`` in 3.0)
+       and the control pins of ``u_delay_ram_i`` add the rest.
+     - final congestion table of each layout's global routing; a re-run of
+       the 4.0 and 3.0 global routing with a report after every round, which
+       repeated the logs line for line
+     - Closed. Every 3.0 and 4.0 layout of :doc:`../runs/runs` ends global
+       routing with no overflow (:doc:`../runs/low_power`,
+       :doc:`../runs/fast`).
 
+
+Two-SRAM derivative review
+--------------------------
+
+Release 5.0 is the release 4.0 build with its four 1024 x 32 SRAMs replaced
+by two 1024 x 64 macros, one holding both segment-sync integrals of a
+position and one the I and Q words of the output delay
+(:doc:`specification`, section Two-SRAM derivative). Its plan, Piave-SYNC
+two-SRAM derivative, was reviewed against the requirements, the released
+RTL, the SRAM views of the PDK and the plan alone, which gave four findings
+(M1 to M4), each fixed in the plan before any change. The derivative's own
+hazards were listed from its RTL, bench and layouts (M5 to M15). The results
+are those of the development run, the layout that ``make two_sram_layout``
+built in ``build/two_sram/layout`` from the working tree at commit 3ac58c2,
+and its sign-off run, which passed every check but the record check, since
+``runs/signoff.csv`` holds no row for the derivative yet
+(:doc:`../runs/two_sram`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the development run
+   * - M1
+     - The SRAM power target of at most 1.008 mW counted access energy
+       alone. Each data-input bit of the 1024 x 64 macro costs 0.235 and
+       0.099 pJ on a rising and a falling toggle against 0.118 and 0.050 pJ
+       for the 1024 x 32, and the merged words toggle as many bits as in
+       1.3. On the workload the clock pins save about 62 uW while the data
+       pins add 63 to 76 uW, about 1.00 to 1.03 mW in all.
+     - serious
+     - The SRAM power is reported against 4.0 with that estimate and is not
+       a target of its own. The block's 10.1 mW stays the target. The pair
+       schedule stays, because the 1.3 schedule on a shared macro would add
+       about 0.4 mW.
+     - sign-off ``power``; SRAM row of the power table in
+       :doc:`../runs/two_sram`
+     - Closed. 1.010 mW in the SRAMs against 1.008 mW in 4.0, and 9.514 mW
+       in all.
+   * - M2
+     - Against the east core edge the 784.48 um macro starts 1,536.67 sites
+       from the core origin, so its 350 Metal2 pins stand off the tracks,
+       as in C3.
+     - minor
+     - Every macro origin lies on the site grid, 0.32 um further in
+       (``macro_site_grid``).
+     - floorplan check of macro origins, with the case
+       ``floorplan_two_sram``
+     - Closed. Both origins at 1,536 sites. The case fails on a macro
+       flush with the edge.
+   * - M3
+     - The 1.0 limits hold a die goal of 1,854,000 to 1,855,000
+       um\ :sup:`2`, which the new die would fail if the derivative's goal
+       were added to it rather than put in its place.
+     - minor
+     - The derivative's limits replace that goal by at most 1,790,000
+       um\ :sup:`2`.
+     - sign-off goals
+     - Closed. A die of 1,783,879 um\ :sup:`2`.
+   * - M4
+     - The plan said that the SRAM reads set the worst path in 4.0, where
+       the timing loop filter does (1.096 ns against 1.294 to 1.339 ns), and
+       allowed up to 0.4 ns of wire on a read net, against the read pins'
+       0.064 pF capacitance limit.
+     - minor
+     - Corrected. The read registers stay in a band at their own pins, and
+       the longer wires are those behind the band and to the middle of the
+       edge.
+     - sign-off slack and electrical; worst read paths in
+       :doc:`../runs/two_sram`
+     - Closed. Reads keep 1.286 ns (segment sync) and 1.258 ns (output
+       delay), the worst path of the block, and the electrical check passes
+       19 of 19.
+   * - M5
+     - A core reset inside a pair loses the pair's write, so the word keeps
+       its old contents where 1.3 would already have written the phase-0
+       integral.
+     - serious
+     - The core reset also sets the first pass, which takes every prior as
+       zero until each position has been written again. The specification
+       lists every event that reaches a pair.
+     - the run ``pair_reset`` on a copy of the bench
+       (``eco/two_sram_bench``), with the case
+       ``two_sram_first_pass_skipped``; the prior assertion in every run
+     - Closed. 42 resets a run at every cycle inside pairs, with and
+       without lock, pass with two seeds. With the flag reset low the
+       assertion fires 832 times, and a prior not taken as zero is caught
+       with the macro contents starting at zero.
+   * - M6
+     - Scan shift loads any value into the phase, the position and the
+       first-pass flags, so functional use straight after scan can start
+       with a broken pair and the first pass clear.
+     - minor
+     - A core reset must follow scan before functional use, as in 1.3. The
+       specification states it.
+     - specification, section Two-SRAM derivative
+     - Closed in the specification.
+   * - M7
+     - A phase-0 sample inside an open pair would change the phase-0
+       operands before the write, and the word would take another phase-0
+       integral than the peak tracker saw.
+     - serious
+     - None needed in the RTL. The timing step is clamped, so the phase-1
+       sample comes at least four cycles after the phase-0 sample and the
+       next phase-0 sample at least four cycles after that, two cycles after
+       the pair's write. An assertion checks it.
+     - the first assertion in every bench run, with the case
+       ``two_sram_pair_schedule``
+     - Closed. The assertion never fires in the locked bench, the long
+       runs, the carry run or ``pair_reset``, and fires on the case's copy.
+   * - M8
+     - The write takes its address from the phase-1 position. If the two
+       positions differed, the phase-0 integral would land in another
+       position's word.
+     - serious
+     - An assertion checks that both halves of every write carry the same
+       position and first-pass flag.
+     - the third assertion in every bench run, with the case
+       ``two_sram_pair_schedule``
+     - Closed. The assertion holds in every run and fires on the case's
+       copy. The two hand mutants that use the phase-0 position are
+       equivalent because of it.
+   * - M9
+     - Macro words and accesses that no port shows: non-zero unused bits,
+       the mark stored twice, an extra read or write. The locked bench let 9
+       of 23 hand mutants of the new code through.
+     - serious
+     - Every run of the ``pair_reset`` copy compares each macro access and
+       each word written with the model.
+     - macro check of the ``pair_reset`` run, with the case
+       ``two_sram_macro_words`` (7 copies)
+     - Closed. The run passes, and each of the 7 copies is caught. The
+       other two of the 9 are those of M8.
+   * - M10
+     - The wrapper ties the BIST port off, the bit mask to all ones and
+       ``A_DLY`` high. A mask short of all ones or ``A_DLY`` low would change
+       what the macro stores or its read timing in silicon, and no port shows
+       either in simulation.
+     - minor
+     - The wrapper ``sram_1024x64`` ties them as in 1.0, and the macro check
+       of the run checks the tie-offs and the unused bits.
+     - tie-off lines of the macro check, three copies of
+       ``two_sram_macro_words``; sign-off ``macros``
+     - Closed. The copies with a masked top byte, ``A_DLY`` low and
+       non-zero unused bits are caught, and ``macros`` passes 7 of 7.
+   * - M11
+     - The channel holds 27% of the cells against 36% in 4.0. With 24
+       clusters it got six instead of nine, and a logic cell at its east end
+       lay 369.1 um from the nearest cluster against the 350 um bound.
+     - minor
+     - The derivative takes 26 clusters (``spare_cluster_floor``), seven in
+       the channel.
+     - distance line of the spare stage; spare inventory
+     - Closed. Every register within 254.1 um of spare flops and every logic
+       cell within 313.0 um of a cluster. The inventory passes 146 items,
+       with 3 of 328 tie nets on Metal3 open in ``tb/pending``.
+   * - M12
+     - The new die needs new pin positions. A pin that left the order of the
+       released list would change the chip's wiring to the block.
+     - minor
+     - Each edge keeps the 1.3 order and spacing, centred at the same
+       fraction of its edge (``pin_order``). The floorplan check judges the
+       order edge by edge.
+     - floorplan check, with the case ``floorplan_pin_order``
+     - Closed. 120 pins in the list's order. The case fails on west pins
+       out of that order.
+   * - M13
+     - The outline is fixed from the first synthesis. A later netlist
+       outside 386,918 to 399,116 um\ :sup:`2` of cells would want another
+       step count.
+     - minor
+     - The floorplan stage stops, and the check fails, when the netlist
+       wants another count.
+     - floorplan check, core window line, with the case
+       ``floorplan_two_sram``
+     - Closed. 391,288 um\ :sup:`2` at the floorplan, 52.90% starting
+       utilization. The case fails on 405,078 um\ :sup:`2`.
+   * - M14
+     - The changed RTL cannot be proved against 4.0 register by register,
+       because the segment-sync macro's contents and access cycles differ by
+       design, and no tool on the machine proves a relation between memory
+       contents.
+     - serious
+     - The netlists are proved against the changed RTL, and the merged
+       output delay against the 4.0 unit with its two macros taken as one
+       word. The locked bench, the carry run of 4.0, ``pair_reset`` and the
+       three assertions carry the function against 4.0.
+     - ``make two_sram_equiv_synth``, ``two_sram_equiv`` (CI),
+       ``two_sram_delay_proof`` with its case; the bench runs above
+     - Open in part. Both netlists and the output delay are proved, and the
+       two wrong copies of the delay are found different. The changed RTL
+       against 4.0 at the ports stays open, as does 4.0 against 1.3.
+   * - M15
+     - The 350 pins of each 1024 x 64 macro enter the channel on Metal2, and
+       the gcell row below the pins of ``u_delay_ram_i`` was among the last
+       edges over in the global routing of 3.0 and 4.0.
+     - minor
+     - The 1.0 halo and read band stay, and global routing is judged by its
+       final congestion table before detailed routing starts.
+     - final congestion table of global routing; router violations
+     - Closed. The first routes overflowed by 136 tracks on 121 edges and
+       the final table totals 0. Detailed routing ends with no violation.
+
+The review found the pair schedule sound cycle by cycle, found that neither
+another unit nor the bench reads either memory, and confirmed the outline
+arithmetic, the macro areas, the pin positions and the clock-to-output
+figures. It did not check hold at the fast corner on the wider macro's data
+inputs, nor the routing of the regions. Sign-off times the first at every
+corner, and the least hold slack at a macro input at the fast corner is
+0.155 ns (``A_DIN[24]`` of ``u_delay_ram``). M15 covers the second.
 
 Runs and checks
 ---------------

@@ -243,8 +243,9 @@ Open items of release 4.0
   more often behave as 1.3 at every port, and the two of the carry gate that
   the bench let through are caught by the carry run
   (``eco/low_power_bench``).
-- Global routing leaves 2 tracks of overflow on two edges, which detailed
-  routing clears.
+- Global routing ends with no overflow. The 2 tracks on two edges given here
+  before were the router's progress line after its first extra round, which
+  the second round cleared (:doc:`../runs/low_power`).
 - The open items of 1.3 hold for 4.0, but for those of the 1.2 spare set.
 
 Release 3.0
@@ -465,9 +466,10 @@ which 3.0 does not use. These are added.
 - The SRAM reads still set the grade, at 0.281 ns. The planned advance gains
   0.046 ns over the tree builder's own SRAM clocks, because derating on the
   SRAM's branch takes back part of it (:doc:`design_review`, F8).
-- Global routing leaves one track of overflow on one gcell edge at spare
-  cluster ``spare_c07`` (90% local use), which detailed routing clears. 1.0
-  ends global routing the same way.
+- Global routing ends with no overflow, and so does 1.0. The one track given
+  here before was the router's progress line after an extra round, on an
+  edge just below the pins of ``u_delay_ram_i`` rather than at spare cluster
+  ``spare_c07``, and a later round cleared it (:doc:`../runs/fast`).
 - ``clk`` stays where 1.3 put it, 25 um from the grade's sink centroid,
   since the pins are the chip's (:doc:`design_review`, F10).
 - The sign-off RTL check leaves 340 of 10,986 compare points of 3.0 to

@@ -310,10 +310,28 @@ that test, 61 were moved or flipped, and tie nets with Metal3 rose from 5 to
 9 of 299 (setup 0.201 ns, no router or antenna violation). The change was
 dropped, and the item stays open in ``tb/pending``.
 
-Global routing ended with one track of overflow on one gcell edge, in the
-tightest area at (172.8, 662.4) to (201.6, 691.2) um (90%), which holds spare
-cluster ``spare_c07`` and its seven tie cells. 1.0 ended with the same one
-track. Detailed routing, the antenna stage and fill ended with no violation.
+Global routing ended with no overflow. The router prints the overflow that
+is left after each of its rounds, and these lines fell from 190 tracks on 166
+gcell edges for the first routes to one track on one edge after the third and
+fourth extra rounds. The fifth extra round cleared that edge and printed
+nothing, the final congestion table totals 0 on every layer, and no
+congestion report was written, which the router does only when overflow is
+left. This record first took the last printed line for the result and said
+that 1.0 ended the same way. 1.0 ends global routing with no overflow too.
+
+Most of the early overflow lies in the columns of the TopMetal1 straps. The
+via stacks from the Metal1 rails to TopMetal1 block about 5 of the 15 Metal2
+and Metal4 tracks of a gcell there, so such a column offers 10 to 12
+vertical tracks where others offer 18. Before the extra rounds 23 of the 28
+vertical edges still over lay in strap columns. After the first extra round
+two Metal3 edges were over at spare cluster ``spare_c07``, whose tie cells
+sit on gcell boundaries in logic packed to 86% over 28.8 um, with tie nets of
+up to nine pins across them. The edge that lasted longest lies just below
+the control pins of ``u_delay_ram_i``, where ten SRAM pin nets, among them
+the grade's own SRAM clock net, cross one gcell edge on Metal2 in a strap
+column. The tightest area of the final routes, (172.8, 662.4) to
+(201.6, 691.2) um at 90%, holds ``spare_c07`` and its seven tie cells.
+Detailed routing, the antenna stage and fill ended with no violation.
 
 The whole sign-off run on the grade's run ended as follows (the record row
 was written by ``--record``).

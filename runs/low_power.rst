@@ -640,6 +640,27 @@ layout), scan shift 27 of 27, the four-state run 13 of 13, and the spare
 inventory 136 passed with the tie-layer item open. The static drop is
 0.26 mV (0.022%) at the 1.3 feed points.
 
+Global routing of the build's run ended with no overflow. The first routes
+overflowed by 187 tracks on 158 gcell edges, and the router's line after its
+first extra round read 2 tracks on two edges. The second extra round cleared
+both and printed nothing, and the final congestion table totals 0 on every
+layer. The run table first gave those 2 tracks as what global routing left.
+The 2 tracks of the first full layout and the 1 track of the first settings
+and of the tree without ``sg13g2_buf_16`` were the same kind of line, and
+each of those layouts also ended global routing with no overflow.
+
+Most of the early overflow lies in the columns of the TopMetal1 straps, whose
+via stacks from the Metal1 rails block about 5 of the 15 Metal2 and Metal4
+tracks of a gcell. Before the extra rounds 17 of the 19 vertical edges still
+over lay in such columns, although only 103 of the 218 gcell columns hold a
+strap. The two edges left after the first extra round are both in strap
+columns. The edge at (93.6, 784.8) um lies in spare cluster ``spare_c05``,
+which the spare stage put among the sine table's logic, packed to 84% over
+28.8 um with the spares. The edge at (230.4, 914.4) um lies under the dense
+carrier NCO and sine-table logic (73% over 28.8 um). Before the extra
+rounds two edges of the gcell row just below the pins of ``u_delay_ram_i``
+were also one track over.
+
 Proofs, bench and mutants
 -------------------------
 

@@ -218,7 +218,7 @@ the four SRAMs, in um2.
      - 0.189
      - 0.000
      - 0.058
-     - 1 track
+     - 0
      - 0
      - 1,061,690
    * - :doc:`fast`, no-advance layout
@@ -228,7 +228,7 @@ the four SRAMs, in um2.
      - 0.235
      - 0.000
      - 0.051
-     - 3 tracks
+     - 0
      - 0
      - 1,063,550
    * - :doc:`fast`, b529f43 run
@@ -237,7 +237,7 @@ the four SRAMs, in um2.
      - 0.281
      - 0.000
      - 0.055
-     - 1 track
+     - 0
      - 0
      - 1,061,779
    * - :doc:`low_power`, first layout of the 1.3 netlist
@@ -256,7 +256,7 @@ the four SRAMs, in um2.
      - 1.066
      - 0.000
      - 0.050
-     - 1 track
+     - 0
      - 0
      - 1,060,553
    * - :doc:`low_power`, tree without ``sg13g2_buf_16``
@@ -265,7 +265,7 @@ the four SRAMs, in um2.
      - 0.692
      - 0.000
      - 0.042
-     - 1 track
+     - 0
      - 0
      - 1,057,546
    * - :doc:`low_power`, first full layout
@@ -275,7 +275,7 @@ the four SRAMs, in um2.
      - 0.777
      - 0.000
      - 0.085
-     - 2 tracks
+     - 0
      - 0
      - 1,043,258
    * - :doc:`low_power`, build's run
@@ -284,9 +284,37 @@ the four SRAMs, in um2.
      - 1.096
      - 0.000
      - 0.085
-     - 2 tracks
+     - 0
      - 0
      - 1,042,913
+   * - :doc:`two_sram`, delay SRAM on the north edge
+     - two-SRAM netlist (26,897 cells, 3,436 registers)
+     - the two macros swapped, to detailed placement
+     - 1.148
+     - 0.000
+     - not reached
+     - not reached
+     - not reached
+     - 984,912
+   * - :doc:`two_sram`, first layout with 24 spare clusters
+     - two-SRAM netlist
+     - spare stage, stopped on a logic cell 369.1 um from the nearest
+       cluster
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - :doc:`two_sram`, development run
+     - two-SRAM netlist
+     - 26 spare clusters, to GDS, whole sign-off
+     - 1.258
+     - 0.000
+     - 0.073
+     - 0
+     - 0
+     - 1,013,551
 
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
@@ -304,8 +332,15 @@ the metal-only change of release 1.3, and :doc:`compact` the compact
 derivative of release 2.0, :doc:`fast` the fast grade of release 3.0, and
 :doc:`low_power` the low-power build of release 4.0. Its first two rows and
 the tree row give the flow's own slack, and its last two sign-off's.
-The overflow column of the derivative and the grade gives what global
-routing left, which detailed routing cleared. The WNS of the grade's rows is sign-off's
+:doc:`two_sram` records the two-SRAM derivative of release 5.0, whose area
+counts its two 1024 x 64 SRAMs. Its placement row gives the flow's own slack,
+and its development run sign-off's setup slack at the slow corner and hold
+slack at the fast corner.
+The overflow column gives what the final congestion table of global routing
+reports. Only the compact derivative's runs end global routing with overflow,
+which detailed routing cleared. The rows of the grade and the low-power build
+first gave the router's last progress line (1 to 3 tracks), though an extra
+round had cleared that overflow in each of those runs. The WNS of the grade's rows is sign-off's
 setup slack, from the whole sign-off runs of the third layout and the
 b529f43 run and from a run of ``--only slack`` on the final DEF of the
 no-advance layout. The first layouts' WNS and the no-advance layout's hold
