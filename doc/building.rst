@@ -12,12 +12,12 @@ never committed.
 Building
 --------
 
-``make`` builds releases 1.0 to 4.0 in the order of the table below, each to
+``make`` builds releases 1.0 to 5.0 in the order of the table below, each to
 GDS with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
 for each mode, and SPEF and Liberty for each corner), and then checks the
 views. Along the way it synthesizes the netlist and the ECO's patched copy,
 and it builds the spare inventory of 1.2, the net query, inventory and mask
-list of 1.3, and the spare inventories of 2.0, 3.0 and 4.0.
+list of 1.3, and the spare inventories of 2.0 to 5.0.
 
 .. list-table:: Sources, targets and folders of each release
    :header-rows: 1
@@ -70,13 +70,92 @@ list of 1.3, and the spare inventories of 2.0, 3.0 and 4.0.
      - ``make low_power`` (layout, views and spare inventory)
      - ``build/low_power``
      - ``signoff/piave_sync_low_power.toml``
+   * - 5.0
+     - the 4.0 copy with the patches of ``eco/two_sram``, synthesized with
+       the registers of 4.0, with the settings of
+       ``flow/settings_two_sram.tcl`` and the pair run of
+       ``eco/two_sram_bench``
+     - ``make two_sram`` (layout, views and spare inventory)
+     - ``build/two_sram``
+     - ``signoff/piave_sync_two_sram.toml``
 
 The views of every release after 1.0 stand in ``views`` under its build
 folder. ``make bench``, ``make eco_bench`` and ``make meco_bench`` run the
 testbench on 1.0, 1.1 and 1.3, ``make fast_bench_rate`` the 60 Msps runs of
-3.0, ``make low_power_bench_carry`` the carry run of 4.0, and ``make unit``
-the unit benches, all in the simulator named in
+3.0, ``make low_power_bench_carry`` the carry run of 4.0,
+``make two_sram_bench`` the locked testbench on the 5.0 RTL, and
+``make unit`` the unit benches, all in the simulator named in
 :doc:`../tools/README`.
+
+Release 5.0 has its own RTL, netlist and layout, and the targets below build
+and check each of them. Each target makes what it needs before it, so
+``make two_sram_layout`` also makes the 5.0 copy of the sources and its
+netlist.
+
+.. list-table:: Targets of release 5.0
+   :header-rows: 1
+
+   * - Target
+     - What it makes or runs
+   * - ``two_sram_source``
+     - the copy of the sources in ``build/two_sram/src``, with the patches of
+       1.1, 1.3 and 4.0 and then those of ``eco/two_sram`` applied in order
+   * - ``two_sram_synth``
+     - synthesis of the copy into ``build/two_sram/synth``
+   * - ``two_sram_bench``, ``two_sram_bench_long``
+     - the locked testbench's twelve runs, and the long runs of the
+       field-lock timeout, on the 5.0 RTL
+   * - ``two_sram_bench_carry``
+     - the carry run of 4.0 on the 5.0 sources
+   * - ``two_sram_bench_pair``
+     - the pair run (``test=pair_reset``) with two seeds, on a copy of the
+       bench with ``eco/two_sram_bench/tb.patch``, which resets the core in
+       every cycle of a segment-sync access pair
+   * - ``two_sram_bench_pair_case``
+     - the pair run on a copy whose segment sync skips its first pass, which
+       must fail
+   * - ``two_sram_pair_cases``
+     - the pair run's three cases: the skipped first pass, a broken schedule
+       for each of the three assertions, and macro words or accesses that no
+       port shows
+   * - ``two_sram_delay_proof``
+     - the proof of the merged output delay against the 4.0 unit with its two
+       words packed into one
+   * - ``two_sram_delay_proof_case``
+     - the same proof on two bad inputs, which it must find different
+   * - ``two_sram_equiv_synth``, ``two_sram_equiv``
+     - the proof of the synthesized netlist, and of the netlist after scan
+       stitching, against the 5.0 RTL
+   * - ``two_sram_reset_crossings``
+     - the reset-domain crossing check, with the list of
+       ``scripts/reset_crossings_allowed_two_sram.tcl``
+   * - ``two_sram_placed``, ``two_sram_ci_layout``, ``two_sram_layout``
+     - the layout to detailed placement, to scan stitching with the floorplan
+       check, or to the final GDS with its measurements
+   * - ``two_sram_check_cases``
+     - the floorplan check's cases (``floorplan_two_sram`` and
+       ``floorplan_pin_order``) and the router script's case
+   * - ``two_sram_early``
+     - the early sign-off on the placed DEF
+   * - ``two_sram_views``
+     - the hand-off views in ``build/two_sram/views`` and their checks
+   * - ``two_sram_scan_shift``, ``two_sram_four_state``
+     - the scan shift and four-state runs of the final netlist, with the
+       1024 x 64 model
+   * - ``two_sram_inventory``, ``two_sram_inventory_cases``
+     - the spare inventory of the final DEF and its cases
+   * - ``two_sram_power_sources``
+     - the feed points in ``signoff/power_sources_two_sram.toml``, from the
+       straps of the final DEF
+   * - ``two_sram_power``
+     - the sign-off command's power check alone on the final layout, and the
+       power tables from it
+   * - ``two_sram_power_table``
+     - the power tables by group, unit, gate and tree from the output of a
+       whole sign-off run, in ``build/two_sram/layout/power_*.tsv``
+   * - ``two_sram_signoff``
+     - everything above that sign-off needs, then the sign-off command and
+       the power tables
 
 Testing in CI
 -------------
@@ -87,16 +166,18 @@ call where they are missing and then calls the test command::
     make ci
 
 The command first makes the copies of the sources and the 1.3 netlist that
-several releases read, and then runs five lanes side by side: two for the
-1.x releases, one with the sign-off command's quick checks and one with the
-layout and its checks, and one each for 2.0, 3.0 and 4.0. Within a lane the steps run
-once each, in order, and a step whose input step failed is counted as failed
-without running, so one fault does not start a layout twice. Each lane's
-output is kept in ``build/ci`` and shown at the end, and the command ends
-with a ``N passed, N failed`` line over all lanes. On a clean clone of 8372636, which records the release 4.0 run, the
-32 steps passed in 666 s, beside one sign-off run of 1.3. With four lanes,
-on a clean clone of 5f359fa beside the build's sign-off run, they took
-893 s.
+several releases read, and then runs six lanes side by side: two for the 1.x
+releases, one with the sign-off command's quick checks and one with the layout
+and its checks, and one each for 2.0, 3.0, 4.0 and 5.0. Within a lane the
+steps run once each, in order, and a step whose input step failed is counted
+as failed without running, so one fault does not start a layout twice. Each
+lane's output is kept in ``build/ci`` and shown at the end, and the command
+ends with a ``N passed, N failed`` line over all lanes. On a clean clone of
+8372636, which records the release 4.0 run, the 32 steps of its five lanes
+passed in 666 s, beside one sign-off run of 1.3. With four lanes, on a clean
+clone of 5f359fa beside the build's sign-off run, they took 893 s. The 5.0
+lane adds seven steps, 39 in all, and CI's time with it has not yet been
+measured on a clean clone.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1
@@ -237,22 +318,52 @@ on a clean clone of 5f359fa beside the build's sign-off run, they took
      - 4.0
      - ``low_power_ci_layout``
      - the proof of the placed netlist
+   * - ``two_sram-signoff-ci``
+     - 5.0
+     -
+     - lock, design and bench of the 5.0 configuration
+   * - ``two_sram_bench_pair``
+     - 5.0
+     -
+     - the pair run with two seeds on the RTL
+   * - ``two_sram_delay_proof``
+     - 5.0
+     -
+     - the proof of the merged output delay against the 4.0 unit
+   * - ``two_sram_synth``
+     - 5.0
+     -
+     - synthesis of the 5.0 RTL
+   * - ``two_sram_ci_layout``
+     - 5.0
+     - ``two_sram_synth``
+     - the layout through scan stitching, with the floorplan check
+   * - ``two_sram_early``
+     - 5.0
+     - ``two_sram_ci_layout``
+     - the early sign-off
+   * - ``two_sram_equiv``
+     - 5.0
+     - ``two_sram_ci_layout``
+     - the proof of the placed netlist
 
 The layout ECO, the spare cells, the metal-only change and the routed
-layouts of the derivative, the grade and the low-power build stay outside
-CI.
+layouts of the two derivatives, the grade and the low-power build stay
+outside CI. So do the cases of the 5.0 floorplan check and of its pair run,
+which run in sign-off.
 
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It rebuilds releases 1.0 to 4.0 from the
-checkout to GDS and runs the checks below for each. It builds the 1.0 layout
-and the 1.3 copy of the sources first, and then starts the derivative, the
-grade and the low-power build, which share no layout with the 1.x releases,
-beside 1.0 to 1.3. Their output is kept in ``build/compact_signoff.log``,
-``build/fast_signoff.log`` and ``build/low_power_signoff.log`` and shown at
-the end. Every check runs even after
-one fails, and the target fails at the end. ``SIGNOFF_OPTIONS`` passes
+``make signoff`` runs outside CI. It rebuilds releases 1.0 to 5.0 from the
+checkout to GDS and runs the checks below for each, which signs off eight
+configurations. It builds the 1.0 layout and the 1.3, 4.0 and 5.0 copies of
+the sources first, and then starts the two derivatives, the grade and the
+low-power build, which share no layout with the 1.x releases, beside 1.0 to
+1.3. Their output is kept in ``build/compact_signoff.log``,
+``build/fast_signoff.log``, ``build/low_power_signoff.log`` and
+``build/two_sram_signoff.log`` and shown at the end. Every check runs even
+after one fails, and the target fails at the end. ``SIGNOFF_OPTIONS`` passes
 options such as ``-j 5 --record`` to the sign-off command.
 
 .. list-table:: Checks of ``make signoff``
@@ -295,3 +406,11 @@ options such as ``-j 5 --record`` to the sign-off command.
        and four-state runs, the spare inventory and cases, the sign-off, the
        power tables of its power run, and at the end the abstract against
        1.3
+   * - 5.0
+     - the layout, the floorplan check and its cases, the router script's
+       case, the crossing check, the proof of its synthesized netlist, the
+       proof of the merged output delay with its two cases, the long bench
+       runs, the carry run, the pair run with its case and the pair run's
+       cases, the views, the scan shift and four-state runs, the spare
+       inventory and cases, the sign-off, and the power tables of its power
+       run

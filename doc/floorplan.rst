@@ -1565,3 +1565,341 @@ may shift by up to the 10 um displacement limit to let them in
 (``spare_make_room``). The spare flops keep ``sg13g2_sdfrbp_1`` with its
 ``Q_N`` output. Four of the 297 tie nets carry a Metal3 jog, which stands
 open in ``tb/pending`` as in 2.0 and 3.0.
+
+Two-SRAM derivative
+-------------------
+
+Release 5.0 is the release 4.0 build with its four 1024 x 32 SRAMs replaced
+by two ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 by 336.46 um.
+The segment-sync integrals of both sample phases share one macro
+(``u_seg_ram``), and the output delay's I and Q words share the other
+(``u_delay_ram``). Its RTL is the 4.0 copy with the patches of
+``eco/two_sram``, synthesized against the 1.0 constraints with every register
+mapped to ``sg13g2_dfrbpq_1``. ``make two_sram_layout`` runs the stages of
+1.0 on that netlist, and ``flow/settings.tcl`` then reads
+``flow/settings_two_sram.tcl`` last. That file takes the tree, register
+cells and spare design of 4.0 from ``flow/settings_low_power.tcl`` and sets
+the outline, the macros, the pins and the spare floor of the derivative. The
+clocks, budgets, caps and bands are those of 1.0, with the 0.30 ns setup
+floor of 4.0.
+
+The development run is the layout that ``make two_sram_layout`` built during
+development under ``build/two_sram/layout``. Figures marked with it come from
+its synthesis and stage logs, its floorplan check, the project's scripts on
+its layout and its final DEF. The drawing places each unit where the
+centroid of its registers lies in that final layout.
+
+.. code-block:: text
+
+                    north: reg_*, sts_*
+   1149.12 +--------------------------+------------------------------+
+           | cfg_port, core_regs,     | u_seg_ram                    |
+           | input_stage, NCOs, loops,| R0, pins v                   |
+    812.66 | sine table               +------------------------------+
+    in_* ->| derotator, farrow_i,     | farrow_q, seg_sync,          |-> eq_*
+           | field_sync decision,     | ntsc_comb, seg_delay         |
+    344.02 | field_sync phase 1       +------------------------------+
+           | field_sync phase 0       | u_delay_ram                  |
+           |                          | MX, pins ^                   |
+      7.56 +--------------------------+------------------------------+
+         10.08              clk  747.36                        1531.84
+             south: clocks, resets, test_mode, scan_en, scan_in, scan_out
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized by the rule of 1.0, at 53% starting utilization on a
+4:3 core in whole steps of 21 sites by 2 rows (10.08 by 7.56 um), with one
+step more all round for the die. The first synthesis of the changed RTL,
+which is the derivative's RTL freeze, has 26,897 cells and 3,436 registers.
+Synthesis reports 391,222 um\ :sup:`2` of standard cells from the Liberty
+areas, and the floorplan stage adds up 391,288 um\ :sup:`2` from the LEF, so
+
+   core area = (0.39129 + 0.52789) mm\ :sup:`2` / 0.53 = 1.7343 mm\ :sup:`2`
+
+   height = sqrt(3/4 x 1.7343 mm\ :sup:`2`) = 1,140.5 um, width = 1,520.7 um
+
+The width is 150.86 steps, so the core takes 151 steps, with 302 rows.
+
+.. list-table:: Outline of release 5.0 against release 4.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 5.0, development run
+   * - standard cells at synthesis
+     - 26,948 cells, 391,875 um\ :sup:`2`
+     - 26,897 cells, 391,222 um\ :sup:`2`
+   * - SRAMs
+     - 4 x 416.64 x 336.46 um, 560,731 um\ :sup:`2`
+     - 2 x 784.48 x 336.46 um, 527,892 um\ :sup:`2`
+   * - core
+     - 1,552.32 x 1,164.24 um (154 steps), 1,807,273 um\ :sup:`2`
+     - 1,522.08 x 1,141.56 um (151 steps), 1,737,546 um\ :sup:`2`
+   * - die
+     - 1,572.48 x 1,179.36 um, 1,854,520 um\ :sup:`2`
+     - 1,542.24 x 1,156.68 um, 1,783,879 um\ :sup:`2` (3.8% less)
+   * - starting utilization
+     - 52.71%
+     - 0.91918 / 1.73755 = 52.90%
+
+The limits hold the die at most 1,790,000 um\ :sup:`2`. The 151-step die meets
+that, and the next step up (1,552.32 x 1,164.24 um, 1,807,273 um\ :sup:`2`)
+does not. The 151-step core is nearest to the 53% size for a netlist of
+386,918 to 399,116 um\ :sup:`2` of standard cells. The die and core are set
+figures in ``flow/settings_two_sram.tcl`` with ``outline_rule`` set to
+``nearest_step``, so the floorplan stage stops if the netlist wants another
+step count, and the floorplan check prints the window:
+
+.. code-block:: text
+
+   PASS core of 151 steps is the nearest to 53% (150.86 wanted); it is nearest for 386918 to 399116 um2 of cells, the netlist has 391288
+
+Macros of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros form one column on the east side, as the east column of 1.0
+stood. The samples enter on the west and are derotated and interpolated in
+the west region, and the stream leaves on the east edge. Every macro
+connection then lies in the channel between the two pin edges, which also
+carries the stream to the ``eq_*`` pins, and none has to cross a macro.
+
+The segment-sync macro is the upper one. The segment sync's outputs (lock,
+peak, confidence and status) go to the register bank and to the ``sts_*``
+pins on the north edge, and its timing error feeds the timing loop in the
+west region. The output delay feeds the equalizer stream, whose pins stand
+on the east edge in the channel and can be reached from either macro. Both
+orders were run to detailed placement on the same netlist, the other order
+with a copy of the settings that swaps the two macros and nothing else, and
+the wire length agrees with the data flow.
+
+.. list-table:: Order of the macros, placed designs of the development run
+   :header-rows: 1
+
+   * - Figure
+     - ``u_seg_ram`` north, kept
+     - ``u_delay_ram`` north
+   * - HPWL after global placement, legalized
+     - 813,049 um
+     - 842,188 um (+3.6%)
+   * - HPWL after detailed placement
+     - 798,743 um
+     - 823,789 um (+3.1%)
+   * - worst setup slack after detailed placement, slow corner
+     - 1.148 ns
+     - 1.148 ns
+
+The macros keep their native orientation or are mirrored, never rotated, so
+their Metal4 supply pins stay vertical. The 1024 x 64 macro has its 350
+signal pins on Metal2 along its lower edge in its native orientation. The
+upper macro therefore sits at R0 with its pin edge down, flush with the
+north core edge, and the lower one is mirrored (MX) with its pin edge up,
+flush with the south core edge.
+
+Against the east core edge the macro would start 1,536.67 sites of 0.48 um
+from the core origin. It stands 0.32 um further west, at 1,536 sites, so
+that its Metal2 pins keep the phase of the vertical tracks, as in 2.0. The
+floorplan check prints the origin of each macro in sites and fails on a
+fraction.
+
+.. list-table:: SRAM placement, development run
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner
+     - Orientation
+     - Pin edge at
+   * - ``u_seg_ram.u_macro``
+     - (747.36, 812.66)
+     - R0
+     - y = 812.66
+   * - ``u_delay_ram.u_macro``
+     - (747.36, 7.56)
+     - MX
+     - y = 344.02
+
+Halo, bands and channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin edge is where the routing is dense, because every signal pin of a
+macro leaves it on Metal2. The 1024 x 32 macro has 190 signal pins over 410 um
+of its edge and the 1024 x 64 macro 350 over 778 um, about 0.46 and 0.45 pins
+per um, so each um of the edge carries the same wiring as in 1.0. The
+derivative therefore keeps the 30 um halo, in which the rows are cut, and the
+band 20 um deep and as wide as the macro beyond the halo on the pin edge,
+fenced for the read registers and the tie cells alone. In the development run
+the band of ``u_seg_ram`` holds 48 read registers and 224 ties, and that of
+``u_delay_ram`` 49 read registers and 223 ties.
+
+The channel between the pin edges runs from y = 344.02 to 812.66, which is
+468.64 um, and is 784.48 um wide. Of that, 368.64 um (y = 394.02 to 762.66)
+lies outside the halos and bands, against 391.32 um in 1.0. The west region
+runs from the core's west edge to the macros' halo (x = 10.08 to 717.36) over
+the full core height, and the channel region from that line to the east core
+edge (x = 717.36 to 1,532.16) between the bands.
+
+.. list-table:: Core areas, development run
+   :header-rows: 1
+
+   * - Area
+     - um\ :sup:`2`
+   * - core
+     - 1,737,546
+   * - macros
+     - 527,892
+   * - halos, with the strips beside the bands and at the east core edge
+     - 70,504
+   * - fenced bands for read registers and ties
+     - 31,379
+   * - west region, 707.28 x 1,141.56 um
+     - 807,403 (72.9% of the free area)
+   * - channel, 814.80 x 368.64 um
+     - 300,368 (27.1%)
+
+No unit is fenced into a region, as in 1.0, and the placer is free. The two
+regions serve the spare set alone. Outside the macros and halos, the standard
+cells of the development run cover 34.3% of the area at synthesis, as in 1.0,
+and 42.6% in the final layout (485,659 um\ :sup:`2`).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pin stage reads ``flow/pins_release_1_3.tsv`` (``pin_order``). Each edge
+keeps the order and spacing of 1.3, and each edge's group is centred at the
+same fraction of its edge as in 1.3. The die is 0.9808 times the 1.3 die in
+both directions, so each middle moves to 0.9808 times its 1.3 position,
+rounded to the track pitch (0.42 um on Metal3, 0.48 um on Metal2). After
+global placement the south pins move as one until ``clk`` lies below the
+centroid of the clock sinks, the rule of 1.0. In the development run the
+centroid lay at x = 642.95, and ``clk`` stands on the nearest Metal2 track at
+x = 642.72.
+
+.. list-table:: Pin placement, development run
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Middle in 1.3
+     - Middle in 5.0
+     - Pins placed
+   * - west
+     - 21
+     - y = 730.38
+     - y = 716.52
+     - y = 707.70 to 725.34
+   * - east
+     - 29
+     - y = 591.36
+     - y = 580.02
+     - y = 386.82 to 773.22
+   * - north
+     - 46
+     - x = 577.92
+     - x = 566.88
+     - x = 495.84 to 637.92
+   * - south
+     - 24
+     - x = 558.72
+     - x = 532.32, after the move from 548.16
+     - x = 421.92 to 642.72
+
+Every signal pin lies outside the span of a macro. The east pins lie
+between the two macros, and the north and south pins west of the halo line
+at x = 717.36. The floorplan check compares the order of each edge with the
+list, and ``tests/cases/floorplan_pin_order.sh`` must fail on a copy with two
+pins swapped.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of 1.0, built by the same stage: Metal1 followpins joined
+to vertical TopMetal1 straps of 2.2 um at 37.8 um per net through via stacks,
+with the first VSS strap at x = 23.68 and the first VDD strap at x = 42.58.
+The core width of 1,522.08 um holds 40 straps of each net, against 41 in 1.0.
+Metal5 straps of 2.0 um at 30 um per net run across each macro and its Metal4
+supply pins, 11 of each net over each macro. The TopMetal1 straps are the
+block's supply pins, and :doc:`integration` derives the feed points for
+them.
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare set is designed in before the tree as in 4.0, shared out between
+the west region and the channel by the cell area of their registers and
+logic cells. Two percent of the 29,047 placed cells gives 24 clusters. On the
+first layout of the derivative with 24, the channel got 6 clusters, and a
+logic cell at (1,530.7, 757.9), the channel's east end, lay 369.1 um from the
+nearest one, past the 350 um bound, so the spare stage stopped. The channel
+is 815 um long and 369 um tall, and six centres along it left its east end
+out of reach. ``spare_cluster_floor`` is therefore 26, which gives the
+channel 7.
+
+.. list-table:: Clusters by region, development run
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Logic cells
+     - Their area (um\ :sup:`2`)
+     - Share
+     - Clusters
+   * - west
+     - 2,285
+     - 19,746
+     - 329,121
+     - 72.9% (19.0 clusters)
+     - 19
+   * - channel
+     - 1,151
+     - 5,345
+     - 122,116
+     - 27.1% (7.0 clusters)
+     - 7
+
+The set has 624 spares (2.15% of the placed cells) and 328 tie cells. Every
+register lies within 254.1 um of spare flops, and every logic cell within
+313.0 um of a cluster, the farthest being the same cell at the channel's east
+end. The tie nets are held to Metal2, and 3 of the 328 carry a Metal3 jog,
+which stands open in ``tb/pending`` as in 2.0 to 4.0. The spare inventory of
+the final DEF passed 146 items with that one open.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing ended without overflow. Its first routes overflowed by 136
+tracks on 121 gcell edges, the rounds after them brought this to 30 tracks and
+then 3, and the final congestion table reads 0. Detailed routing ended with no
+violation, and the antenna stage left none. The final layout holds 1,013,551
+um\ :sup:`2` of cells and macros, 58% of the core by the placer's count.
+
+.. list-table:: Results of the final layout, development run
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - setup slack, slow corner, after global routing
+     - 0.30 ns
+     - 1.099 ns
+   * - hold slack, fast corner, after global routing
+     - 0 ns
+     - 0.059 ns
+   * - carrier loop round trip
+     - 8 cycles
+     - 4 register stages
+   * - input port to interpolator output
+     - 14 cycles
+     - 6 register stages
+   * - stage balance, derotator to interpolator
+     - 1.5 ns below the slowest stage
+     - slowest 9.189 ns (S2), the others within 0.112 ns
+   * - loads of a fractional-delay or strobe register
+     - 24
+     - 18 at most
+
+On the placed design of the development run the floorplan check passed 43 of
+43 checks. ``tests/cases/floorplan_two_sram.sh`` runs it on two edited
+copies, one with ``u_seg_ram`` flush with the east core edge and so off the
+site grid, and one with a netlist outside the 151-step window, and each must
+fail on the line that its case names. :doc:`integration` gives the clock
+arrivals, the power and the sign-off figures of the derivative.

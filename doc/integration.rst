@@ -613,6 +613,331 @@ the new read and step gates more often. The grid, the straps and the feed
 points are those of 1.3 (``signoff/power_sources.toml``), and the static drop
 is 0.26 mV (0.022%) at those feed points, against 0.029% for 1.3.
 
+Taking release 5.0
+------------------
+
+Release 5.0 is the release 4.0 build with its four 1024 x 32 SRAMs replaced
+by two ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, for a chip whose memory
+set takes 1024 x 64 instances. Its ports, registers, reset values, reset
+behaviour, modes, latencies in cycles and port budgets are those of 1.3 and
+4.0, and :doc:`interface` holds for it unchanged. Only the contents of the
+macros and the cycles on which they are accessed change
+(:doc:`specification`, section Two-SRAM derivative). The block takes an
+outline of its own, so it is not a drop-in for 1.3 or 4.0, and you take it as
+a new macro with new pin positions, supply straps and views. The sections
+after this one give the figures of 1.0, and where 5.0 differs, this section
+gives its own. Figures marked as the development run come from the final
+DEF, stage logs, views and sign-off run of the layout that
+``make two_sram_layout`` built during development. That sign-off run passed
+29 checks and failed only its record, because it was not run with
+``--record``, so it ended with SIGNOFF FAIL and 5.0 is not yet signed off.
+
+The patches are built so that every port behaves as in 4.0 on every cycle.
+The locked testbench, the carry run of 4.0, a run that resets the core in
+every cycle of a segment-sync access pair and three assertions on the pair
+schedule show it. The changed RTL is not proved equal to the 4.0 RTL,
+because the segment-sync macro holds other words and is accessed on other
+cycles by design. The output delay, whose I and Q words only share one macro
+word, is proved equal to the 4.0 unit.
+
+Outline and pins of 5.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF abstract of 5.0 is a block of 1,542.24 um by 1,156.68 um, the die of
+the layout, 1,783,879 um\ :sup:`2` and 3.8% less than 1.3. Its origin is the
+lower-left corner, and its core runs from (10.08, 7.56) to
+(1,532.16, 1,149.12). Place it unrotated or mirrored, as 1.0. It has the
+120 signal pins of 1.3 (62 inputs and 58 outputs) and the supply pins
+``VDD`` and ``VSS``. Every signal pin keeps its edge, layer and shape, a
+rectangle 0.20 um wide that reaches 0.72 um into the block, and carries
+antenna figures as in 1.0.
+
+The pins of each edge keep the order and spacing of 1.3, and each edge's
+group is centred at the same fraction of its edge as in 1.3. The new die is
+0.9808 times the 1.3 die in both directions, since both are 4:3. After
+global placement the south pins move as one until ``clk`` lies below the
+centroid of the clock sinks, the rule of 1.0, which took them 15.84 um west.
+:doc:`floorplan`, section Two-SRAM derivative, gives the middle of each
+edge's group against 1.3.
+
+.. list-table:: Pins of release 5.0, development run
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Centres (um)
+   * - west
+     - ``in_valid``, ``in_i``, ``in_q``
+     - 21
+     - Metal3
+     - x = 0.36, y = 707.70 (``in_i[9]``) to 725.34 (``in_i[0]``)
+   * - east
+     - ``eq_*``
+     - 29
+     - Metal3
+     - x = 1,541.88, y = 386.82 (``eq_q[11]``) to 773.22 (``eq_field_odd``)
+   * - north
+     - ``reg_*``, ``sts_*``
+     - 46
+     - Metal2
+     - y = 1,156.32, x = 495.84 (``reg_wdata[0]``) to 637.92
+       (``sts_field_lock``)
+   * - south
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 24
+     - Metal2
+     - y = 0.36, x = 421.92 (``scan_in[0]``) to 642.72 (``clk``)
+
+On the east edge the ``eq_q`` pins lie at y = 386.82 to 398.58, ``eq_mid``
+at 735.42 and the other stream pins at 753.06 to 773.22, all between the two
+macros. The PINS section of ``build/two_sram/layout/final.def`` and the 5.0
+abstract give every pin.
+
+The abstract blocks Metal1 to TopMetal1 over the whole block, as for 1.0, and
+your router can use only TopMetal2 above it. Below TopMetal2 lie the 80
+TopMetal1 supply straps of the section below.
+
+Memories of 5.0
+~~~~~~~~~~~~~~~
+
+Both macros stand on the east side of the block, ``u_seg_ram.u_macro`` above
+``u_delay_ram.u_macro`` (:doc:`floorplan`, section Two-SRAM derivative). Each
+is wrapped in ``sram_1024x64``, which ties ``A_DLY`` high and the bit mask
+``A_BM`` to all ones, and holds ``A_MEN`` high only in a cycle with a read or
+a write. Both use addresses 0 to 831, one word for each symbol position, and
+never address 832 to 1023. The bits that the table does not name are written
+as zero.
+
+.. list-table:: Memory instances of release 5.0
+   :header-rows: 1
+
+   * - Instance
+     - Contents of the word at position ``j``
+     - Accesses for each position
+   * - ``u_seg_ram.u_macro``
+     - phase-0 segment-sync integral in bits 23:0, phase-1 integral in bits
+       55:32
+     - one read at the phase-0 sample, one write of both integrals on the
+       cycle on which 1.3 wrote the phase-1 integral
+   * - ``u_delay_ram.u_macro``
+     - I samples of the output delay in bits 23:0, the segment mark in bit
+       24, Q samples in bits 55:32
+     - one read and one write per symbol, on the cycles of 1.3
+
+The BIST ports (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM``) are tied low inside the block, as for the 1024 x 32 macros of
+1.0, and no memory test from outside reaches them. The macros are not on the
+scan chains. The registers around them are, so a chip-level memory test can
+reach the macros only through scan capture cycles, which the block's
+constraints do not time, or through a change of the block that brings the
+BIST ports out. No such change has been made.
+
+Supplies of 5.0
+~~~~~~~~~~~~~~~
+
+The grid keeps the structure and pitch of 1.0 on the new core, and the
+TopMetal1 straps are the supply pins.
+
+.. list-table:: Supply pins of release 5.0, development run
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Centres at x (um)
+     - Extent in y (um)
+   * - ``VDD``
+     - 40
+     - 2.2 um
+     - 37.8 um
+     - 42.58 to 1,516.78
+     - 7.34 to 1,149.34
+   * - ``VSS``
+     - 40
+     - 2.2 um
+     - 37.8 um
+     - 23.68 to 1,497.88
+     - 6.93 to 1,149.75 for the 19 straps up to x = 704.08, 7.34 to
+       1,149.34 for the other 21
+
+The feed points follow the rule of 1.0. ``scripts/power_sources.py`` reads
+the straps from the final DEF and puts a row of feed points every 302.4 um,
+the first half a pitch above the straps' lower end, for as long as a row
+lies on the straps. The ``VDD`` straps are 1,142.0 um long, so four rows fit,
+and the top row lies 83.6 um below their upper end. The points stand in
+``signoff/power_sources_two_sram.toml``, 160 for each net.
+
+.. list-table:: Assumed feed points of release 5.0, straps of the development run
+   :header-rows: 1
+
+   * - Net
+     - Points
+     - Rows at y (um)
+   * - ``VDD``
+     - 40 straps, 4 rows
+     - 158.54, 460.94, 763.34, 1,065.74
+   * - ``VSS``
+     - 40 straps, 4 rows
+     - 158.13, 460.53, 762.93, 1,065.33
+
+If your straps of one net are further apart than 302.4 um, or miss any of
+the 40 straps, the check must be run again with your crossings. At these
+feed points sign-off of the development run measured a worst static drop of
+0.351 mV (0.029%) on ``VDD`` and 0.288 mV (0.024%) on ``VSS``, far inside the
+block's 3% per rail.
+
+Power of 5.0
+~~~~~~~~~~~~
+
+Sign-off measures power as for 4.0, on the locked workload run at the
+typical corner and 106 MHz, and ``make two_sram_power_table`` splits its
+report by group. The chip's budget for this block is 10.1 mW on the workload.
+
+.. list-table:: Power on the workload, 4.0 build's run against the development run of 5.0
+   :header-rows: 1
+
+   * - Group
+     - Release 4.0 (mW)
+     - Release 5.0 (mW)
+   * - registers
+     - 3.797
+     - 3.785
+   * - logic
+     - 2.558
+     - 2.577
+   * - clock tree buffers and clock gates
+     - 2.021
+     - 2.046
+   * - SRAMs
+     - 1.008
+     - 1.010
+   * - hold buffers and spare cells
+     - 0.078
+     - 0.096
+   * - total
+     - 9.462
+     - 9.514
+
+The two 1024 x 64 macros draw about what the four 1024 x 32 macros drew. Each
+macro sees one read and one write per position where the two 1.3 macros that
+it replaces saw two of each, while each access and each data-input toggle of
+the wider macro costs about twice the energy. The SRAM figure rests on the
+kit's typical Liberty view of the macro and is an estimate.
+
+Clock, scan and timing of 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree of 5.0 is built again, as for 4.0, and has 3,361 sinks, two
+of them SRAM clock pins. Both SRAM clock pins are ordinary sinks of the tree,
+as in 1.0, without the fast grade's advance.
+
+.. list-table:: ``clk`` arrivals on the final layout, development run
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Mean arrival (band)
+     - Port registers from the mean
+   * - slow (1.08 V, 125 C)
+     - 1.651 ns
+     - 0.245 ns
+     - 1.497 ns (1.25 to 1.55 ns)
+     - 0.036 ns
+   * - typical (1.20 V, 25 C)
+     - 1.046 ns
+     - 0.156 ns
+     - 0.948 ns (0.80 to 1.00 ns)
+     - 0.018 ns
+   * - fast (1.32 V, -40 C)
+     - 0.694 ns
+     - 0.106 ns
+     - 0.628 ns (0.53 to 0.67 ns)
+     - 0.012 ns
+
+The mean arrival lies 0.053 ns under the upper bound of its band at the slow
+corner and 0.042 ns under it at the fast corner, closer than in 1.0. The port
+budgets and the minimum output delay of -0.30 ns are those of 1.3. In
+sign-off of the development run the worst setup slack at the slow corner was
+1.258 ns, on a read of ``u_delay_ram.u_macro`` into ``u_seg_delay``, and the
+worst hold slack 0.073 ns.
+
+The hold slack at the inputs under the hand-off SDC changes with the new
+layout (views check of the development run). The block needs the following
+minimum input delay, counted from the edge at its pin, as explained in section
+Timing views against the flat layout.
+
+.. list-table:: Minimum input delay needed at the pin, development run
+   :header-rows: 1
+
+   * - Corner
+     - ``in_*`` from ``clk``
+     - ``reg_*`` from ``cfg_clk``
+   * - slow
+     - 1.099 ns
+     - 0.683 ns
+   * - typical
+     - 0.691 ns
+     - 0.420 ns
+   * - fast
+     - 0.455 ns
+     - 0.280 ns
+
+The nine scan chains are stitched again from the placement. In the
+development run chain 0 holds 419 flip-flops, chains 1 to 7 hold 420 each and
+chain 8 holds 77 on ``cfg_clk``, 3,436 in all, so you must generate the scan
+patterns again from the 5.0 netlist. The scan shift simulation of the final
+netlist passed all 27 patterns. A core reset must follow scan shift before
+functional use, as for every release (section Scan and test mode).
+
+Views of 5.0
+~~~~~~~~~~~~
+
+``make two_sram_views`` builds the 5.0 views under ``build/two_sram/views``
+from the final layout, with the names of the 1.0 views, and runs the same
+view checks on them. In the development run the check passed 11 of 11 items
+on the layout views, 12 of 12 in each mode and 30 of 30 in the port timing
+comparison, and both of its cases were rejected. No target compares the
+views with those of 1.3 or 4.0, since the outline is new.
+
+.. list-table:: Views of release 5.0 against release 4.0
+   :header-rows: 1
+
+   * - View
+     - Against 4.0
+     - What you do
+   * - ``piave_sync.lef``
+     - new outline of 1,542.24 by 1,156.68 um, new pin positions and 40
+       supply straps of each net
+     - place the block again and route to its new pins and straps
+   * - ``piave_sync_func.sdc``, ``piave_sync_shift.sdc``
+     - written from the same constraints, with the same clocks and budgets
+     - take them with the other views
+   * - ``piave_sync.gds``
+     - new layout with the two 1024 x 64 macros
+     - take it again, for the chip's GDS, DRC and LVS
+   * - ``piave_sync.v``
+     - the same ports and registers, with two macro instances instead of
+       four, a new clock tree, new scan order and a new spare set
+     - take it again, for the chip's netlist, LVS, simulation and scan
+       patterns, with the kit's 1024 x 64 model
+   * - ``piave_sync_slow.spef``, ``_typ``, ``_fast``
+     - new parasitics
+     - take them again, with the netlist, for flat timing
+   * - ``piave_sync_func_*.lib``, ``piave_sync_shift_*.lib``
+     - new timing at the ports, to the same budgets, written with the kit's
+       1024 x 64 Liberty views
+     - take them again for the chip's timing
+
+The spare set is designed in as in 4.0, with 26 clusters (:doc:`floorplan`,
+section Two-SRAM derivative). In the development run 3 of its 328 tie nets
+carry a Metal3 jog, which stands open as in 2.0 to 4.0.
+
 Outline and pins
 ----------------
 
@@ -1239,6 +1564,15 @@ hold ``scan_en`` and ``test_mode`` at 0. Scan shift and functional operation
 are the only modes that the block is timed in. The shift SDC and the three
 shift Liberty views time the chains at 25 MHz with ``scan_en`` and
 ``test_mode`` held at 1, under the scan budgets above.
+
+Scan shift loads every flip-flop with shifted data, the segment sync's phase,
+position and first-pass flags included, so a core reset must follow it before
+functional operation. Set ``scan_en`` and ``test_mode`` to 0, then hold
+``rst_n`` low for at least four ``clk`` cycles. Assert ``cfg_rst_n`` as well
+if the register port is to start from its reset state. This holds for every
+release. In 5.0 scan shift can also write macro words with arbitrary data,
+which the first pass after the core reset never uses (:doc:`specification`,
+section Two-SRAM derivative).
 
 In the add3f6a run (:doc:`../runs/signoff`) the scan shift simulation of the
 final netlist shifted zeros, ones and an alternating pattern through each
