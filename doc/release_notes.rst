@@ -11,6 +11,12 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 5.0
+     - this commit
+     - the release 4.0 build with two 1024 x 64 SRAMs in place of the four
+       1024 x 32, on an outline of its own, at 106 MHz in at most 10.1 mW
+     - every check but the record passed in the derivative's development
+       run; one item of its spare plan open in ``tb/pending``
    * - 4.0
      - 7c90c8b
      - the release 1.3 function at 106 MHz in at most 10.1 mW on the
@@ -58,6 +64,191 @@ tags, so each release is named by its commit.
      - 1dec824
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
+
+Release 5.0
+-----------
+
+Release 5.0 of Piave-SYNC is a derivative for a chip whose memory set and
+memory test take 1024 x 64 instances. It is the release 4.0 build with the
+segment-sync integrals of both sample phases in one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (``u_seg_ram``) and the output delay's
+I and Q words in the other (``u_delay_ram``), at 106 MHz
+(:doc:`../runs/two_sram`). Only the macros' contents and access cycles
+change. The patches (``eco/two_sram``) are built to leave every port, the
+register map, its reset values, the modes and the latencies in cycles as in
+1.3 and 4.0, which the locked testbench, the carry run of 4.0, a run that
+resets the core inside every segment-sync access pair and three assertions
+on the pair schedule show. The changed RTL is not proved equal to the 4.0
+RTL at the ports, because the segment-sync macro holds other words on other
+cycles by design, while the merged output delay is proved equal to the 4.0
+unit. The block takes an outline of its own, sized by the 1.0 rule, so it is
+not a drop-in for 1.3 (:doc:`integration`, section Taking release 5.0).
+
+The output delay's two words shared address and cycle, so they merge into
+one 64-bit word with the segment mark stored once. The segment-sync word is
+read once, at the phase-0 sample of its position, and written once, with
+both integrals, on the cycle on which 1.3 wrote the phase-1 integral, so the
+wider macro sees one read and one write a position and the SRAMs draw
+1.010 mW against 1.008 mW in 4.0. The first synthesis of the changed RTL
+(391,222 um\ :sup:`2` of cells) fixed the core at 151 steps of 10.08 by
+7.56 um at 53% starting utilization, and the die at 1542.24 x 1156.68 um.
+Both macros stand in one column on the east side with their pin edges facing
+a channel, the segment-sync macro above, on the site grid. The pins keep the
+1.0 edges and the 1.3 order at positions of their own. The tree, register
+cell and spare rules are those of 4.0, with 26 spare clusters.
+``signoff/piave_sync_two_sram.toml`` signs it off with the locked limits of
+``signoff/piave_sync_two_sram.limits.toml``, its own feed points and a goal
+of its own for 0.30 ns of setup slack.
+
+The figures below come from the derivative's development run
+(:doc:`../runs/two_sram`), whose sign-off passed every check but the record,
+which only a run with ``--record`` writes.
+
+.. list-table:: Targets of the specification, release 5.0
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 5.0
+     - Release 4.0
+     - Source
+   * - outline
+     - 4:3, die area at most 1,790,000 um\ :sup:`2`
+     - 1542.24 x 1156.68 um, 1,783,879 um\ :sup:`2`; a new LEF abstract
+       with 120 signal pins
+     - 1,854,520 um\ :sup:`2`
+     - sign-off goals, ``make two_sram_views``
+   * - power, typical corner, workload
+     - 10.1 mW
+     - 9.514 mW, of which the SRAMs 1.010 mW
+     - 9.462 mW, 1.008 mW
+     - sign-off ``power`` and goals, ``make two_sram_power_table``
+   * - core clock, slow corner, 5% OCV
+     - 9.434 ns with 0.283 ns uncertainty, setup slack at least 0.30 ns
+     - setup slack 1.258 ns, hold slack 0.073 ns (fast corner)
+     - 1.096 ns, 0.085 ns
+     - sign-off ``slack`` and goals
+   * - static IR drop per rail
+     - 3%
+     - 0.029%, at the derivative's own feed points
+     - 0.022%
+     - sign-off ``ir``
+   * - core clock insertion delay
+     - 2.7 ns
+     - 1.651 ns (slow), 1.046 (typical), 0.694 (fast)
+     - 1.591, 1.016, 0.675
+     - ``scripts/clock_arrivals.tcl``
+   * - mean clock arrival
+     - 1.25 to 1.55, 0.80 to 1.00, 0.53 to 0.67 ns
+     - 1.497, 0.948, 0.628 ns
+     - 1.448, 0.922, 0.608
+     - ``scripts/clock_arrivals.tcl``
+   * - core clock skew
+     - 0.6 ns
+     - 0.245 ns (slow), 0.156, 0.106
+     - 0.281, 0.180, 0.124
+     - ``scripts/clock_arrivals.tcl``
+   * - port registers from the mean arrival
+     - 0.25 ns
+     - 0.036 ns (slow), 0.018, 0.012
+     - 0.060, 0.039, 0.028
+     - ``scripts/clock_arrivals.tcl``
+   * - port budgets
+     - 3.8, 4.7, 5.0 and 18 ns
+     - met
+     - met
+     - sign-off ``constrained`` and ``slack``
+   * - carrier loop round trip, input port to interpolator output
+     - 8 and 14 cycles
+     - 4 and 6
+     - 4 and 6
+     - ``scripts/latency.tcl``
+   * - throughput
+     - one sample every two cycles
+     - 2 cycles a sample
+     - 2
+     - sign-off ``bench``
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.112 ns
+     - 0.232 ns
+     - ``scripts/stage_balance.tcl``
+   * - loads on each ``mu`` and strobe register
+     - 24
+     - 18 (no copy needed)
+     - 12
+     - ``scripts/clone_loads.tcl``
+   * - standard cells
+     - at most 52,000
+     - 26,897 synthesized, 31,133 placed
+     - 26,948, 30,957
+     - synthesis, sign-off size and placement
+   * - layers
+     - Metal1 to TopMetal1
+     - nothing on TopMetal2
+     - the same
+     - floorplan check, sign-off ``routing``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 markers, LVS matched, 0 antenna, 0 router violations
+     - clean
+     - sign-off
+   * - equivalence, RTL to layout
+     - complete proof
+     - synthesized and placed netlists proved against the changed RTL, final
+       netlist against the synthesized one; the direct RTL check leaves 352
+       of 10,929 points to random cycles. The output delay is proved against
+       the 4.0 unit; the changed RTL against 4.0 is not proved (open).
+     - 360 of 10,989
+     - ``make two_sram_equiv_synth``, ``make two_sram_equiv``, ``make
+       two_sram_delay_proof``, sign-off ``equiv`` and ``rtl``
+   * - scan shift through every chain, no unknown control output after reset
+     - all 9, none
+     - 27 of 27 patterns, 13 of 13
+     - 27 of 27, 13 of 13
+     - ``scripts/scan_shift.sh``, ``scripts/four_state.sh``
+   * - reset-domain crossings outside the listed ones
+     - none
+     - none (5 of 5), with the merged memories listed
+     - none
+     - ``scripts/reset_crossings.tcl``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - sign-off ``mutants``
+   * - lines and branches covered
+     - 90%
+     - 99.1%, 98.5%
+     - 99.1%, 98.5%
+     - sign-off ``coverage``
+   * - spare tie nets on Metal1 and Metal2
+     - every tie net
+     - 325 of 328 (open, ``tb/pending``)
+     - 293 of 297
+     - ``scripts/spare_inventory.tcl``
+   * - hand-off views
+     - all modes and corners
+     - view checks pass, 30 of 30 against the flat layout
+     - the same
+     - ``make two_sram_views``
+
+Open items of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 3 of the 328 spare tie nets carry a Metal3 jog of about 1 um at a pin of a
+  spare cell, as in 2.0 to 4.0 (``tb/pending``).
+- The changed RTL is not proved equal to the 4.0 RTL at the ports. A
+  register-by-register proof fails by design at the segment-sync
+  integrator, whose macro holds other words on other cycles, and no tool on
+  this machine proves a relation between memory contents. The locked bench,
+  the carry run, the ``pair_reset`` run and the three assertions carry the
+  function.
+- The sign-off mutant check left the survivors 5 and 91 of 1.3 and 29 of
+  1.0. Its only mutant in new code, the segment-sync macro's read enable,
+  was caught. Of 23 hand mutants of the new code, two are equivalent,
+  because the two write positions are equal.
+- The release run on a clean clone has not been made.
 
 Release 4.0
 -----------
