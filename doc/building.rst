@@ -176,8 +176,9 @@ ends with a ``N passed, N failed`` line over all lanes. On a clean clone of
 8372636, which records the release 4.0 run, the 32 steps of its five lanes
 passed in 666 s, beside one sign-off run of 1.3. With four lanes, on a clean
 clone of 5f359fa beside the build's sign-off run, they took 893 s. The 5.0
-lane adds seven steps, 39 in all, and CI's time with it has not yet been
-measured on a clean clone.
+lane adds eight steps, 40 in all. On a clean clone of a36c940, before its
+floorplan cases joined the lane, the 39 steps of six lanes passed in 662 s,
+beside a sign-off run of 5.0 for its last minutes.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1
@@ -338,6 +339,10 @@ measured on a clean clone.
      - 5.0
      - ``two_sram_synth``
      - the layout through scan stitching, with the floorplan check
+   * - ``two_sram_check_cases``
+     - 5.0
+     - ``two_sram_ci_layout``
+     - the floorplan check's cases and the router script's case
    * - ``two_sram_early``
      - 5.0
      - ``two_sram_ci_layout``
@@ -349,8 +354,7 @@ measured on a clean clone.
 
 The layout ECO, the spare cells, the metal-only change and the routed
 layouts of the two derivatives, the grade and the low-power build stay
-outside CI. So do the cases of the 5.0 floorplan check and of its pair run,
-which run in sign-off.
+outside CI. So do the cases of the 5.0 pair run, which run in sign-off.
 
 Sign-off
 --------

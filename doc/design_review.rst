@@ -1288,8 +1288,7 @@ RTL, the SRAM views of the PDK and the plan alone, which gave four findings
 hazards were listed from its RTL, bench and layouts (M5 to M15). The results
 are those of the development run, the layout that ``make two_sram_layout``
 built in ``build/two_sram/layout`` from the working tree at commit 3ac58c2,
-and its sign-off run, which passed every check but the record check, since
-``runs/signoff.csv`` holds no row for the derivative yet
+and its sign-off run with ``--record``, which ended SIGNOFF PASS
 (:doc:`../runs/two_sram`).
 
 .. list-table::

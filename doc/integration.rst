@@ -628,9 +628,8 @@ a new macro with new pin positions, supply straps and views. The sections
 after this one give the figures of 1.0, and where 5.0 differs, this section
 gives its own. Figures marked as the development run come from the final
 DEF, stage logs, views and sign-off run of the layout that
-``make two_sram_layout`` built during development. That sign-off run passed
-29 checks and failed only its record, because it was not run with
-``--record``, so it ended with SIGNOFF FAIL and 5.0 is not yet signed off.
+``make two_sram_layout`` built during development, whose sign-off with
+``--record`` ended SIGNOFF PASS.
 
 The patches are built so that every port behaves as in 4.0 on every cycle.
 The locked testbench, the carry run of 4.0, a run that resets the core in

@@ -15,8 +15,9 @@ tags, so each release is named by its commit.
      - this commit
      - the release 4.0 build with two 1024 x 64 SRAMs in place of the four
        1024 x 32, on an outline of its own, at 106 MHz in at most 10.1 mW
-     - every check but the record passed in the derivative's development
-       run; one item of its spare plan open in ``tb/pending``
+     - SIGNOFF PASS for ``signoff/piave_sync_two_sram.toml`` in the
+       derivative's development run; one item of its spare plan open in
+       ``tb/pending``
    * - 4.0
      - 7c90c8b
      - the release 1.3 function at 106 MHz in at most 10.1 mW on the
@@ -101,8 +102,8 @@ cell and spare rules are those of 4.0, with 26 spare clusters.
 of its own for 0.30 ns of setup slack.
 
 The figures below come from the derivative's development run
-(:doc:`../runs/two_sram`), whose sign-off passed every check but the record,
-which only a run with ``--record`` writes.
+(:doc:`../runs/two_sram`), whose sign-off with ``--record`` ended SIGNOFF
+PASS.
 
 .. list-table:: Targets of the specification, release 5.0
    :header-rows: 1

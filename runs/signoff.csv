@@ -97,3 +97,17 @@ piave_sync_timeout_status,setup_slack_ns,1.29518
 piave_sync_timeout_status,synth_cells,25790
 piave_sync_timeout_status,timed_endpoints,20877
 piave_sync_timeout_status,wire_length_um,1.07091e+06
+piave_sync_two_sram,bench_cycles_per_sample,2
+piave_sync_two_sram,cell_area_um2,485659
+piave_sync_two_sram,core_area_um2,1.73755e+06
+piave_sync_two_sram,die_area_um2,1.78388e+06
+piave_sync_two_sram,excepted_endpoints,7486
+piave_sync_two_sram,exceptions,16
+piave_sync_two_sram,hold_slack_ns,0.073042
+piave_sync_two_sram,max_delays_ns,9.4
+piave_sync_two_sram,period_ns,9.434
+piave_sync_two_sram,power_mw,9.51442
+piave_sync_two_sram,setup_slack_ns,1.25843
+piave_sync_two_sram,synth_cells,26897
+piave_sync_two_sram,timed_endpoints,20837
+piave_sync_two_sram,wire_length_um,949714

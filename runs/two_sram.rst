@@ -375,10 +375,16 @@ Every own script passed on the development run's layout:
 Sign-off
 --------
 
-The sign-off run passed 29 checks and ended SIGNOFF FAIL on the record check
-alone, because ``runs/signoff.csv`` holds no row for ``piave_sync_two_sram``
-yet. Only a run with ``--record`` writes that row, so the derivative is not
-signed off until such a run passes.
+The first sign-off run passed 29 checks and ended SIGNOFF FAIL on the record
+check alone, because ``runs/signoff.csv`` held no row for
+``piave_sync_two_sram``. A second run on the same layout with ``--record``
+wrote the row and ended SIGNOFF PASS with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS piave_sync_two_sram: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The first run's report:
 
 .. code-block:: text
 
@@ -527,5 +533,4 @@ Open items
   ``tb/pending`` under ``two_sram_spare_inventory:tie_layers``.
 - The changed RTL against 4.0, and 4.0 against 1.3, are not proved at the
   ports (see Proofs).
-- The derivative is not signed off until a sign-off run with ``--record``
-  passes. The release run on a clean clone has not been made.
+- The release run on a clean clone has not been made.

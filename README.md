@@ -73,9 +73,8 @@ release notes give the full table with the source of each figure.
 
 ## Sign-off state
 
-The derivative's development run passed every check of the sign-off command
-but its record, which a run with `--record` writes, and every own script.
-The release run of 5.0 on a clean clone has not been made yet. One item of
+The derivative's development run ended `SIGNOFF PASS`, with every own script
+passing. The release run of 5.0 on a clean clone has not been made yet. One item of
 the spare plan is open in each of 2.0 to 5.0, so those releases are not
 signed off in full until it is closed. These items stay open:
 
