@@ -1670,8 +1670,9 @@ pins on the north edge, and its timing error feeds the timing loop in the
 west region. The output delay feeds the equalizer stream, whose pins stand
 on the east edge in the channel and can be reached from either macro. Both
 orders were run to detailed placement on the same netlist, the other order
-with a copy of the settings that swaps the two macros and nothing else, and
-the wire length agrees with the data flow.
+with a copy of the settings that swaps the two macros and nothing else
+(``make two_sram_order_trial``), and the wire length agrees with the data
+flow.
 
 .. list-table:: Order of the macros, placed designs of the development run
    :header-rows: 1

@@ -181,3 +181,22 @@ two_sram_signoff: two_sram_source
 	signoff run $(TWO_SRAM_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory two_sram_power_table || status=1; \
 	exit $$status
+
+# The other order of the two macros, for the record's comparison
+# A copy of the settings with the macros' rows swapped is laid out through
+# detailed placement in a folder of its own.
+TWO_SRAM_ORDER_DIR = $(TWO_SRAM_DIR)/order_trial
+
+.PHONY: two_sram_order_trial
+
+two_sram_order_trial: two_sram_synth
+	@mkdir -p $(TWO_SRAM_ORDER_DIR)
+	@sed -e 's/^  u_seg_ram   east north$$/  u_seg_ram   east south/' -e 's/^  u_delay_ram east south$$/  u_delay_ram east north/' \
+	  $(TWO_SRAM_SETTINGS) > $(TWO_SRAM_ORDER_DIR)/settings.tcl
+	@test "$$(diff $(TWO_SRAM_SETTINGS) $(TWO_SRAM_ORDER_DIR)/settings.tcl | grep -c '^>')" = 2 || \
+	  { echo "layout: the macro rows of $(TWO_SRAM_SETTINGS) were not found"; exit 1; }
+	@$(TWO_SRAM_MAKE) layout_placed LAYOUT_DIR=$(TWO_SRAM_ORDER_DIR)/layout LAYOUT_SETTINGS=$(TWO_SRAM_ORDER_DIR)/settings.tcl
+	@for layout in $(TWO_SRAM_LAYOUT) $(TWO_SRAM_ORDER_DIR)/layout; do \
+	  echo "layout: $$layout, global placement $$(grep -h 'legalized HPWL' $$layout/6_global_place.log | tail -n 1)"; \
+	  echo "layout: $$layout, detailed placement $$(grep -h '^Final HPWL' $$layout/8_detail_place.log | tail -n 1)"; \
+	done

@@ -92,8 +92,10 @@ outputs (lock, peak, confidence and status) go to the register bank and the
 in the west logic. The output delay feeds the equalizer stream, whose pins on
 the east edge lie in the channel and can be reached from either macro. Both
 orders were placed with the same netlist and settings through detailed
-placement (``build/two_sram/placed_seg_north.log`` and
-``placed_delay_north.log``).
+placement. ``make two_sram_order_trial`` lays out the other order from a copy
+of the settings with the two macro rows swapped, in
+``build/two_sram/order_trial``, and prints both wire lengths, which it gave
+again exactly.
 
 .. list-table:: Macro order, development run and its swapped copy
    :header-rows: 1
