@@ -135,6 +135,10 @@ netlist.
    * - ``two_sram_check_cases``
      - the floorplan check's cases (``floorplan_two_sram`` and
        ``floorplan_pin_order``) and the router script's case
+   * - ``two_sram_order_trial``
+     - the layout through detailed placement with the two macros in the
+       other order, in ``build/two_sram/order_trial``, and the wire length of
+       both orders
    * - ``two_sram_early``
      - the early sign-off on the placed DEF
    * - ``two_sram_views``
