@@ -1289,7 +1289,10 @@ hazards were listed from its RTL, bench and layouts (M5 to M15). The results
 are those of the development run, the layout that ``make two_sram_layout``
 built in ``build/two_sram/layout`` from the working tree at commit 3ac58c2,
 and its sign-off run with ``--record``, which ended SIGNOFF PASS
-(:doc:`../runs/two_sram`).
+(:doc:`../runs/two_sram`). The release 5.0 run on a clean clone of commit
+51bfd6b rebuilt the same final DEF, and every case of these rows that
+``make signoff`` holds passed again (:doc:`../runs/release`, section Release
+5.0 run); the proof of the placed netlist, ``two_sram_equiv``, runs in CI.
 
 .. list-table::
    :header-rows: 1

@@ -629,7 +629,10 @@ after this one give the figures of 1.0, and where 5.0 differs, this section
 gives its own. Figures marked as the development run come from the final
 DEF, stage logs, views and sign-off run of the layout that
 ``make two_sram_layout`` built during development, whose sign-off with
-``--record`` ended SIGNOFF PASS.
+``--record`` ended SIGNOFF PASS. The release 5.0 run on a clean clone of
+commit 51bfd6b rebuilt the same final DEF and ended SIGNOFF PASS
+(:doc:`../runs/release`, section Release 5.0 run), so these figures are
+those of the release.
 
 The patches are built so that every port behaves as in 4.0 on every cycle.
 The locked testbench, the carry run of 4.0, a run that resets the core in

@@ -12,12 +12,12 @@ tags, so each release is named by its commit.
      - What it is
      - Sign-off
    * - 5.0
-     - this commit
+     - 51bfd6b
      - the release 4.0 build with two 1024 x 64 SRAMs in place of the four
        1024 x 32, on an outline of its own, at 106 MHz in at most 10.1 mW
-     - SIGNOFF PASS for ``signoff/piave_sync_two_sram.toml`` in the
-       derivative's development run; one item of its spare plan open in
-       ``tb/pending``
+     - SIGNOFF PASS for ``signoff/piave_sync_two_sram.toml`` and the seven
+       configurations of 1.0 to 4.0, and with ``--release``; one item of its
+       spare plan open in ``tb/pending``
    * - 4.0
      - 7c90c8b
      - the release 1.3 function at 106 MHz in at most 10.1 mW on the
@@ -69,9 +69,9 @@ tags, so each release is named by its commit.
 Release 5.0
 -----------
 
-Release 5.0 of Piave-SYNC is a derivative for a chip whose memory set and
-memory test take 1024 x 64 instances. It is the release 4.0 build with the
-segment-sync integrals of both sample phases in one
+Release 5.0 of Piave-SYNC is commit 51bfd6b. It is a derivative for a chip
+whose memory set and memory test take 1024 x 64 instances. It is the
+release 4.0 build with the segment-sync integrals of both sample phases in one
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (``u_seg_ram``) and the output delay's
 I and Q words in the other (``u_delay_ram``), at 106 MHz
 (:doc:`../runs/two_sram`). Only the macros' contents and access cycles
@@ -101,9 +101,15 @@ cell and spare rules are those of 4.0, with 26 spare clusters.
 ``signoff/piave_sync_two_sram.limits.toml``, its own feed points and a goal
 of its own for 0.30 ns of setup slack.
 
-The figures below come from the derivative's development run
-(:doc:`../runs/two_sram`), whose sign-off with ``--record`` ended SIGNOFF
-PASS.
+The release run rebuilt all eight configurations on a clean clone of commit
+51bfd6b with an empty ``HOME`` (:doc:`../runs/release`). ``make signoff``
+ended SIGNOFF PASS for each, with every own script passing and the 3.0 and
+4.0 abstracts equal to 1.3's, and ``signoff run --release`` on the same
+build ended SIGNOFF PASS for each. The final DEFs of 1.0 to 4.0 are those of
+their releases, and the derivative's final DEF equals that of its
+development run (:doc:`../runs/two_sram`), so the figures below, measured in
+the development run, hold for the release run: the sign-off row that the
+release run wrote with ``--record`` equals the committed one.
 
 .. list-table:: Targets of the specification, release 5.0
    :header-rows: 1
@@ -249,7 +255,6 @@ Open items of release 5.0
   1.0. Its only mutant in new code, the segment-sync macro's read enable,
   was caught. Of 23 hand mutants of the new code, two are equivalent,
   because the two write positions are equal.
-- The release run on a clean clone has not been made.
 
 Release 4.0
 -----------

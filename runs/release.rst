@@ -1,6 +1,99 @@
 Release runs
 ============
 
+Release 5.0 run
+---------------
+
+Release 5.0 was rebuilt on a clean clone of commit 51bfd6b beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 5 --record"``, which builds the 1.0 layout, the ECO of
+1.1, the spare cells of 1.2 and the metal-only change of 1.3 one after the
+other, and the compact derivative of 2.0, the fast grade of 3.0, the
+low-power build of 4.0 and the two-SRAM derivative of 5.0 beside them, each
+to GDS with its views, runs the project's own scripts on each, signs each off
+with its configuration, and at the end compares the abstracts of 3.0 and 4.0
+with the 1.3 abstract. It ended with all eight verdicts SIGNOFF PASS, every
+own script passing and both abstracts equal, in 148 minutes (10:41 to
+13:09 by the machine's clock). The final DEFs of 1.0 to 4.0 have the MD5
+sums of their releases (``d09770fa``, ``12bed9a4``, ``e952a330``,
+``85c3c6bd``, ``25289b29``, ``261627dd`` and ``5e75cf67``), and the recorded
+figures in ``runs/signoff.csv`` were written again unchanged.
+
+The derivative's part, from its synthesis to its verdict, ended after 51
+minutes (10:42 to 11:33). Its final DEF has the MD5 ``baa24c87``, that of the
+development run of :doc:`two_sram`, and every figure of that record holds for
+this run: 26,897 cells at synthesis, a die of 1,783,879 um\ :sup:`2`,
+9.514 mW on the workload, setup slack 1.258 ns and hold slack 0.073 ns.
+Its own scripts passed: the floorplan check (43 of 43, with the outline, the
+window of 151 steps and the macro origins) and the derivative's three cases,
+the clock arrival script on the placed tree and on the final layout (13 of
+13 each), latency, stage balance and clone loads, the reset crossings (5 of
+5), the proof of the synthesized netlist, the proof of the merged output
+delay against the 4.0 unit with its two cases, the long bench runs, the
+carry run, the ``pair_reset`` run with its three first-pass cases, three
+schedule cases and seven macro-word cases, the view checks (11, 12 and 12
+items) and the Liberty views against flat timing (30 of 30), the scan shift
+(27 of 27), the four-state run (13 of 13), the spare inventory with its
+three cases, and the power tables of its power run. The spare inventory
+passed with the derivative's one open item, the tie nets of ``tb/pending``:
+
+.. code-block:: text
+
+   OPEN every tie net only on Metal1 and Metal2 (3 off: spare_c03_low_1 on Metal3, spare_c12_low_2 on Metal3, spare_c14_low_3 on Metal3)
+   146 passed, 0 failed, 1 open
+
+On the same build, ``signoff run signoff/NAME.toml --release -j 4 --out
+build/signoff_release_NAME`` judged the release bars of each configuration
+as its verdict came in, at most five side by side, from 11:24 to 13:33.
+All eight ended SIGNOFF PASS with nothing open: 30 checks passed for 1.0,
+2.0, 3.0, 4.0 and 5.0, 31 for 1.1, 1.2 and 1.3, the record check among
+them.
+
+.. list-table:: Verdicts of the release 5.0 run
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Final DEF (MD5)
+   * - ``piave_sync`` (1.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``d09770fa``, as released
+   * - ``piave_sync_field_timeout`` (1.1)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``12bed9a4``, as released
+   * - ``piave_sync_spare_cells`` (1.2)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``e952a330``, as released
+   * - ``piave_sync_timeout_status`` (1.3)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``85c3c6bd``, as released
+   * - ``piave_sync_compact`` (2.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``25289b29``, as released
+   * - ``piave_sync_fast`` (3.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``261627dd``, as released
+   * - ``piave_sync_low_power`` (4.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``5e75cf67``, as released
+   * - ``piave_sync_two_sram`` (5.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``baa24c87``, that of the development run
+
+CI (``.ci/run``, 40 steps in six lanes) passed on a clean clone of commit
+51bfd6b in 673 s, and on a clean clone of 9c3b619, two commits later, which
+adds the macro-order trial target and changes no design file, in 749 s,
+run beside the 1.3 sign-off of this run.
+
 Release 4.0 run
 ---------------
 

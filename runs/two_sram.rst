@@ -19,8 +19,11 @@ Every 5.0 figure below comes from the development run. That is the layout
 built in the working tree from the sources of commit 3ac58c2 and later (final
 DEF MD5 ``baa24c87``, logs in ``build/two_sram``) and its sign-off with
 ``signoff run signoff/piave_sync_two_sram.toml -j 5``, whose output stands in
-``build/signoff/piave_sync_two_sram``. The release run on a clean clone has
-not been made yet.
+``build/signoff/piave_sync_two_sram``. The release 5.0 run on a clean clone
+of commit 51bfd6b rebuilt the same final DEF (MD5 ``baa24c87``) and ended
+SIGNOFF PASS in ``make signoff`` and with ``--release``
+(:doc:`release`, section Release 5.0 run), so these figures are also those
+of the release.
 
 Memories
 --------
@@ -535,4 +538,3 @@ Open items
   ``tb/pending`` under ``two_sram_spare_inventory:tie_layers``.
 - The changed RTL against 4.0, and 4.0 against 1.3, are not proved at the
   ports (see Proofs).
-- The release run on a clean clone has not been made.

@@ -29,8 +29,9 @@ the [run record](runs/two_sram.rst)). The
 
 Each release stays buildable from this checkout, and
 [Building and testing](doc/building.rst) gives each release's sources, build
-folder and sign-off configuration. The states of 1.0 to 4.0 are those of the
-release 4.0 run, which the 5.0 runs left unchanged.
+folder and sign-off configuration. The states of all eight are those of
+the release 5.0 run on a clean clone of 51bfd6b
+([release runs](runs/release.rst)).
 
 | Release | Commit | What it is | Make target | State |
 |---|---|---|---|---|
@@ -41,12 +42,14 @@ release 4.0 run, which the 5.0 runs left unchanged.
 | 2.0 | bb39693 | compact derivative, the 1.3 function on a smaller outline | `make compact` | `SIGNOFF PASS`, one spare-plan item open |
 | 3.0 | 0b55cdd | fast grade, the 1.3 function at 120 MHz as a drop-in for 1.3 | `make fast` | `SIGNOFF PASS`, one spare-plan item open |
 | 4.0 | 7c90c8b | low-power build, the 1.3 function at 106 MHz in at most 10.1 mW as a drop-in for 1.3 | `make low_power` | `SIGNOFF PASS`, one spare-plan item open |
-| 5.0 | see below | two-SRAM derivative, the 4.0 build with two 1024 x 64 SRAMs on its own outline | `make two_sram` | see below |
+| 5.0 | 51bfd6b | two-SRAM derivative, the 4.0 build with two 1024 x 64 SRAMs on its own outline | `make two_sram` | `SIGNOFF PASS`, one spare-plan item open |
 
 ## Targets
 
-The 5.0 figures come from the development run of the derivative
-([run record](runs/two_sram.rst)); the 4.0 figures from its release run. The
+The 5.0 figures were measured in the derivative's development run
+([run record](runs/two_sram.rst)) and hold for the release run on a clean
+clone of 51bfd6b, which rebuilt the same final layout and sign-off row; the
+4.0 figures come from its release run. The
 release notes give the full table with the source of each figure.
 
 | Target | Limit | Release 5.0 | Release 4.0 |
@@ -73,10 +76,12 @@ release notes give the full table with the source of each figure.
 
 ## Sign-off state
 
-The derivative's development run ended `SIGNOFF PASS`, with every own script
-passing. The release run of 5.0 on a clean clone has not been made yet. One item of
-the spare plan is open in each of 2.0 to 5.0, so those releases are not
-signed off in full until it is closed. These items stay open:
+The release 5.0 run on a clean clone of 51bfd6b with an empty `HOME` ended
+`SIGNOFF PASS` for all eight configurations, in `make signoff` with every
+own script passing and in `signoff run --release`
+([release runs](runs/release.rst)). One item of the spare plan is open in
+each of 2.0 to 5.0, so those releases are not signed off in full until it is
+closed. These items stay open:
 
 - 5.0: 3 of 328 spare tie nets carry a Metal3 jog (`tb/pending`), and the
   changed RTL is not proved equal to the 4.0 RTL at the ports, because the
@@ -107,8 +112,8 @@ is missing and calls the test command
 
 It runs 40 steps in six lanes side by side, from the sign-off command's
 quick checks to each layout through global placement and scan stitching,
-and ends with a `N passed, N failed` line (662 s for 39 steps on a clean
-clone of a36c940). `make signoff` runs outside CI. It rebuilds every
+and ends with a `N passed, N failed` line (749 s on a clean
+clone of 9c3b619). `make signoff` runs outside CI. It rebuilds every
 release from the checkout to GDS and runs the sign-off command and the
 project's own scripts on each. Building and testing lists every step.
 
