@@ -182,7 +182,9 @@ passed in 666 s, beside one sign-off run of 1.3. With four lanes, on a clean
 clone of 5f359fa beside the build's sign-off run, they took 893 s. The 5.0
 lane adds eight steps, 40 in all. On a clean clone of a36c940, before its
 floorplan cases joined the lane, the 39 steps of six lanes passed in 662 s,
-beside a sign-off run of 5.0 for its last minutes.
+beside a sign-off run of 5.0 for its last minutes. On a clean clone of
+12afe77, which records the release 5.0 run, the 40 steps passed in 489 s on
+an otherwise idle machine.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1

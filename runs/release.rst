@@ -92,7 +92,8 @@ them.
 CI (``.ci/run``, 40 steps in six lanes) passed on a clean clone of commit
 51bfd6b in 673 s, and on a clean clone of 9c3b619, two commits later, which
 adds the macro-order trial target and changes no design file, in 749 s,
-run beside the 1.3 sign-off of this run.
+run beside the 1.3 sign-off of this run, and on a clean clone of 12afe77,
+which records this run, in 489 s on an otherwise idle machine.
 
 Release 4.0 run
 ---------------

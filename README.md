@@ -112,8 +112,8 @@ is missing and calls the test command
 
 It runs 40 steps in six lanes side by side, from the sign-off command's
 quick checks to each layout through global placement and scan stitching,
-and ends with a `N passed, N failed` line (749 s on a clean
-clone of 9c3b619). `make signoff` runs outside CI. It rebuilds every
+and ends with a `N passed, N failed` line (489 s on a clean
+clone of 12afe77). `make signoff` runs outside CI. It rebuilds every
 release from the checkout to GDS and runs the sign-off command and the
 project's own scripts on each. Building and testing lists every step.
 
