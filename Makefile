@@ -83,7 +83,7 @@ include tests/rate/rate.mk
 .PHONY: all synth synth-sizes layout equiv equiv_synth early reset_crossings signoff signoff-ci ci \
   eco_signoff eco-signoff-ci spare_signoff spare-signoff-ci spare_leakage meco_signoff meco-signoff-ci
 
-all: synth layout views eco spares meco compact fast low_power two_sram
+all: synth layout views eco spares meco compact fast low_power two_sram corrections
 
 # Synthesis
 synth: $(SYNTH_DIR)/piave_sync.v
@@ -129,30 +129,32 @@ early: $(EARLY_DEF)
 
 # Full sign-off of release 1.0, of the ECO on its layout, of the spare cells
 # on the ECO's layout, of the metal-only change on the spares' layout and of
-# the compact derivative, the fast grade, the low-power build and the
-# two-SRAM derivative
+# the compact derivative, the fast grade, the low-power build, the
+# two-SRAM derivative and release 5.1
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
 # and the sign-off command with its own configuration. Every check runs even
 # after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
 # options such as -j 5 --record to the command. The two derivatives, the
-# fast grade and the low-power build share no layout with the 1.x releases,
-# so they run beside them, with their output kept in build/compact_signoff.log,
-# build/fast_signoff.log, build/low_power_signoff.log and
-# build/two_sram_signoff.log and shown at the end. The 1.3, 4.0 and 5.0
-# copies of the sources, which several of them read, are made once before
+# fast grade, the low-power build and release 5.1 share no layout with the
+# 1.x releases, so they run beside them, with their output kept in
+# build/compact_signoff.log, build/fast_signoff.log,
+# build/low_power_signoff.log, build/two_sram_signoff.log and
+# build/corrections_signoff.log and shown at the end. The 1.3, 4.0, 5.0 and
+# 5.1 copies of the sources, which several of them read, are made once before
 # them, so that no two write one at the same time.
 SIGNOFF_OPTIONS ?=
 
 signoff: layout
 	@status=0; mkdir -p build; \
-	echo "signoff: the compact derivative, the fast grade, the low-power build and the two-SRAM derivative run beside the 1.x releases, see build/compact_signoff.log, build/fast_signoff.log, build/low_power_signoff.log and build/two_sram_signoff.log"; \
-	$(MAKE) --no-print-directory meco_source low_power_source two_sram_source || status=1; \
+	echo "signoff: the compact derivative, the fast grade, the low-power build, the two-SRAM derivative and release 5.1 run beside the 1.x releases, see build/compact_signoff.log, build/fast_signoff.log, build/low_power_signoff.log, build/two_sram_signoff.log and build/corrections_signoff.log"; \
+	$(MAKE) --no-print-directory meco_source low_power_source two_sram_source corrections_source corrections_before_source || status=1; \
 	$(MAKE) --no-print-directory compact_signoff > build/compact_signoff.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory fast_signoff > build/fast_signoff.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory low_power_signoff > build/low_power_signoff.log 2>&1 & low_power=$$!; \
 	$(MAKE) --no-print-directory two_sram_signoff > build/two_sram_signoff.log 2>&1 & two_sram=$$!; \
+	$(MAKE) --no-print-directory corrections_signoff > build/corrections_signoff.log 2>&1 & corrections=$$!; \
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
@@ -167,10 +169,12 @@ signoff: layout
 	wait $$fast || status=1; \
 	wait $$low_power || status=1; \
 	wait $$two_sram || status=1; \
+	wait $$corrections || status=1; \
 	echo "signoff: the compact derivative"; cat build/compact_signoff.log; \
 	echo "signoff: the fast grade"; cat build/fast_signoff.log; \
 	echo "signoff: the low-power build"; cat build/low_power_signoff.log; \
 	echo "signoff: the two-SRAM derivative"; cat build/two_sram_signoff.log; \
+	echo "signoff: release 5.1"; cat build/corrections_signoff.log; \
 	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
 	$(MAKE) --no-print-directory low_power_abstract_compare || status=1; \
 	exit $$status
@@ -244,13 +248,13 @@ spare-signoff-ci: eco_source
 meco-signoff-ci: meco_source
 	signoff run $(MECO_CONFIG) --only $(CI_CHECKS) --out build/signoff_meco_ci
 
-# CI runs six lanes side by side, two for the 1.x releases (the sign-off
+# CI runs seven lanes side by side, two for the 1.x releases (the sign-off
 # command's quick checks, and the layout with its checks) and one for each
 # later build. Within a lane each step runs once, in order, and a step whose
 # input step failed is counted as failed without running, so one fault does
 # not start the layout twice. The copies of the sources and the 1.3 netlist
 # that several lanes read are made first, so that no two lanes write them.
-CI_SHARED := eco_source meco_source meco_synth fast_source low_power_source two_sram_source
+CI_SHARED := eco_source meco_source meco_synth fast_source low_power_source two_sram_source corrections_source corrections_before_source
 CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci:
 CI_LANE_RELEASE_LAYOUT := unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains layout_check_test:layout_scan_chains
@@ -262,7 +266,11 @@ CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_bench_
   low_power_ci_layout:low_power_synth low_power_early:low_power_ci_layout low_power_equiv:low_power_ci_layout
 CI_LANE_TWO_SRAM := two_sram-signoff-ci: two_sram_bench_pair: two_sram_delay_proof: two_sram_synth: two_sram_ci_layout:two_sram_synth \
   two_sram_check_cases:two_sram_ci_layout two_sram_early:two_sram_ci_layout two_sram_equiv:two_sram_ci_layout
-CI_LANES := releases release_layout compact fast low_power two_sram
+CI_LANE_CORRECTIONS := corrections-signoff-ci: corrections_bench_before: corrections_bench_timing: corrections_bench_timing_before: \
+  corrections_bench_read: corrections_bench_read_before: corrections_bench_pair: corrections_synth: \
+  corrections_ci_layout:corrections_synth corrections_check_cases:corrections_ci_layout \
+  corrections_early:corrections_ci_layout corrections_equiv:corrections_ci_layout
+CI_LANES := releases release_layout compact fast low_power two_sram corrections
 CI_DIR := build/ci
 
 .PHONY: ci ci_lane
@@ -578,4 +586,5 @@ include flow/low_power.mk
 include flow/two_sram.mk
 include flow/two_sram_bench.mk
 include flow/two_sram_proof.mk
+include flow/corrections.mk
 endif

@@ -15,6 +15,8 @@ TWO_SRAM_SYNTH = $(TWO_SRAM_DIR)/synth
 TWO_SRAM_NETLIST = $(TWO_SRAM_SYNTH)/piave_sync.v
 TWO_SRAM_LAYOUT ?= $(TWO_SRAM_DIR)/layout
 TWO_SRAM_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+TWO_SRAM_EARLY_OUT = build/signoff_two_sram_early
+TWO_SRAM_CI_OUT = build/signoff_two_sram_ci
 TWO_SRAM_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(TWO_SRAM_SRC)/design.json $(LOW_POWER_TIMING) \
   SYNTH_REGISTER=sg13g2_dfrbpq_1 \
   SYNTH_DIR=$(TWO_SRAM_SYNTH) LAYOUT_DIR=$(TWO_SRAM_LAYOUT) SYNTH_NETLIST=$(TWO_SRAM_NETLIST) \
@@ -51,7 +53,7 @@ two_sram_layout: two_sram_synth
 	@$(TWO_SRAM_MAKE) layout
 
 two_sram_early: two_sram_synth
-	@$(TWO_SRAM_MAKE) early CONFIG=$(TWO_SRAM_CONFIG) EARLY_OUT=build/signoff_two_sram_early
+	@$(TWO_SRAM_MAKE) early CONFIG=$(TWO_SRAM_CONFIG) EARLY_OUT=$(TWO_SRAM_EARLY_OUT)
 
 two_sram_equiv: two_sram_synth
 	@$(TWO_SRAM_MAKE) equiv EQ_DIR=$(TWO_SRAM_DIR)/equiv/check
@@ -101,7 +103,7 @@ two_sram: two_sram_layout two_sram_views two_sram_inventory
 
 # Sign-off checks of the derivative that CI runs on every landing
 two_sram-signoff-ci: two_sram_source
-	signoff run $(TWO_SRAM_CONFIG) --only lock,design,bench --out build/signoff_two_sram_ci
+	signoff run $(TWO_SRAM_CONFIG) --only lock,design,bench --out $(TWO_SRAM_CI_OUT)
 
 # The long runs of the 1.1 register on the changed RTL
 two_sram_bench_long: two_sram_source

@@ -3,7 +3,7 @@
 # The derivative's output delay, synthesized alone, is proved equal to the 4.0
 # unit inside a wrapper that packs its two 32-bit words into the 64-bit word.
 # The 4.0 copy is renamed so that both modules can be read together.
-TWO_SRAM_PROOF_DIR = build/two_sram/delay_proof
+TWO_SRAM_PROOF_DIR = $(TWO_SRAM_DIR)/delay_proof
 TWO_SRAM_PROOF_REF = tests/proof/seg_delay_merged_ref.sv
 TWO_SRAM_PROOF_OLD = $(TWO_SRAM_PROOF_DIR)/ref/seg_delay_4_0.sv
 
