@@ -110,7 +110,7 @@ low_power: low_power_layout low_power_views low_power_inventory
 
 # Sign-off checks of the build that CI runs on every landing
 low_power-signoff-ci: low_power_source
-	signoff run $(LOW_POWER_CONFIG) --only lock,design,bench --out build/signoff_low_power_ci
+	signoff run $(LOW_POWER_CONFIG) --only $(CI_CHECKS) --out build/signoff_low_power_ci
 
 # The step gate's assertion must fail the bench when the gate skips a load
 low_power_gate_case: low_power_source

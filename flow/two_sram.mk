@@ -103,7 +103,7 @@ two_sram: two_sram_layout two_sram_views two_sram_inventory
 
 # Sign-off checks of the derivative that CI runs on every landing
 two_sram-signoff-ci: two_sram_source
-	signoff run $(TWO_SRAM_CONFIG) --only lock,design,bench --out $(TWO_SRAM_CI_OUT)
+	signoff run $(TWO_SRAM_CONFIG) --only $(CI_CHECKS) --out $(TWO_SRAM_CI_OUT)
 
 # The long runs of the 1.1 register on the changed RTL
 two_sram_bench_long: two_sram_source
