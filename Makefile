@@ -177,6 +177,7 @@ signoff: layout
 	echo "signoff: release 5.1"; cat build/corrections_signoff.log; \
 	$(MAKE) --no-print-directory fast_abstract_compare || status=1; \
 	$(MAKE) --no-print-directory low_power_abstract_compare || status=1; \
+	$(MAKE) --no-print-directory corrections_abstract_compare || status=1; \
 	exit $$status
 
 eco_signoff: eco_source
@@ -498,6 +499,13 @@ fast_synth_area: fast_synth
 # The committed list is regenerated from the 1.3 final DEF with this target.
 fast_pin_list: $(MECO_DIR)/layout/final.def
 	python3 scripts/pin_list.py $< flow/pins_release_1_3.tsv
+
+# Pin list of release 5.0, which the pin stage of release 5.1 reads
+# The committed list is regenerated from the 5.0 final DEF with this target.
+.PHONY: corrections_pin_list
+
+corrections_pin_list: build/two_sram/layout/final.def
+	python3 scripts/pin_list.py $< flow/pins_release_5_0.tsv
 
 # Fast grade: layout through placement, the whole layout, early sign-off and
 # proofs

@@ -37,3 +37,20 @@ low_power_abstract_compare:
 	  grep -E '^(abstract:|ignored:|PASS|FAIL|ERROR|[0-9]+ passed)' $(LOW_POWER_ABSTRACT_LOG); \
 	  grep -qE '^[0-9]+ passed' $(LOW_POWER_ABSTRACT_LOG) || { echo "abstract: stopped early, see $(LOW_POWER_ABSTRACT_LOG)"; status=1; }; \
 	  exit $$status
+
+# Abstract comparison of release 5.1
+# Release 5.1 takes the place of 5.0, so its abstract must match the 5.0
+# abstract. make two_sram_views and make corrections_views build both.
+CORRECTIONS_ABSTRACT ?= build/corrections/views/piave_sync.lef
+CORRECTIONS_ABSTRACT_REFERENCE ?= build/two_sram/views/piave_sync.lef
+CORRECTIONS_ABSTRACT_LOG ?= build/corrections/abstract_compare.log
+
+.PHONY: corrections_abstract_compare
+
+corrections_abstract_compare:
+	@mkdir -p $(dir $(CORRECTIONS_ABSTRACT_LOG))
+	@echo "abstract: $(CORRECTIONS_ABSTRACT) against $(CORRECTIONS_ABSTRACT_REFERENCE)"
+	@python3 scripts/compare_abstract.py $(CORRECTIONS_ABSTRACT_REFERENCE) $(CORRECTIONS_ABSTRACT) > $(CORRECTIONS_ABSTRACT_LOG) 2>&1; status=$$?; \
+	  grep -E '^(abstract:|ignored:|PASS|FAIL|ERROR|[0-9]+ passed)' $(CORRECTIONS_ABSTRACT_LOG); \
+	  grep -qE '^[0-9]+ passed' $(CORRECTIONS_ABSTRACT_LOG) || { echo "abstract: stopped early, see $(CORRECTIONS_ABSTRACT_LOG)"; status=1; }; \
+	  exit $$status
