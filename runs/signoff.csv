@@ -27,6 +27,20 @@ piave_sync_compact,setup_slack_ns,1.15168
 piave_sync_compact,synth_cells,25790
 piave_sync_compact,timed_endpoints,20877
 piave_sync_compact,wire_length_um,981112
+piave_sync_corrections,bench_cycles_per_sample,2
+piave_sync_corrections,cell_area_um2,485795
+piave_sync_corrections,core_area_um2,1.73755e+06
+piave_sync_corrections,die_area_um2,1.78388e+06
+piave_sync_corrections,excepted_endpoints,7486
+piave_sync_corrections,exceptions,16
+piave_sync_corrections,hold_slack_ns,0.072522
+piave_sync_corrections,max_delays_ns,9.4
+piave_sync_corrections,period_ns,9.434
+piave_sync_corrections,power_mw,9.50053
+piave_sync_corrections,setup_slack_ns,1.27871
+piave_sync_corrections,synth_cells,26906
+piave_sync_corrections,timed_endpoints,20837
+piave_sync_corrections,wire_length_um,969140
 piave_sync_fast,bench_cycles_per_sample,2
 piave_sync_fast,cell_area_um2,501048
 piave_sync_fast,core_area_um2,1.80727e+06
