@@ -12,12 +12,12 @@ never committed.
 Building
 --------
 
-``make`` builds releases 1.0 to 5.0 in the order of the table below, each to
+``make`` builds releases 1.0 to 5.1 in the order of the table below, each to
 GDS with its measurements and hand-off views (GDS, netlist, LEF abstract, SDC
 for each mode, and SPEF and Liberty for each corner), and then checks the
 views. Along the way it synthesizes the netlist and the ECO's patched copy,
 and it builds the spare inventory of 1.2, the net query, inventory and mask
-list of 1.3, and the spare inventories of 2.0 to 5.0.
+list of 1.3, and the spare inventories of 2.0 to 5.1.
 
 .. list-table:: Sources, targets and folders of each release
    :header-rows: 1
@@ -78,13 +78,21 @@ list of 1.3, and the spare inventories of 2.0 to 5.0.
      - ``make two_sram`` (layout, views and spare inventory)
      - ``build/two_sram``
      - ``signoff/piave_sync_two_sram.toml``
+   * - 5.1
+     - the 5.0 copy with the patches of ``eco/corrections``, with the
+       settings of ``flow/settings_corrections.tcl`` (those of 5.0) and the
+       bench runs of ``eco/corrections_timing_bench`` and
+       ``eco/corrections_read_bench``
+     - ``make corrections`` (layout, views and spare inventory)
+     - ``build/corrections``
+     - ``signoff/piave_sync_corrections.toml``
 
 The views of every release after 1.0 stand in ``views`` under its build
 folder. ``make bench``, ``make eco_bench`` and ``make meco_bench`` run the
 testbench on 1.0, 1.1 and 1.3, ``make fast_bench_rate`` the 60 Msps runs of
 3.0, ``make low_power_bench_carry`` the carry run of 4.0,
-``make two_sram_bench`` the locked testbench on the 5.0 RTL, and
-``make unit`` the unit benches, all in the simulator named in
+``make two_sram_bench`` and ``make corrections_bench`` the locked testbench
+on the 5.0 and 5.1 RTL, and ``make unit`` the unit benches, all in the simulator named in
 :doc:`../tools/README`.
 
 Release 5.0 has its own RTL, netlist and layout, and the targets below build
@@ -161,6 +169,42 @@ netlist.
      - everything above that sign-off needs, then the sign-off command and
        the power tables
 
+Release 5.1 is built by the same steps on its own copy. Each 5.0 target
+above has a 5.1 twin named with ``corrections_`` in place of ``two_sram_``
+(for example ``corrections_layout``), which runs the 5.0 target with the
+folders of ``build/corrections``, the configuration
+``signoff/piave_sync_corrections.toml`` and the settings
+``flow/settings_corrections.tcl``. The release adds these targets.
+
+.. list-table:: Targets of release 5.1 beyond those of 5.0
+   :header-rows: 1
+
+   * - Target
+     - What it makes or runs
+   * - ``corrections_source``
+     - the copy of the sources in ``build/corrections/src``, with the 5.0
+       patches and then those of ``eco/corrections`` applied in order
+   * - ``corrections_before_source``, ``corrections_bench_before``
+     - a copy with the patches of ``eco/corrections`` except the RTL patch,
+       and the locked testbench on it, which must fail
+   * - ``corrections_bench_timing``
+     - ``test=timing_quarter`` and ``test=timing_rate`` on a copy of the bench
+       with ``eco/corrections_timing_bench/tb.patch``, which check the
+       phase-0 samples against the symbol centres after the pull-in
+   * - ``corrections_bench_timing_before``
+     - the same two runs on the 5.0 RTL, which must fail on their phase check
+   * - ``corrections_timing_figures``
+     - the runs behind the timing loop's figures in :doc:`specification`
+       (gains, start offsets and symbol-rate offsets), with their table
+   * - ``corrections_bench_read``
+     - ``test=cfg_reset_read`` with two seeds on a copy of the bench with
+       ``eco/corrections_read_bench/tb.patch``, which checks the read data of
+       reads that a configuration reset meets
+   * - ``corrections_bench_read_before``
+     - the same run on the 5.0 RTL, which must fail on its read-data check
+   * - ``corrections_signoff``
+     - the 5.0 sign-off steps on the release's build, then the targets above
+
 Testing in CI
 -------------
 
@@ -170,9 +214,9 @@ call where they are missing and then calls the test command::
     make ci
 
 The command first makes the copies of the sources and the 1.3 netlist that
-several releases read, and then runs six lanes side by side: two for the 1.x
+several releases read, and then runs seven lanes side by side: two for the 1.x
 releases, one with the sign-off command's quick checks and one with the layout
-and its checks, and one each for 2.0, 3.0, 4.0 and 5.0. Within a lane the
+and its checks, and one each for 2.0, 3.0, 4.0, 5.0 and 5.1. Within a lane the
 steps run once each, in order, and a step whose input step failed is counted
 as failed without running, so one fault does not start a layout twice. Each
 lane's output is kept in ``build/ci`` and shown at the end, and the command
@@ -295,7 +339,8 @@ an otherwise idle machine.
    * - ``low_power-signoff-ci``
      - 4.0
      -
-     - lock, design and bench of the build's configuration
+     - lock, design, bench, coverage and mutants of the build's
+       configuration
    * - ``low_power_gate_case``
      - 4.0
      -
@@ -328,7 +373,7 @@ an otherwise idle machine.
    * - ``two_sram-signoff-ci``
      - 5.0
      -
-     - lock, design and bench of the 5.0 configuration
+     - lock, design, bench, coverage and mutants of the 5.0 configuration
    * - ``two_sram_bench_pair``
      - 5.0
      -
@@ -357,22 +402,66 @@ an otherwise idle machine.
      - 5.0
      - ``two_sram_ci_layout``
      - the proof of the placed netlist
+   * - ``corrections-signoff-ci``
+     - 5.1
+     -
+     - lock, design, bench, coverage and mutants of the 5.1 configuration
+   * - ``corrections_bench_before``
+     - 5.1
+     -
+     - the locked testbench on the 5.0 RTL, which must fail
+   * - ``corrections_bench_timing``, ``corrections_bench_timing_before``
+     - 5.1
+     -
+     - the timing loop runs on the 5.1 RTL, and on the 5.0 RTL where they
+       must fail
+   * - ``corrections_bench_read``, ``corrections_bench_read_before``
+     - 5.1
+     -
+     - the read run under a configuration reset on the 5.1 RTL, and on the
+       5.0 RTL where it must fail
+   * - ``corrections_bench_pair``
+     - 5.1
+     -
+     - the pair run with two seeds on the 5.1 RTL
+   * - ``corrections_synth``
+     - 5.1
+     -
+     - synthesis of the 5.1 RTL
+   * - ``corrections_ci_layout``
+     - 5.1
+     - ``corrections_synth``
+     - the layout through scan stitching, with the floorplan check
+   * - ``corrections_check_cases``
+     - 5.1
+     - ``corrections_ci_layout``
+     - the floorplan check's cases and the router script's case
+   * - ``corrections_early``
+     - 5.1
+     - ``corrections_ci_layout``
+     - the early sign-off
+   * - ``corrections_equiv``
+     - 5.1
+     - ``corrections_ci_layout``
+     - the proof of the placed netlist
 
 The layout ECO, the spare cells, the metal-only change and the routed
-layouts of the two derivatives, the grade and the low-power build stay
-outside CI. So do the cases of the 5.0 pair run, which run in sign-off.
+layouts of the two derivatives, the grade, the low-power build and 5.1 stay
+outside CI. So do the cases of the pair run and the timing loop's figure
+runs, which run in sign-off.
 
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It rebuilds releases 1.0 to 5.0 from the
-checkout to GDS and runs the checks below for each, which signs off eight
-configurations. It builds the 1.0 layout and the 1.3, 4.0 and 5.0 copies of
-the sources first, and then starts the two derivatives, the grade and the
-low-power build, which share no layout with the 1.x releases, beside 1.0 to
-1.3. Their output is kept in ``build/compact_signoff.log``,
-``build/fast_signoff.log``, ``build/low_power_signoff.log`` and
-``build/two_sram_signoff.log`` and shown at the end. Every check runs even
+``make signoff`` runs outside CI. It rebuilds releases 1.0 to 5.1 from the
+checkout to GDS and runs the checks below for each, which signs off nine
+configurations. It builds the 1.0 layout and the 1.3, 4.0, 5.0 and 5.1 copies
+of the sources first, and then starts the two derivatives, the grade, the
+low-power build and 5.1, which share no layout with the 1.x releases, beside
+1.0 to 1.3. Their output is kept in ``build/compact_signoff.log``,
+``build/fast_signoff.log``, ``build/low_power_signoff.log``,
+``build/two_sram_signoff.log`` and ``build/corrections_signoff.log`` and shown
+at the end. Every check runs even
 after one fails, and the target fails at the end. ``SIGNOFF_OPTIONS`` passes
 options such as ``-j 5 --record`` to the sign-off command.
 
@@ -424,3 +513,7 @@ options such as ``-j 5 --record`` to the sign-off command.
        cases, the views, the scan shift and four-state runs, the spare
        inventory and cases, the sign-off, and the power tables of its power
        run
+   * - 5.1
+     - every check of 5.0 on its own build, then the locked testbench on the
+       5.0 RTL, the timing loop runs and the read run on 5.1 and on the 5.0
+       RTL, and the timing loop's figure runs

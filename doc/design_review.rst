@@ -1492,6 +1492,105 @@ inputs, nor the routing of the regions. Sign-off times the first at every
 corner, and the least hold slack at a macro input at the fast corner is
 0.155 ns (``A_DIN[24]`` of ``u_delay_ram``). M15 covers the second.
 
+Release 5.1 review
+------------------
+
+Release 5.1 is release 5.0 with three faults at its ports mended
+(:doc:`release_notes`, section Release 5.1). The rows below give each fault,
+and each check that was found weaker than it claimed, with the test or run
+that now holds it. The results are those of the release's development run,
+``make corrections_signoff`` on the working tree, unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result in the development run
+   * - K1
+     - On an ATSC A/53 signal the field-sync detector fired 13 symbols
+       before the end of PN511 and checked parity on symbols 565 to 627 of
+       the segment, so ``eq_field_odd`` and ``STATUS`` bit 3 were 0 on every
+       field. The specification had taken the generators' preloads as the
+       first symbols, which starts A/53's sequences 13 and 12 symbols early.
+     - serious
+     - A/53's sequences in the RTL, the model, the bench's source and
+       :doc:`specification` (Field sync).
+     - the locked testbench; ``make corrections_bench_before``
+     - Closed. 12 of 12 runs pass on 5.1, and 10 of 12 fail on the 5.0 RTL.
+   * - K2
+     - At the reset value 0x0063 of ``TIMING_GAIN`` the timing loop did not
+       settle. From a quarter-symbol start the phase-0 samples swung with a
+       growing amplitude and slipped a symbol, and at 7 ppm the swing grew
+       past 0.3 symbol.
+     - serious
+     - Reset value 0x0082. :doc:`specification` (Timing loop) gives the gains
+       that settle, the pull-in and the rate range, and the integration
+       notes no longer take segment lock at 50 ppm for timing lock.
+     - ``test=timing_quarter`` and ``test=timing_rate``
+       (``make corrections_bench_timing``, ``corrections_bench_timing_before``);
+       ``make corrections_timing_figures``
+     - Closed. Both runs pass on 5.1 and fail on their phase check on the
+       5.0 RTL (:doc:`../runs/corrections_timing`).
+   * - K3
+     - A read whose acknowledge was in the port's synchronizer when
+       ``cfg_rst_n`` fell finished on the first or second ``cfg_clk`` edge
+       of the reset with ``reg_rdata`` = 0, because the core cleared its
+       held read data with the handshake.
+     - serious
+     - The held read data loads on a read strobe alone, and
+       :doc:`specification` (Register bank) says so.
+     - ``test=cfg_reset_read`` with two seeds
+       (``make corrections_bench_read``, ``corrections_bench_read_before``)
+     - Closed. 44 reads and 200 acknowledges checked in each run on 5.1
+       with no error. On the 5.0 RTL 32 of 44 reads return 0x0000.
+   * - K4
+     - When ``rst_n`` falls inside the setup window of the edge at which the
+       core performs a read, the acknowledge and the read gate (in 1.0 the
+       held data's load enable) can settle differently, so the read is
+       acknowledged with the word that the previous read left. The waivers
+       of these crossings claimed an outcome that the interface did not
+       allow.
+     - minor
+     - :doc:`interface` (Resets, ``rst_n`` low) states the outcome, and the
+       waivers in ``scripts/reset_crossings_allowed.tcl`` and
+       ``scripts/reset_crossings_allowed_low_power.tcl`` give that reason.
+       The RTL is unchanged.
+     - the reset crossing check, which lists the waivers with their reasons
+       and does not judge them
+     - Open as a weakness. Zero-delay simulation cannot show the case, and
+       no test covers it.
+   * - K5
+     - CI ran no coverage and no mutants on the RTL of 4.0 and 5.0. Only
+       the 1.x lanes, whose sources are the 1.3 copy, ran them.
+     - minor
+     - The 4.0, 5.0 and 5.1 lanes run lock, design, bench, coverage and
+       mutants, as the 1.x lanes do.
+     - ``make ci``
+     - Closed. The 5.0 lane's sign-off step took 235 s with them.
+   * - K6
+     - The quarter-symbol run on 5.1 meets its 0.05 symbol bound at segment
+       120 by 0.001 symbol, so a small change in the loop can fail it.
+     - minor
+     - None. The bound is the specified pull-in, and the other seeds pull in
+       by segment 107.
+     - ``test=timing_quarter``
+     - Listed as a weakness of the test.
+   * - K7
+     - A ``cfg_rst_n`` pulse shorter than about three ``cfg_clk`` cycles can
+       drop the core's acknowledge while ``core_req`` stays high, so the
+       core reads again while the port may be sampling the held data.
+     - minor
+     - None. The interface requires each reset to be held for at least four
+       cycles of its clock, and no check of that length exists.
+     - none
+     - Listed as a weakness.
+
 Runs and checks
 ---------------
 

@@ -1810,6 +1810,12 @@ at x = 717.36. The floorplan check compares the order of each edge with the
 list, and ``tests/cases/floorplan_pin_order.sh`` must fail on a copy with two
 pins swapped.
 
+Release 5.1 takes the place of 5.0, so its pin stage reads every pin from
+``flow/pins_release_5_0.tsv`` (``pin_list``), which ``scripts/pin_list.py``
+wrote from the 5.0 final DEF, and the south pins stay where 5.0 put them.
+In its development run the centroid of the clock sinks lay 3.00 um from
+``clk``. Outline, macros, grid and spare rules are those of 5.0.
+
 Power grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -500,8 +500,12 @@ and with no offset it stays 0. A configuration reset alone leaves both
 registers as they are. Without the timing write the segment sync does not
 lock, because the 53 Msps step is 12% short of the 60 Msps one: after a core
 reset in mid-traffic the bench saw no lock within 16 segments. A step 50 ppm
-off still locked in the bench, and one 167 ppm off did not, so write the
-exact value.
+off still gave segment lock in the bench, and one 167 ppm off did not, but
+segment lock does not mean that the symbol timing holds. At 53 Msps with the
+5.1 reset gains the symbol phase follows a symbol rate up to 25 ppm off the
+step and slips continuously at 50 ppm, by about 0.04 symbol per segment,
+while segment lock stays up. The gains of 5.0 slip in the same way
+(:doc:`../runs/corrections_timing`). Write the exact value.
 
 ``make fast_bench_rate`` runs the bench at the 60 Msps ratio on the RTL, with
 these writes after reset, a core reset in mid-traffic and the recovery after
@@ -894,8 +898,9 @@ The nine scan chains are stitched again from the placement. In the
 development run chain 0 holds 419 flip-flops, chains 1 to 7 hold 420 each and
 chain 8 holds 77 on ``cfg_clk``, 3,436 in all, so you must generate the scan
 patterns again from the 5.0 netlist. The scan shift simulation of the final
-netlist passed all 27 patterns. A core reset must follow scan shift before
-functional use, as for every release (section Scan and test mode).
+netlist passed all 27 patterns. Both resets must be held low together after
+scan shift before functional use, as for every release (section Scan and test
+mode).
 
 Views of 5.0
 ~~~~~~~~~~~~
@@ -939,6 +944,53 @@ views with those of 1.3 or 4.0, since the outline is new.
 The spare set is designed in as in 4.0, with 26 clusters (:doc:`floorplan`,
 section Two-SRAM derivative). In the development run 3 of its 328 tie nets
 carry a Metal3 jog, which stands open as in 2.0 to 4.0.
+
+Taking release 5.1
+------------------
+
+Release 5.1 is release 5.0 with three faults at the ports mended, and you
+take it in place of 5.0. Its outline, pin positions, supply straps, macros,
+clocks, modes, latencies in cycles and port budgets are those of 5.0, and
+its LEF abstract is equal to the 5.0 abstract. The sections on 5.0 hold for
+it, with the figures below. :doc:`interface` and :doc:`specification`
+describe 5.1.
+
+.. list-table:: What changes at the ports from 5.0 to 5.1
+   :header-rows: 1
+
+   * - Change
+     - 5.0
+     - 5.1
+     - What you do
+   * - field-sync sequences
+     - PN511 and PN63 started 13 and 12 symbols before those of ATSC A/53,
+       so ``eq_field_odd`` and ``STATUS`` bit 3 were 0 on every field of an
+       A/53 signal
+     - A/53's sequences. Field sync is found with the last PN511 symbol,
+       and ``eq_field_odd`` is 1 on the fields whose middle PN63 is sent as
+       generated.
+     - nothing, unless your software worked around the old parity
+   * - ``TIMING_GAIN`` reset value
+     - 0x0063, at which the timing loop does not settle
+     - 0x0082
+     - leave the reset value, or write 0x0082 where you wrote 0x0063
+   * - read data under ``cfg_rst_n``
+     - a read finished on the first two ``cfg_clk`` edges of the reset
+       returned 0
+     - the value read
+     - nothing
+
+You must take every view again except the abstract: the netlist, GDS,
+parasitics and Liberty views come from a new layout with a new clock tree,
+scan order and spare set. In the development run the nine scan chains hold
+419, seven times 420 and 77 flip-flops, as in 5.0, so generate the scan
+patterns again from the 5.1 netlist. The workload draws 9.501 mW, the setup
+slack at the slow corner is 1.279 ns and the hold slack at the fast corner
+0.073 ns. The clock reaches its sinks 1.620 ns after ``clk`` at the slow
+corner, with 0.276 ns of skew and a mean arrival of 1.471 ns, in the bands of
+1.0. In that run 7 of the 311 spare tie nets carry a Metal3 jog, which
+stands open as in 2.0 to 5.0. The figures come from the development run
+(:doc:`../runs/corrections`).
 
 Outline and pins
 ----------------
@@ -1568,13 +1620,13 @@ shift Liberty views time the chains at 25 MHz with ``scan_en`` and
 ``test_mode`` held at 1, under the scan budgets above.
 
 Scan shift loads every flip-flop with shifted data, the segment sync's phase,
-position and first-pass flags included, so a core reset must follow it before
+position and first-pass flags included, so both resets must follow it before
 functional operation. Set ``scan_en`` and ``test_mode`` to 0, then hold
-``rst_n`` low for at least four ``clk`` cycles. Assert ``cfg_rst_n`` as well
-if the register port is to start from its reset state. This holds for every
-release. In 5.0 scan shift can also write macro words with arbitrary data,
-which the first pass after the core reset never uses (:doc:`specification`,
-section Two-SRAM derivative).
+``rst_n`` and ``cfg_rst_n`` low together for at least four cycles of their
+clocks, because the register handshake keeps shifted state through ``rst_n``
+alone. This holds for every release. In 5.0 and 5.1 scan shift can also write
+macro words with arbitrary data, which the first pass after the core reset
+never uses (:doc:`specification`, section Two-SRAM derivative).
 
 In the add3f6a run (:doc:`../runs/signoff`) the scan shift simulation of the
 final netlist shifted zeros, ones and an alternating pattern through each

@@ -1,8 +1,9 @@
 Piave-SYNC interface
 ====================
 
-This is what the block shows at its ports and registers in release 1.3, in
-enough detail to verify it from. The arithmetic behind each output is in
+This is what the block shows at its ports and registers in release 5.1, in
+enough detail to verify it from. Where releases 1.0 to 5.0 differ, the
+release notes say so. The arithmetic behind each output is in
 :doc:`specification`.
 
 Ports
@@ -46,7 +47,7 @@ Ports
      - 1
      - static
      - south
-     - 1 bypasses the reset synchronizers
+     - 1 bypasses the core reset synchronizer, so ``rst_n`` acts directly
    * - ``scan_en``
      - in
      - 1
@@ -199,10 +200,16 @@ The port is a four-phase handshake on ``cfg_clk``:
 The inputs are registered, so a request is seen one ``cfg_clk`` edge after it
 is driven. An access below address 0x10 is answered in ``cfg_clk`` within two
 cycles. Any other access crosses into ``clk`` and back through two-stage
-synchronizers, and takes about three ``cfg_clk`` cycles at the nominal clocks.
+synchronizers. At the nominal clocks ``reg_ack`` rises at the fifth ``cfg_clk``
+edge after ``reg_req`` rises, and at the sixth when the ``cfg_clk`` period is
+shorter than about three ``clk`` periods.
 While ``rst_n`` is low, and for two ``clk`` cycles after it rises, the core
 performs no access; an access waits and is performed after the core leaves
 reset.
+
+``cfg_clk`` may stop between transfers. ``CFG_STATUS`` passes through two
+``cfg_clk`` flip-flops, so the first ``CFG_STATUS`` read after ``cfg_clk``
+restarts can return the state from before the stop.
 
 Registers
 ---------
@@ -244,7 +251,7 @@ acknowledged and have no effect.
    * - 0x12
      - ``TIMING_GAIN``
      - RW
-     - 0x0063
+     - 0x0082
      - bits 3:0 ``tkp``, bits 7:4 ``tki`` (rounded right shifts)
    * - 0x13
      - ``LOCK_CFG``
@@ -271,7 +278,7 @@ acknowledged and have no effect.
      - ``TIMING_NOMINAL``
      - RW
      - 0x2765A284
-     - timing NCO nominal step, Q4.28 (2.4623 input samples)
+     - unsigned timing NCO nominal step, Q4.28 (2.4623 input samples)
    * - 0x20
      - ``STATUS``
      - R
@@ -368,7 +375,8 @@ from the write and low half from the staging register, so the value takes
 effect at once. A read of any low half (0x18, 0x1A, 0x24, 0x26, 0x28) returns
 the low 16 bits and captures the high 16 bits of the same value into a
 capture register shared by all pairs; a read of any high half returns the
-capture register. Read the low half first.
+capture register. Read the low half first. Both registers belong to the core:
+``rst_n`` clears them, and ``cfg_rst_n`` leaves them as they are.
 
 Resets
 ------
@@ -389,8 +397,9 @@ Resets
        the reset is acknowledged, and its effect is cleared by the reset.
        When ``rst_n`` falls less than one ``clk`` period before the edge at
        which the core would perform an access, the access is either
-       performed, with read data that can hold the reset value in any bit,
-       or it waits until the core leaves reset.
+       performed, with read data that can hold in any bit the reset value or
+       the value that the previous read left, or it waits until the core
+       leaves reset.
    * - ``cfg_rst_n`` low
      - From the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls
        to the second after it rises, the port is cleared at every edge. It
@@ -398,7 +407,12 @@ Resets
        edge of ``clk`` after ``cfg_rst_n`` falls, the core side of the
        handshake is cleared and performs no access. An access that the core
        performs at an earlier edge is performed once and in full, and its
-       acknowledge is dropped. The core
+       acknowledge is dropped. The core keeps the read data of its last read,
+       so a read that the port finishes before it is cleared returns the value
+       read. A request that is still high when the port leaves reset is taken
+       as a new access, so an access that the core performed before the reset
+       is performed again. A requester that is not reset with the port drops
+       ``reg_req`` during the reset to avoid this. The core
        keeps running with its configuration. ``FIELD_TIMEOUT`` keeps its
        value, and the wrap count, field lock and ``lock_timed_out`` go on as
        without the reset.

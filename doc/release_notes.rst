@@ -11,6 +11,13 @@ tags, so each release is named by its commit.
      - Commit
      - What it is
      - Sign-off
+   * - 5.1
+     - c9a2038
+     - release 5.0 with ATSC A/53's field-sync sequences, the timing loop's
+       reset gains 0x0082 and held read data that the configuration reset
+       leaves alone, on the 5.0 outline, pins and supply straps
+     - SIGNOFF PASS for ``signoff/piave_sync_corrections.toml`` in its
+       development run; one item of its spare plan open in ``tb/pending``
    * - 5.0
      - 51bfd6b
      - the release 4.0 build with two 1024 x 64 SRAMs in place of the four
@@ -66,8 +73,186 @@ tags, so each release is named by its commit.
      - the complete block on the outline frozen at the RTL freeze
      - SIGNOFF PASS for ``signoff/piave_sync.toml``, and with ``--release``
 
+Release 5.1
+-----------
+
+Release 5.1 of Piave-SYNC is commit c9a2038. It is release 5.0 with three
+faults at its ports mended, and nothing else changed. It keeps the 5.0
+outline, every pin position and the supply straps, and its LEF abstract is
+equal to that of 5.0, so it takes the place of 5.0 (:doc:`integration`,
+section Taking release 5.1). The patches of ``eco/corrections`` apply after
+those of 5.0, and the release is laid out again by the 5.0 stages with the
+5.0 settings and the 5.0 pin list. ``signoff/piave_sync_corrections.toml``
+signs it off with the limits and feed points of 5.0.
+
+.. list-table:: Faults mended in release 5.1
+   :header-rows: 1
+
+   * - Fault in 1.0 to 5.0
+     - Mend
+     - Test
+   * - The field-sync correlator matched PN511 and PN63 sequences that
+       started 13 and 12 symbols before those of ATSC A/53 Part 2, section
+       5.3.2. On an A/53 signal the detector fired 13 symbols early, the
+       parity check read the wrong 63 symbols, and ``eq_field_odd`` and
+       ``STATUS`` bit 3 were 0 on every field.
+     - A/53's sequences in the RTL, the model, the bench's source and
+       :doc:`specification` (Field sync)
+     - the locked testbench, whose source sends A/53's sequences: 12 of 12
+       runs pass on 5.1, and 10 of 12 fail on the 5.0 RTL
+   * - At the reset value 0x0063 of ``TIMING_GAIN`` the timing loop did not
+       settle. From a quarter-symbol offset the phase-0 samples swung with a
+       growing amplitude and slipped a symbol.
+     - reset value 0x0082, at which the loop settles within 0.05 symbol by
+       segment 120 and follows a symbol rate up to 25 ppm off the step
+     - ``test=timing_quarter`` and ``test=timing_rate``
+       (:doc:`../runs/corrections_timing`): both pass on 5.1 and fail on
+       their phase check on the 5.0 RTL
+   * - A read that the port finished on the first or second ``cfg_clk`` edge
+       of a configuration reset was acknowledged with ``reg_rdata`` = 0,
+       because the core cleared its held read data with the handshake.
+     - the held read data loads on a read strobe alone
+     - ``test=cfg_reset_read``: 44 reads under a configuration reset with
+       two seeds pass on 5.1, and 44 of its 200 acknowledges carry wrong
+       data on the 5.0 RTL
+
+The figures below come from the development run, the layout that
+``make corrections_signoff`` built in ``build/corrections/layout`` from the
+working tree at commit 9a03699 with the pin list of a6119a3, and its
+sign-off run with ``--record``, which ended SIGNOFF PASS with 29 checks and
+wrote the release's row of ``runs/signoff.csv`` (:doc:`../runs/corrections`).
+
+.. list-table:: Targets of the specification, release 5.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 5.1
+     - Release 5.0
+     - Source
+   * - outline
+     - 4:3, die area at most 1,790,000 um\ :sup:`2`
+     - 1542.24 x 1156.68 um, 1,783,879 um\ :sup:`2`, abstract equal to 5.0's
+     - the same
+     - sign-off goals, ``make corrections_abstract_compare``
+   * - power, typical corner, workload
+     - 10.1 mW
+     - 9.501 mW, of which the SRAMs 1.010 mW
+     - 9.514 mW, 1.010 mW
+     - sign-off ``power`` and goals, ``make corrections_power_table``
+   * - core clock, slow corner, 5% OCV
+     - 9.434 ns with 0.283 ns uncertainty, setup slack at least 0.30 ns
+     - setup slack 1.279 ns, hold slack 0.073 ns (fast corner)
+     - 1.258 ns, 0.073 ns
+     - sign-off ``slack`` and goals
+   * - static IR drop per rail
+     - 3%
+     - 0.022%, at the feed points of 5.0
+     - 0.029%
+     - sign-off ``ir``
+   * - core clock insertion delay
+     - 2.7 ns
+     - 1.620 ns (slow), 1.027 (typical), 0.678 (fast)
+     - 1.651, 1.046, 0.694
+     - ``scripts/clock_arrivals.tcl``
+   * - mean clock arrival
+     - 1.25 to 1.55, 0.80 to 1.00, 0.53 to 0.67 ns
+     - 1.471, 0.932, 0.617 ns
+     - 1.497, 0.948, 0.628
+     - ``scripts/clock_arrivals.tcl``
+   * - core clock skew
+     - 0.6 ns
+     - 0.276 ns (slow), 0.177, 0.117
+     - 0.245, 0.156, 0.106
+     - ``scripts/clock_arrivals.tcl``
+   * - port registers from the mean arrival
+     - 0.25 ns
+     - 0.052 ns (slow), 0.038, 0.026
+     - 0.036, 0.018, 0.012
+     - ``scripts/clock_arrivals.tcl``
+   * - carrier loop round trip, input port to interpolator output
+     - 8 and 14 cycles
+     - 4 and 6
+     - 4 and 6
+     - ``scripts/latency.tcl``
+   * - stage balance, S1 to S5
+     - 1.5 ns
+     - 0.116 ns
+     - 0.112 ns
+     - ``scripts/stage_balance.tcl``
+   * - loads on each ``mu`` and strobe register
+     - 24
+     - 13
+     - 18
+     - ``scripts/clone_loads.tcl``
+   * - standard cells
+     - at most 52,000
+     - 26,906 synthesized, 31,104 placed
+     - 26,897, 31,133
+     - synthesis, sign-off size and placement
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 markers, LVS matched, 0 antenna, 0 router violations
+     - clean
+     - sign-off
+   * - equivalence, RTL to layout
+     - complete proof
+     - synthesized and placed netlists proved against the 5.1 RTL, final
+       netlist against the synthesized one; the direct RTL check leaves 368
+       of 10,929 points to random cycles
+     - 352 of 10,929
+     - ``make corrections_equiv_synth``, ``make corrections_equiv``,
+       sign-off ``equiv`` and ``rtl``
+   * - scan shift through every chain, no unknown control output after reset
+     - all 9, none
+     - 27 of 27 patterns, 13 of 13
+     - 27 of 27, 13 of 13
+     - ``scripts/scan_shift.sh``, ``scripts/four_state.sh``
+   * - reset-domain crossings outside the listed ones
+     - none
+     - none
+     - none
+     - ``scripts/reset_crossings.tcl``
+   * - mutants caught
+     - 85% of 30, 70% of 20 in control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - sign-off ``mutants``
+   * - lines and branches covered
+     - 90%
+     - 99.1%, 98.5%
+     - 99.1%, 98.5%
+     - sign-off ``coverage``
+   * - spare tie nets on Metal1 and Metal2
+     - every tie net
+     - 304 of 311 (open, ``tb/pending``)
+     - 325 of 328
+     - ``scripts/spare_inventory.tcl``
+   * - hand-off views
+     - all modes and corners
+     - view checks pass, 30 of 30 against the flat layout
+     - the same
+     - ``make corrections_views``
+
+Open items of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 7 of the 311 spare tie nets carry a Metal3 jog of about 1 um at a pin of a
+  spare cell, as in 2.0 to 5.0 (``tb/pending``).
+- The items of 5.0 on the proof against 4.0 and on the surviving mutants
+  (5, 29 and 91) hold for 5.1 unchanged.
+- When ``rst_n`` falls just before the edge at which the core performs a
+  read, the read can be acknowledged with the word that the previous read
+  left. :doc:`interface` (Resets) allows this, and no test covers it, since
+  zero-delay simulation cannot show it.
+- The timing loop's figures were measured at 53 Msps on the RTL with a clean
+  signal. The 60 Msps rate of 3.0 was not run with the new gains.
+
 Release 5.0
 -----------
+
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
 
 Release 5.0 of Piave-SYNC is commit 51bfd6b. It is a derivative for a chip
 whose memory set and memory test take 1024 x 64 instances. It is the
@@ -259,6 +444,9 @@ Open items of release 5.0
 Release 4.0
 -----------
 
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
+
 Release 4.0 of Piave-SYNC is commit 7c90c8b. It is a low-power build for a
 chip whose power budget for this block is 10.1 mW on the workload: the
 release 1.3 function at 106 MHz (:doc:`../runs/low_power`). Its patches
@@ -447,6 +635,9 @@ Open items of release 4.0
 
 Release 3.0
 -----------
+
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
 
 Release 3.0 of Piave-SYNC is commit 0b55cdd. It is a fast grade for a chip
 whose down-converter
@@ -675,6 +866,9 @@ which 3.0 does not use. These are added.
 Release 2.0
 -----------
 
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
+
 Release 2.0 of Piave-SYNC is commit bb39693. It is a compact derivative for a
 chip with less room for the front end: the release 1.3 function, the same at
 every port and register, laid out again from the 1.3 RTL and its synthesized
@@ -770,6 +964,9 @@ which 2.0 does not use. These are added.
 
 Release 1.3
 -----------
+
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
 
 Release 1.3 of Piave-SYNC is commit 15e27a2. It adds ``lock_timed_out``,
 bit 6 of ``STATUS``, which is set in the cycle in which the ``FIELD_TIMEOUT``
@@ -884,6 +1081,9 @@ with these changes and additions.
 Release 1.2
 -----------
 
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
+
 Release 1.2 of Piave-SYNC is commit 392c619. It adds a set of spare cells to
 the routed 1.1 layout, so that a small fix after this spin can be made in
 metal alone, and keeps the function, ports and registers of 1.1. The set is
@@ -995,6 +1195,9 @@ these changes and additions.
 Release 1.1
 -----------
 
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
+
 Release 1.1 of Piave-SYNC is commit dc21c3a. It makes the field-lock
 timeout, which 1.0 fixed at 314 position wraps, the register
 ``FIELD_TIMEOUT`` at address 0x15 (reset 314, 0 for no timeout), and brings
@@ -1102,6 +1305,9 @@ changes and additions.
 
 Release 1.0
 -----------
+
+The field-sync sequences, the ``TIMING_GAIN`` reset value and the read data
+under a configuration reset of this release are mended only in release 5.1.
 
 Release 1.0 of Piave-SYNC is commit 1dec824. It is the
 complete block, hardened flat as ``piave_sync`` on IHP SG13G2 at 106 MHz with

@@ -12,7 +12,9 @@ marks.
 The block is one hardened level, ``piave_sync``, on IHP SG13G2 with four
 ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` single-port SRAMs. This document is the
 specification that the RTL, the reference model and the testbench are written
-from, and it describes release 1.3. Ports, registers and the reset and
+from. It describes release 5.1 with the four SRAMs of releases 1.0 to 4.0,
+whose place the two SRAMs of section `Two-SRAM derivative`_ take in releases
+5.0 and 5.1. The release notes list where earlier releases differ. Ports, registers and the reset and
 collision rules seen from outside are in :doc:`interface`. The physical plan is
 in :doc:`floorplan`.
 
@@ -24,7 +26,8 @@ All words are two's complement unless called unsigned. Cycle ``t`` is the
 ``t``" takes its new value at ``E(t)`` and shows it from cycle ``t+1``. A
 "pulse" is a one-cycle flag of an unconditioned register.
 
-Rounding and saturation follow one rule wherever a word narrows:
+Rounding and saturation follow one rule wherever an arithmetic result
+narrows, and a bit field taken from a phase accumulator is truncated:
 
 - ``rshift(x, k)`` is ``(x + 2^(k-1)) >>> k`` for ``k > 0`` and ``x`` for
   ``k = 0``. The shift is arithmetic, so the discarded bits are truncated
@@ -298,11 +301,24 @@ set:
 
 where ``tkp`` and ``tki`` are the fields of ``TIMING_GAIN`` (right shifts).
 With ``CONTROL.timing_loop`` clear both are loaded with zero in every cycle.
-In every cycle ``step`` is loaded with ``timing_nominal - T`` clamped to
+In every cycle ``step`` is loaded with the unsigned ``timing_nominal`` - ``T`` clamped to
 ``[2^29, 2^31 - 1]``. ``T`` is read as ``TIMING_CORR``.
 
 A positive ``te`` means the phase-0 samples are late, so ``T`` grows and
 ``step`` shrinks.
+
+The reset value of ``TIMING_GAIN``, 0x0082 (``tkp`` = 2, ``tki`` = 8), puts
+the filter's zero at 64/65 per segment, closer to 1 than the pole at 15/16 per
+segment that the 1/16 leak of the segment-sync integrals puts into ``te``, so
+the loop settles. Gains with ``tki - tkp`` = 3 slip symbols and those with 4
+keep swinging. From 5 up the loop settles, fastest at ``tkp`` = 2. At the
+reset value and the nominal rate, from a start 0.25 or 0.45 symbol off the
+symbol centres, the mean offset of the phase-0 samples in each segment stays
+within 0.05 symbol from segment 120 of the stream on. The loop follows a
+symbol rate up to 25 ppm off the nominal step, with a transient of up to 0.43
+symbol, and slips symbols from 30 ppm on while segment lock holds. These
+figures come from runs on a clean signal at 53 Msps
+(:doc:`../runs/corrections_timing`).
 
 Output stream position
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,11 +387,13 @@ cycle ``t`` is registered through three pipeline stages and compared with
 ``FIELD_THR`` in cycle ``t+4``: a count at or above the threshold is a
 detection, registered at the end of cycle ``t+4``.
 
-PN511 is the sequence ``a[0..510]`` with ``a[0..8] = 0, 1, 0, 0, 0, 0, 0, 0, 0``
+PN511 is the sequence ``a[0..510]`` with ``a[0..8] = 0, 0, 0, 0, 0, 0, 0, 1, 0``
 and ``a[n+9] = a[n+7] ^ a[n+6] ^ a[n+4] ^ a[n+3] ^ a[n+1] ^ a[n]`` (polynomial
 ``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1``). PN63 is ``b[0..62]`` with
-``b[0..5] = 1, 0, 0, 1, 1, 1`` and ``b[n+6] = b[n+1] ^ b[n]``. A 1 is sent as
-+5 and a 0 as -5, first element first. The RTL computes both sequences with a
+``b[0..5] = 1, 1, 1, 0, 0, 1`` and ``b[n+6] = b[n+1] ^ b[n]``. These are the
+sequences of ATSC A/53 Part 2, section 5.3.2 (Data Field Sync), which begin
+0000 0001 0111 1111 and 1110 0100 1011 0111. A 1 is sent as +5 and a 0 as -5,
+first element first. The RTL computes both sequences with a
 constant function.
 
 A detection is acted on only while the detector is idle. It records the phase
@@ -549,7 +567,8 @@ and both ``core_rst_n`` and ``cfg_rst_n_core`` are high, it performs the
 access in one cycle (a write updates the register; a read loads the held read
 data) and raises its acknowledge. When the synchronized request is low it
 drops the acknowledge. In every cycle in which ``cfg_rst_n_core`` is low the
-acknowledge and the held read data are loaded with zero. The acknowledge
+acknowledge is loaded with zero, and the held read data keeps its value until
+the next read. The acknowledge
 returns to ``cfg_clk`` through ``sync_2ff``.
 
 The core reset state (``core_rst_n`` low) and ``overrun`` reach ``cfg_clk``

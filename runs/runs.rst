@@ -326,6 +326,26 @@ the four SRAMs, in um2.
      - 0
      - 1,013,551
 
+   * - :doc:`corrections`, first layout of release 5.1
+     - 5.1 netlist (26,906 cells, 3,436 registers)
+     - 5.0 settings with the south pins placed again, to GDS, whole sign-off
+       without a recorded row; 24 pins off the 5.0 abstract
+     - 1.308
+     - 0.000
+     - 0.089
+     - 0
+     - 0
+     - about 1,012,770
+   * - :doc:`corrections`, development run
+     - 5.1 netlist
+     - every pin from the 5.0 list, to GDS, whole sign-off
+     - 1.279
+     - 0.000
+     - 0.073
+     - 0
+     - 0
+     - 1,013,687
+
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
 earlier release runs. The release 5.0 row gives the derivative's figures;
@@ -346,7 +366,8 @@ the tree row give the flow's own slack, and its last two sign-off's.
 :doc:`two_sram` records the two-SRAM derivative of release 5.0, whose area
 counts its two 1024 x 64 SRAMs. Its placement row gives the flow's own slack,
 and its development run sign-off's setup slack at the slow corner and hold
-slack at the fast corner.
+slack at the fast corner. :doc:`corrections` records release 5.1, whose rows
+give sign-off's slacks, and :doc:`corrections_timing` its timing loop runs.
 The overflow column gives what the final congestion table of global routing
 reports. Only the compact derivative's runs end global routing with overflow,
 which detailed routing cleared. The rows of the grade and the low-power build
