@@ -228,7 +228,12 @@ lane adds eight steps, 40 in all. On a clean clone of a36c940, before its
 floorplan cases joined the lane, the 39 steps of six lanes passed in 662 s,
 beside a sign-off run of 5.0 for its last minutes. On a clean clone of
 12afe77, which records the release 5.0 run, the 40 steps passed in 489 s on
-an otherwise idle machine.
+an otherwise idle machine. The 5.1 lane adds twelve steps, 52 in all, and
+the 4.0 and 5.0 lanes now run coverage and mutants too. On a clean clone of
+54a768a the 52 steps of seven lanes passed in 1,104 s, run niced beside the
+1.2 and 1.3 parts of the release 5.1 run. The longest lane was that of the
+1.x releases (1,097 s), whose four sign-off steps run one after the other,
+and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1

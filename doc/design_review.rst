@@ -1500,7 +1500,9 @@ Release 5.1 is release 5.0 with three faults at its ports mended
 and each check that was found weaker than it claimed, with the test or run
 that now holds it. The results are those of the release's development run,
 ``make corrections_signoff`` on the working tree, unless a row names
-another run.
+another run. The release 5.1 run on a clean clone of commit c9a2038 rebuilt
+the same final DEF, and every test of these rows passed again in it
+(:doc:`../runs/release`, section Release 5.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -1572,7 +1574,9 @@ another run.
      - The 4.0, 5.0 and 5.1 lanes run lock, design, bench, coverage and
        mutants, as the 1.x lanes do.
      - ``make ci``
-     - Closed. The 5.0 lane's sign-off step took 235 s with them.
+     - Closed. The 52 steps of ``make ci`` passed in 1,104 s on a clean
+       clone of 54a768a, within CI's 20-minute aim, beside part of the
+       release 5.1 run.
    * - K6
      - The quarter-symbol run on 5.1 meets its 0.05 symbol bound at segment
        120 by 0.001 symbol, so a small change in the loop can fail it.

@@ -990,7 +990,10 @@ slack at the slow corner is 1.279 ns and the hold slack at the fast corner
 corner, with 0.276 ns of skew and a mean arrival of 1.471 ns, in the bands of
 1.0. In that run 7 of the 311 spare tie nets carry a Metal3 jog, which
 stands open as in 2.0 to 5.0. The figures come from the development run
-(:doc:`../runs/corrections`).
+(:doc:`../runs/corrections`). The release 5.1 run on a clean clone of commit
+c9a2038 rebuilt the same final DEF and ended SIGNOFF PASS
+(:doc:`../runs/release`, section Release 5.1 run), so these figures are
+those of the release.
 
 Outline and pins
 ----------------

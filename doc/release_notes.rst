@@ -16,8 +16,9 @@ tags, so each release is named by its commit.
      - release 5.0 with ATSC A/53's field-sync sequences, the timing loop's
        reset gains 0x0082 and held read data that the configuration reset
        leaves alone, on the 5.0 outline, pins and supply straps
-     - SIGNOFF PASS for ``signoff/piave_sync_corrections.toml`` in its
-       development run; one item of its spare plan open in ``tb/pending``
+     - SIGNOFF PASS for ``signoff/piave_sync_corrections.toml`` and the
+       eight configurations of 1.0 to 5.0, and with ``--release``; one item
+       of its spare plan open in ``tb/pending``
    * - 5.0
      - 51bfd6b
      - the release 4.0 build with two 1024 x 64 SRAMs in place of the four
@@ -121,6 +122,13 @@ The figures below come from the development run, the layout that
 working tree at commit 9a03699 with the pin list of a6119a3, and its
 sign-off run with ``--record``, which ended SIGNOFF PASS with 29 checks and
 wrote the release's row of ``runs/signoff.csv`` (:doc:`../runs/corrections`).
+The release run rebuilt all nine configurations on a clean clone of commit
+c9a2038 with an empty ``HOME`` (:doc:`../runs/release`, section Release 5.1
+run). ``make signoff`` ended SIGNOFF PASS for each, with every own script
+passing and the 5.1 abstract equal to 5.0's, and ``signoff run --release``
+on the same build ended SIGNOFF PASS for each. The final DEFs of 1.0 to 5.0
+are those of their releases, and the 5.1 DEF equals that of the development
+run, so the figures below hold for the release run.
 
 .. list-table:: Targets of the specification, release 5.1
    :header-rows: 1

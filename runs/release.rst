@@ -1,6 +1,93 @@
 Release runs
 ============
 
+Release 5.1 run
+---------------
+
+Release 5.1 was rebuilt on a clean clone of commit c9a2038 beside the locked
+limits, with an empty ``HOME``. The clone ran ``make signoff
+SIGNOFF_OPTIONS="-j 5 --record"``, which now builds release 5.1 beside the
+two derivatives, the grade, the low-power build and 5.0, and at the end
+compares the 5.1 abstract with the 5.0 abstract as well as those of 3.0 and
+4.0 with 1.3's. It ended with all nine verdicts SIGNOFF PASS, every own
+script passing and the three abstracts equal, in 112 minutes (20:31 to
+22:24 by the machine's clock). The final DEFs of 1.0 to 5.0 have the MD5
+sums of their releases (``d09770fa``, ``12bed9a4``, ``e952a330``,
+``85c3c6bd``, ``25289b29``, ``261627dd``, ``5e75cf67`` and ``baa24c87``), and
+the recorded figures in ``runs/signoff.csv`` were written again unchanged.
+
+The part of 5.1, from its synthesis to the last of its tests, ran from 20:33
+to 21:22. Its final DEF has the MD5 ``1db213bc``, that of the development run
+of :doc:`corrections`, so every figure of that record holds for this run:
+26,906 cells at synthesis, 9.501 mW on the workload, setup slack 1.279 ns
+and hold slack 0.073 ns. Every step of the 5.0 sign-off passed on it, and so
+did the tests of the three mends: the locked testbench failed 10 of its 12
+runs on the 5.0 RTL, both timing loop runs passed on 5.1 and failed on their
+phase check on the 5.0 RTL, the 46 figure runs matched the model, and the
+read run passed on 5.1 with two seeds while its read-data check fired 44
+times on the 5.0 RTL. The spare inventory passed with the release's one open
+item:
+
+.. code-block:: text
+
+   OPEN every tie net only on Metal1 and Metal2 (7 off: spare_c06_low_3 on Metal3, spare_c11_low_0 on Metal3, spare_c17_low_1 on Metal3, spare_c22_low_0 on Metal3, spare_c23_low_3 on Metal3, spare_c24_low_8 on Metal3 and 1 more)
+   146 passed, 0 failed, 1 open
+
+On the same build, ``signoff run signoff/NAME.toml --release -j 4 --out
+build/signoff_release_NAME`` judged the release bars of each configuration
+as its verdict came in, at most four side by side, from 21:11 to 22:39.
+All nine ended SIGNOFF PASS with nothing open: 30 checks passed for 1.0,
+2.0, 3.0, 4.0, 5.0 and 5.1, 31 for 1.1, 1.2 and 1.3, the record check among
+them.
+
+.. list-table:: Verdicts of the release 5.1 run
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Final DEF (MD5)
+   * - ``piave_sync`` (1.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``d09770fa``, as released
+   * - ``piave_sync_field_timeout`` (1.1)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``12bed9a4``, as released
+   * - ``piave_sync_spare_cells`` (1.2)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``e952a330``, as released
+   * - ``piave_sync_timeout_status`` (1.3)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - ``85c3c6bd``, as released
+   * - ``piave_sync_compact`` (2.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``25289b29``, as released
+   * - ``piave_sync_fast`` (3.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``261627dd``, as released
+   * - ``piave_sync_low_power`` (4.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``5e75cf67``, as released
+   * - ``piave_sync_two_sram`` (5.0)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``baa24c87``, as released
+   * - ``piave_sync_corrections`` (5.1)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - ``1db213bc``, that of the development run
+
+CI (``.ci/run``, 52 steps in seven lanes) passed on a clean clone of commit
+54a768a, which documents the release and changes no build file, in 1,104 s,
+run niced beside the 1.2 and 1.3 parts of this run.
+
 Release 5.0 run
 ---------------
 

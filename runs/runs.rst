@@ -345,11 +345,23 @@ the four SRAMs, in um2.
      - 0
      - 0
      - 1,013,687
+   * - :doc:`release`, release 5.1 run on c9a2038
+     - 5.1 netlist, and those of releases 1.0 to 5.0
+     - whole sign-off of all nine and release bars; the 5.1 layout equals
+       the development run's
+     - 1.279
+     - 0.000
+     - 0.073
+     - 0
+     - 0
+     - 1,013,687
 
 The ECO, spare and status-bit rows give the changed layout's figures; the
 release 1.1 to 1.3 runs' figures for the earlier layouts equal those of the
 earlier release runs. The release 5.0 row gives the derivative's figures;
-its final DEFs of 1.0 to 4.0 equal those of their releases.
+its final DEFs of 1.0 to 4.0 equal those of their releases. The release 5.1
+row gives the figures of 5.1, and its final DEFs of 1.0 to 5.0 equal those of
+their releases.
 The DRC column counts the router's checker, and the sign-off row the kit's
 deck as well. :doc:`synthesis` records the first synthesis, :doc:`placement` the placed timing of each pipeline stage and SRAM read, :doc:`mutants`
 the mutant check, and :doc:`rtl_freeze` the frozen outline. :doc:`register_cloning` records
