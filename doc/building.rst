@@ -233,7 +233,9 @@ the 4.0 and 5.0 lanes now run coverage and mutants too. On a clean clone of
 54a768a the 52 steps of seven lanes passed in 1,104 s, run niced beside the
 1.2 and 1.3 parts of the release 5.1 run. The longest lane was that of the
 1.x releases (1,097 s), whose four sign-off steps run one after the other,
-and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s.
+and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s. On a clean clone of
+7f94d50, on an otherwise idle machine, the 52 steps passed in 722 s, with
+714 s in the lane of the 1.x releases.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1

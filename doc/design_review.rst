@@ -1574,9 +1574,8 @@ the same final DEF, and every test of these rows passed again in it
      - The 4.0, 5.0 and 5.1 lanes run lock, design, bench, coverage and
        mutants, as the 1.x lanes do.
      - ``make ci``
-     - Closed. The 52 steps of ``make ci`` passed in 1,104 s on a clean
-       clone of 54a768a, within CI's 20-minute aim, beside part of the
-       release 5.1 run.
+     - Closed. The 52 steps of ``make ci`` passed in 722 s on a clean clone
+       of 7f94d50, within CI's 20-minute aim.
    * - K6
      - The quarter-symbol run on 5.1 meets its 0.05 symbol bound at segment
        120 by 0.001 symbol, so a small change in the loop can fail it.

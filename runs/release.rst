@@ -86,7 +86,10 @@ them.
 
 CI (``.ci/run``, 52 steps in seven lanes) passed on a clean clone of commit
 54a768a, which documents the release and changes no build file, in 1,104 s,
-run niced beside the 1.2 and 1.3 parts of this run.
+run niced beside the 1.2 and 1.3 parts of this run. Commit 7f94d50, after
+this run, changes only how the read run's target on the 5.0 RTL finds its
+log, and no design, layout or check output. CI passed on a clean clone of it
+in 722 s on an otherwise idle machine.
 
 Release 5.0 run
 ---------------

@@ -119,8 +119,8 @@ is missing and calls the test command
 
 It runs 52 steps in seven lanes side by side, from the sign-off command's
 quick checks, coverage and mutants to each layout through global placement
-and scan stitching, and ends with a `N passed, N failed` line (1,104 s on a
-clean clone of 54a768a, beside the 1.2 and 1.3 parts of a release run). `make signoff` runs outside CI. It rebuilds every
+and scan stitching, and ends with a `N passed, N failed` line (722 s on a
+clean clone of 7f94d50). `make signoff` runs outside CI. It rebuilds every
 release from the checkout to GDS and runs the sign-off command and the
 project's own scripts on each. Building and testing lists every step.
 
