@@ -1593,6 +1593,20 @@ the same final DEF, and every test of these rows passed again in it
        cycles of its clock, and no check of that length exists.
      - none
      - Listed as a weakness.
+   * - K8
+     - :doc:`specification` (Timing loop) and :doc:`integration` (Register
+       writes at 60 Msps) gave the pull-in, the rate range and the gain
+       table of the timing loop without the signal level at which they were
+       measured. ``te`` is proportional to the level and nothing normalises
+       it, so at a lower level the loop pulls in more slowly and follows a
+       smaller rate offset than the figures state.
+     - minor
+     - Both documents, the release notes and the run record name the level
+       of the runs, 48 LSB per unit level (level 7 at 336 LSB), and say
+       that a weaker signal pulls in more slowly and follows a smaller rate
+       offset. The RTL and the runs are unchanged.
+     - none (a correction of the documents)
+     - Closed in the documents. No figure is given for a lower level.
 
 Runs and checks
 ---------------

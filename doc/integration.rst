@@ -502,10 +502,12 @@ lock, because the 53 Msps step is 12% short of the 60 Msps one: after a core
 reset in mid-traffic the bench saw no lock within 16 segments. A step 50 ppm
 off still gave segment lock in the bench, and one 167 ppm off did not, but
 segment lock does not mean that the symbol timing holds. At 53 Msps with the
-5.1 reset gains the symbol phase follows a symbol rate up to 25 ppm off the
-step and slips continuously at 50 ppm, by about 0.04 symbol per segment,
-while segment lock stays up. The gains of 5.0 slip in the same way
-(:doc:`../runs/corrections_timing`). Write the exact value.
+5.1 reset gains, at the signal level given in :doc:`specification` (Timing
+loop), the symbol phase follows a symbol rate up to 25 ppm off the step and
+slips continuously at 50 ppm, by about 0.04 symbol per segment, while
+segment lock stays up. The gains of 5.0 slip in the same way
+(:doc:`../runs/corrections_timing`). A weaker signal follows a smaller rate
+offset. Write the exact value.
 
 ``make fast_bench_rate`` runs the bench at the 60 Msps ratio on the RTL, with
 these writes after reset, a core reset in mid-traffic and the recovery after

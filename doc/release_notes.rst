@@ -105,7 +105,8 @@ signs it off with the limits and feed points of 5.0.
        settle. From a quarter-symbol offset the phase-0 samples swung with a
        growing amplitude and slipped a symbol.
      - reset value 0x0082, at which the loop settles within 0.05 symbol by
-       segment 120 and follows a symbol rate up to 25 ppm off the step
+       segment 120 and follows a symbol rate up to 25 ppm off the step, on
+       a signal at 48 LSB per unit level (:doc:`specification`, Timing loop)
      - ``test=timing_quarter`` and ``test=timing_rate``
        (:doc:`../runs/corrections_timing`): both pass on 5.1 and fail on
        their phase check on the 5.0 RTL
@@ -254,7 +255,9 @@ Open items of release 5.1
   left. :doc:`interface` (Resets) allows this, and no test covers it, since
   zero-delay simulation cannot show it.
 - The timing loop's figures were measured at 53 Msps on the RTL with a clean
-  signal. The 60 Msps rate of 3.0 was not run with the new gains.
+  signal at 48 LSB per unit level (level 7 at 336 LSB). The loop gain scales
+  with the signal level, and no other level was run, nor the 60 Msps rate of
+  3.0 with the new gains.
 
 Release 5.0
 -----------

@@ -317,8 +317,13 @@ symbol centres, the mean offset of the phase-0 samples in each segment stays
 within 0.05 symbol from segment 120 of the stream on. The loop follows a
 symbol rate up to 25 ppm off the nominal step, with a transient of up to 0.43
 symbol, and slips symbols from 30 ppm on while segment lock holds. These
-figures come from runs on a clean signal at 53 Msps
-(:doc:`../runs/corrections_timing`).
+figures come from runs on a clean signal at 53 Msps with 48 LSB per unit
+level (level 7 at 336 LSB) and a linear pulse between symbols
+(:doc:`../runs/corrections_timing`), and they hold at that level only.
+Nothing normalises ``te``, which is proportional to the signal level, so the
+loop gain scales with the level: a weaker signal pulls in more slowly and
+follows a smaller symbol rate offset. The pull-in time, the rate range and
+the gains that settle are not given for any other level.
 
 Output stream position
 ~~~~~~~~~~~~~~~~~~~~~~

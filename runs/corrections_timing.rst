@@ -12,7 +12,9 @@ moves the zero to 64/65, closer to 1 than the lag's pole
 (``eco/corrections/rtl.patch`` and the model patch beside it).
 
 The runs below measure where the phase-0 samples lie against the symbol
-centres of a clean signal. They come from ``eco/corrections_timing_bench/tb.patch``,
+centres of a clean signal at the locked bench's source level, 48 LSB per
+unit level (level 7 at 336 LSB, the pilot at 1.25 levels), with a linear
+pulse between symbol instants. They come from ``eco/corrections_timing_bench/tb.patch``,
 which adds the runs to a copy of the locked bench, applied after the
 release's patches. The patch's head describes the signal, how each output
 instant is placed against the source's symbol times, and the bounds. Every
@@ -271,9 +273,14 @@ old ones.
 What was not checked
 --------------------
 
-The runs are at 53 Msps on the RTL. The 60 Msps rate of the fast grade was
-not run with these gains, nor was any netlist. Offsets between 25 and 30 ppm
-and a rate step applied to a settled loop were not tried. The signal has no
+The runs are at 53 Msps on the RTL, at 48 LSB per unit level. No other
+signal level was run. The timing error is proportional to the signal level
+and nothing in the loop normalises it, so the loop gain, and with it the
+pull-in time, the rate range and the gain table, holds for that level only;
+a weaker signal pulls in more slowly and follows a smaller rate offset. The
+60 Msps rate of the fast grade was not run with these gains, nor was any
+netlist. Offsets between 25 and 30 ppm and a rate step applied to a settled
+loop were not tried. The signal has no
 noise, no carrier offset, no multipath and no field syncs, so the figures
 are the loop's own dynamics and not a receiver's. The gain table comes from
 one start offset and one seed per gain, and a run counts as settled only

@@ -1,8 +1,9 @@
 Bench runs of the timing loop at its reset gains
 
-Two runs are added to a copy of the locked bench. Both send a clean signal:
-segment sync in every segment, random 8-level data and the pilot, without
-noise, carrier offset or field syncs. No register is written, because the
+Two runs are added to a copy of the locked bench. Both send a clean signal
+at the source's 48 LSB per unit level with its linear pulse: segment sync in
+every segment, random 8-level data and the pilot, without noise, carrier
+offset or field syncs. No register is written, because the
 bench needs no write to run: CONTROL resets with both loops on and
 TIMING_NOMINAL resets to the 53 Msps step. TIMING_GAIN is only read, to print
 the gains that ran. The source spaces its symbols by exactly twice the reset
