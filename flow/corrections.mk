@@ -68,6 +68,7 @@ corrections_signoff:
 	$(MAKE) --no-print-directory corrections_bench_timing || status=1; \
 	$(MAKE) --no-print-directory corrections_bench_timing_before || status=1; \
 	$(MAKE) --no-print-directory corrections_timing_figures || status=1; \
+	$(MAKE) --no-print-directory corrections_timing_spread || status=1; \
 	$(MAKE) --no-print-directory corrections_bench_read || status=1; \
 	$(MAKE) --no-print-directory corrections_bench_read_before || status=1; \
 	exit $$status

@@ -100,3 +100,33 @@ corrections_timing_figures: $(CORRECTIONS_TIMING_DIR)/src/design.json
 	      value["timing_late_worst"], value["timing_peak"], value["timing_slip"], value["timing_lock_losses"] }' "$$log"; \
 	done; \
 	exit $$status
+
+# The timing loop's figures over data seeds and stream starts
+# Runs of test=timing_figures at the reset gains, each with its own data seed
+# and its own symbol of a segment at which the stream begins, for the cases
+# whose figures the specification gives: starts 0.25 and 0.45 symbol off the
+# centres, 25 ppm with a start on or near the centres, and 420 segments from
+# the centres. scripts/timing_spread.py lists the runs and writes the table,
+# and fails on a missing, failed or unparsed run. The runs go in
+# CORRECTIONS_TIMING_SPREAD_PARTS parts side by side, one simulator each.
+CORRECTIONS_TIMING_SPREAD_DIR = $(CORRECTIONS_TIMING_DIR)/spread
+CORRECTIONS_TIMING_SPREAD_PARTS = 4
+
+.PHONY: corrections_timing_spread
+corrections_timing_spread: $(CORRECTIONS_TIMING_DIR)/src/design.json
+	@rm -rf $(CORRECTIONS_TIMING_SPREAD_DIR); mkdir -p $(CORRECTIONS_TIMING_SPREAD_DIR)
+	@python3 scripts/timing_spread.py runs > $(CORRECTIONS_TIMING_SPREAD_DIR)/runs.txt || exit 1; \
+	echo "timing spread: $$(wc -l < $(CORRECTIONS_TIMING_SPREAD_DIR)/runs.txt) runs in $(CORRECTIONS_TIMING_SPREAD_PARTS) parts"; \
+	status=0; pids=""; \
+	for part in $$(seq 1 $(CORRECTIONS_TIMING_SPREAD_PARTS)); do \
+	  runs=$$(awk -v part=$$part -v parts=$(CORRECTIONS_TIMING_SPREAD_PARTS) '(NR - 1) % parts == part - 1' \
+	    $(CORRECTIONS_TIMING_SPREAD_DIR)/runs.txt | tr '\n' ' '); \
+	  $(MAKE) --no-print-directory DESIGN_JSON=$(CORRECTIONS_TIMING_DIR)/src/design.json bench-long \
+	    BENCH_DIR=$(CORRECTIONS_TIMING_SPREAD_DIR)/part$$part LONG_RUNS="$$runs" \
+	    > $(CORRECTIONS_TIMING_SPREAD_DIR)/part$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^bench:' $(CORRECTIONS_TIMING_SPREAD_DIR)/part*.log; \
+	python3 scripts/timing_spread.py table $(CORRECTIONS_TIMING_SPREAD_DIR) \
+	  $(CORRECTIONS_TIMING_SPREAD_DIR)/spread.tsv || status=1; \
+	exit $$status

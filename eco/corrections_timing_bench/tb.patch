@@ -27,16 +27,22 @@ A run passes when, in every segment from 120 to 199, the mean offset of the
 phase-0 samples lies within 0.05 symbol of the centres and every phase-0
 sample within 0.1 symbol, and when no phase-0 sample has moved 0.5 symbol or
 more from the first, which would put it on the next symbol and move the
-segment peak. 120 segments is the pull-in time given for the reset gains,
-and 0.05 symbol is the settling bound that goes with it. The sample bound is
-twice the mean bound, to leave room for the drift within a segment between
-two loop updates. The check prints TIMING PASS or TIMING FAIL lines of its
-own.
+segment peak. These bounds are tighter than those that the specification
+gives over all data and stream starts (0.07 symbol from segment 120 and
+0.05 symbol from segment 180): they hold for the one stream of each run,
+seed 1 begun at a segment boundary, and the quarter-symbol run meets the
+mean bound by 0.001 symbol. The sample bound is twice the mean bound, to
+leave room for the drift within a segment between two loop updates. The
+check prints TIMING PASS or TIMING FAIL lines of its own.
 
 The run test=timing_figures takes its settings from the plusargs
 timing_gain (hexadecimal, written before the stream starts), start_offset
-(symbols, negative for early samples), rate_ppm and segments, prints the
-pull-in segment, the slip and the other FIGURE lines, and judges nothing.
+(symbols, negative for early samples), rate_ppm, segments and start_symbol
+(the symbol of a segment at which the stream begins, 0 for a segment
+boundary; segments are then counted from the start of the stream), prints
+the pull-in segment, the slip, the worst segment mean from segment 120 on
+and the other FIGURE lines, and judges nothing. The judged runs begin at a
+segment boundary.
 
 The comparison with the model stays on in every run. +model_compare=0 turns
 it off for the runs on the 5.0 RTL, whose model carries the corrected gains
@@ -46,7 +52,7 @@ and the phase inside the design, so it runs on RTL only.
 
 --- a/tb/piave_sync_tb.sv
 +++ b/tb/piave_sync_tb.sv
-@@ -123,6 +123,39 @@
+@@ -123,6 +123,40 @@
    bit request_registered = 1'b0;
    longint access_edge_predicted = 0;
  
@@ -72,6 +78,7 @@ and the phase inside the design, so it runs on RTL only.
 +  real phase_peak = 0.0;
 +  int open_segment = 0;
 +  bit timing_lock_held = 1'b0;
++  longint stream_origin = 0;
 +  int lock_losses = 0;
 +  real segment_sum[];
 +  real segment_worst[];
@@ -86,7 +93,7 @@ and the phase inside the design, so it runs on RTL only.
    // Status and field-lock watch
    localparam int STATUS_HISTORY = 256;
    bit [2:0] status_history[STATUS_HISTORY];
-@@ -269,6 +302,7 @@
+@@ -269,6 +303,7 @@
        gap_count = 0;
        accept = !accepted_last;
        if (accept) begin
@@ -94,7 +101,7 @@ and the phase inside the design, so it runs on RTL only.
          source.next_sample(sample_i, sample_q);
          samples_accepted++;
        end else begin
-@@ -381,6 +415,8 @@
+@@ -381,6 +416,8 @@
    end
  
    function void compare(string name, logic [15:0] actual, bit [15:0] expected);
@@ -103,7 +110,7 @@ and the phase inside the design, so it runs on RTL only.
      if (actual !== expected) begin
        mismatches++;
        errors++;
-@@ -462,6 +498,7 @@
+@@ -462,6 +499,7 @@
      real limit_ms;
      string name;
      int wraps;
@@ -111,7 +118,7 @@ and the phase inside the design, so it runs on RTL only.
      limit_ms = 4.0;
      // The field-lock timeouts run for many segments of about 0.08 ms each
      if ($value$plusargs("test=%s", name)) begin
-@@ -473,6 +510,12 @@
+@@ -473,6 +511,12 @@
          end
          "timeout", "timeout_lock": limit_ms = 30.0;
          "timeout_off": limit_ms = 70.0;
@@ -124,7 +131,7 @@ and the phase inside the design, so it runs on RTL only.
          default: ;
        endcase
      end
-@@ -2984,6 +3027,253 @@
+@@ -2984,6 +3028,296 @@
      expect_fall(521, "FIELD_TIMEOUT 511 after wrap 520");
    endtask
  
@@ -140,9 +147,15 @@ and the phase inside the design, so it runs on RTL only.
 +  endfunction
 +
 +  // Note where each accepted sample lies against the symbols
++  // Segments counted from the start of the stream, which may begin at any
++  // symbol of a segment
++  function int stream_segment();
++    return int'((source_symbol() - stream_origin) / SEGMENT_SYMBOLS);
++  endfunction
++
 +  function void note_sample_time();
 +    sample_fraction[timing_samples % SAMPLE_HISTORY] = source.symbol_time;
-+    sample_segment[timing_samples % SAMPLE_HISTORY] = source.segment;
++    sample_segment[timing_samples % SAMPLE_HISTORY] = stream_segment();
 +    timing_samples++;
 +  endfunction
 +
@@ -252,11 +265,17 @@ and the phase inside the design, so it runs on RTL only.
 +    real end_mean;
 +    real worst_mean;
 +    real late_worst;
++    real settle_worst;
++    int settle_worst_segment;
++    int start_symbol;
++    int settle_empty;
 +    bit seg_lock_seen;
 +
 +    segments = TIMING_SEGMENTS;
++    start_symbol = 0;
 +    if (!judged) begin
 +      void'($value$plusargs("segments=%d", segments));
++      void'($value$plusargs("start_symbol=%d", start_symbol));
 +      void'($value$plusargs("start_offset=%f", offset_start));
 +      void'($value$plusargs("rate_ppm=%f", rate_ppm));
 +      if ($value$plusargs("timing_gain=%h", gain))
@@ -282,6 +301,16 @@ and the phase inside the design, so it runs on RTL only.
 +    $display("[%0d] timing: TIMING_GAIN %04h, start %0.3f symbol, symbol rate %0.1f ppm, %0d segments",
 +             cycle, gain, offset_start, rate_ppm, segments);
 +
++    // Begin the stream at symbol start_symbol of a segment and count the
++    // segments from there
++    if (start_symbol < 0 || start_symbol >= SEGMENT_SYMBOLS) begin
++      fail($sformatf("start_symbol %0d is not a symbol of a segment", start_symbol));
++      return;
++    end
++    source.skip_symbols(start_symbol);
++    stream_origin = source_symbol();
++    $display("[%0d] timing: stream begins at symbol %0d of a segment", cycle, start_symbol);
++
 +    segment_sum = new[segments];
 +    segment_worst = new[segments];
 +    segment_count = new[segments];
@@ -298,11 +327,11 @@ and the phase inside the design, so it runs on RTL only.
 +
 +    // Run the segments
 +    seg_lock_seen = 1'b0;
-+    while (source.segment < segments + 1) begin
++    while (source_symbol() - stream_origin < longint'(segments + 1) * SEGMENT_SYMBOLS) begin
 +      wait_cycles(500);
 +      if (!seg_lock_seen && sts_seg_lock === 1'b1) begin
 +        seg_lock_seen = 1'b1;
-+        $display("[%0d] segment lock in segment %0d", cycle, source.segment);
++        $display("[%0d] segment lock in segment %0d", cycle, stream_segment());
 +      end
 +    end
 +    timing_watch = 1'b0;
@@ -329,9 +358,25 @@ and the phase inside the design, so it runs on RTL only.
 +      if (absolute(centre_offset(mean)) > late_worst)
 +        late_worst = absolute(centre_offset(mean));
 +    end
++    // Worst segment mean from segment TIMING_SETTLE on
++    settle_worst = 0.0;
++    settle_worst_segment = -1;
++    settle_empty = 0;
++    for (int segment = TIMING_SETTLE; segment < segments; segment++) begin
++      if (segment_count[segment] == 0) begin
++        settle_empty++;
++        continue;
++      end
++      mean = absolute(centre_offset(segment_sum[segment] / segment_count[segment]));
++      if (mean > settle_worst || settle_worst_segment < 0) begin
++        settle_worst = mean;
++        settle_worst_segment = segment;
++      end
++    end
 +    $display("FIGURE timing_gain %04h", gain);
 +    $display("FIGURE timing_start_offset %0.3f", offset_start);
 +    $display("FIGURE timing_rate_ppm %0.1f", rate_ppm);
++    $display("FIGURE timing_start_symbol %0d", start_symbol);
 +    if (pull_in < segments)
 +      $display("FIGURE timing_pull_in %0d", pull_in);
 +    else
@@ -341,6 +386,11 @@ and the phase inside the design, so it runs on RTL only.
 +    $display("FIGURE timing_peak %0.3f", phase_peak);
 +    $display("FIGURE timing_lock_losses %0d", lock_losses);
 +    $display("FIGURE timing_slip %s", phase_peak >= 0.5 ? "yes" : "no");
++    if (settle_worst_segment >= 0)
++      $display("FIGURE timing_settle_worst %0.3f %0d", settle_worst, settle_worst_segment);
++    else
++      $display("FIGURE timing_settle_worst none");
++    $display("FIGURE timing_settle_empty %0d", settle_empty);
 +
 +    if (!judged) begin
 +      $display("[%0d] timing: figures only, not judged", cycle);
@@ -378,7 +428,7 @@ and the phase inside the design, so it runs on RTL only.
    // Run
    initial begin
      int wraps;
-@@ -3030,6 +3320,9 @@
+@@ -3030,6 +3364,9 @@
          test_timeout_status();
        end
        "timeout_off":      test_timeout_off();
