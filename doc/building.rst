@@ -194,8 +194,14 @@ folders of ``build/corrections``, the configuration
    * - ``corrections_bench_timing_before``
      - the same two runs on the 5.0 RTL, which must fail on their phase check
    * - ``corrections_timing_figures``
-     - the runs behind the timing loop's figures in :doc:`specification`
-       (gains, start offsets and symbol-rate offsets), with their table
+     - the runs behind the timing loop's gain table and slips in
+       :doc:`specification` (gains, start offsets and symbol-rate offsets),
+       with their table
+   * - ``corrections_timing_spread``
+     - 512 runs of the timing loop at its reset gains, each with its own data
+       and start symbol, behind the specification's bounds on the pull-in
+       and the 25 ppm transient, in four parts side by side (about 6
+       minutes), with their table
    * - ``corrections_bench_read``
      - ``test=cfg_reset_read`` with two seeds on a copy of the bench with
        ``eco/corrections_read_bench/tb.patch``, which checks the read data of
@@ -455,7 +461,7 @@ and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s. On a clean clone of
 The layout ECO, the spare cells, the metal-only change and the routed
 layouts of the two derivatives, the grade, the low-power build and 5.1 stay
 outside CI. So do the cases of the pair run and the timing loop's figure
-runs, which run in sign-off.
+and spread runs, which run in sign-off.
 
 Sign-off
 --------
@@ -523,4 +529,4 @@ options such as ``-j 5 --record`` to the sign-off command.
    * - 5.1
      - every check of 5.0 on its own build, then the locked testbench on the
        5.0 RTL, the timing loop runs and the read run on 5.1 and on the 5.0
-       RTL, and the timing loop's figure runs
+       RTL, and the timing loop's figure and spread runs

@@ -1580,8 +1580,11 @@ the same final DEF, and every test of these rows passed again in it
      - The quarter-symbol run on 5.1 meets its 0.05 symbol bound at segment
        120 by 0.001 symbol, so a small change in the loop can fail it.
      - minor
-     - None. The bound is the specified pull-in, and the other seeds pull in
-       by segment 107.
+     - None. The bound is tighter than the one that :doc:`specification`
+       (Timing loop) gives over all data and stream starts, 0.07 symbol
+       from segment 120 and 0.05 symbol from segment 180, and it holds for
+       the run's one stream. Of 64 streams from a quarter-symbol start with
+       other data and start symbols, 2 miss it (K9).
      - ``test=timing_quarter``
      - Listed as a weakness of the test.
    * - K7
@@ -1607,6 +1610,28 @@ the same final DEF, and every test of these rows passed again in it
        offset. The RTL and the runs are unchanged.
      - none (a correction of the documents)
      - Closed in the documents. No figure is given for a lower level.
+   * - K9
+     - :doc:`specification` (Timing loop) gave the pull-in from 0.45 symbol
+       and the 25 ppm transient as bounds for every stream, but they were
+       the results of one run each: one data seed, a stream begun at a
+       segment boundary. With other data and start symbols, runs from 0.25
+       and 0.45 symbol pass 0.05 symbol after segment 120, and the 25 ppm
+       transient passes 0.43 symbol.
+     - minor
+     - The figure run takes the symbol of a segment at which the stream
+       begins, and ``make corrections_timing_spread`` makes 512 runs with
+       their own data and start symbols. The specification and the release
+       notes give bounds above the worst run: 0.07 symbol from segment 120,
+       0.05 symbol from segment 180 at the nominal rate and from segment 240
+       at 25 ppm, a transient of up to 0.49 symbol, and the settling on a
+       neighbouring symbol and the drop of segment lock seen from 0.45
+       symbol. The run record gives the worst run of each figure and how
+       many runs it rests on. The RTL and the judged runs are unchanged.
+     - ``make corrections_timing_spread`` at e099b60: 512 runs, worst 0.064
+       symbol from segment 120, last pull-in 176 at the nominal rate and
+       239 at 25 ppm, transient 0.480 symbol
+     - Closed in the documents. The slips from 30 ppm on and the gain table
+       still rest on one run per offset and per gain.
 
 Runs and checks
 ---------------

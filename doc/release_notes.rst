@@ -104,9 +104,12 @@ signs it off with the limits and feed points of 5.0.
    * - At the reset value 0x0063 of ``TIMING_GAIN`` the timing loop did not
        settle. From a quarter-symbol offset the phase-0 samples swung with a
        growing amplitude and slipped a symbol.
-     - reset value 0x0082, at which the loop settles within 0.05 symbol by
-       segment 120 and follows a symbol rate up to 25 ppm off the step, on
-       a signal at 48 LSB per unit level (:doc:`specification`, Timing loop)
+     - reset value 0x0082, at which, from a start 0.25 or 0.45 symbol off
+       the centres, the segment means stay within 0.07 symbol from segment
+       120 and within 0.05 symbol from segment 180, and the loop follows a
+       symbol rate up to 25 ppm off the step with a transient of up to 0.49
+       symbol, in 512 runs with their own data and stream starts on a
+       signal at 48 LSB per unit level (:doc:`specification`, Timing loop)
      - ``test=timing_quarter`` and ``test=timing_rate``
        (:doc:`../runs/corrections_timing`): both pass on 5.1 and fail on
        their phase check on the 5.0 RTL
@@ -257,7 +260,9 @@ Open items of release 5.1
 - The timing loop's figures were measured at 53 Msps on the RTL with a clean
   signal at 48 LSB per unit level (level 7 at 336 LSB). The loop gain scales
   with the signal level, and no other level was run, nor the 60 Msps rate of
-  3.0 with the new gains.
+  3.0 with the new gains. The runs behind the bounds start 0, 0.25 or 0.45
+  symbol off the centres at 0 or 25 ppm; other start offsets were not run,
+  and the slips from 30 ppm on rest on one run per offset.
 
 Release 5.0
 -----------

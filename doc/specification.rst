@@ -314,16 +314,28 @@ the loop settles. Gains with ``tki - tkp`` = 3 slip symbols and those with 4
 keep swinging. From 5 up the loop settles, fastest at ``tkp`` = 2. At the
 reset value and the nominal rate, from a start 0.25 or 0.45 symbol off the
 symbol centres, the mean offset of the phase-0 samples in each segment stays
-within 0.05 symbol from segment 120 of the stream on. The loop follows a
-symbol rate up to 25 ppm off the nominal step, with a transient of up to 0.43
-symbol, and slips symbols from 30 ppm on while segment lock holds. These
-figures come from runs on a clean signal at 53 Msps with 48 LSB per unit
-level (level 7 at 336 LSB) and a linear pulse between symbols
-(:doc:`../runs/corrections_timing`), and they hold at that level only.
-Nothing normalises ``te``, which is proportional to the signal level, so the
-loop gain scales with the level: a weaker signal pulls in more slowly and
-follows a smaller symbol rate offset. The pull-in time, the rate range and
-the gains that settle are not given for any other level.
+within 0.07 symbol from segment 120 of the stream on and within 0.05 symbol
+from segment 180 on. From the centres it stays within 0.05 symbol, which is
+how far the data moves a settled loop. From a start 0.45 symbol off, the
+samples can settle on the centres of the neighbouring symbol instead, and
+segment lock can drop once and return in the first 20 segments, while the
+phase lies near half a symbol. The loop follows a symbol rate up to 25 ppm
+off the nominal step without a slip, with a transient of up to 0.49 symbol,
+after which the segment means stay within 0.07 symbol from segment 120 on
+and within 0.05 symbol from segment 240 on. It slips symbols from 30 ppm on
+while segment lock holds. Each bound lies above the worst of the runs
+behind it: 512 runs of 420 segments, each with its own data and its own
+symbol of a segment at which the stream begins, for the figures from 0.25
+and 0.45 symbol, from the centres and at 25 ppm. The slips from 30 ppm on
+and the gains that settle rest on one run per offset and per gain. All runs
+are on a clean signal at 53 Msps with 48 LSB per unit level (level 7 at 336
+LSB) and a linear pulse between symbols (:doc:`../runs/corrections_timing`,
+which gives the worst run of each figure and how many runs it rests on), and
+the figures hold at that level only. Nothing normalises ``te``, which is
+proportional to the signal level, so the loop gain scales with the level: a
+weaker signal pulls in more slowly and follows a smaller symbol rate offset.
+The pull-in time, the rate range and the gains that settle are not given for
+any other level.
 
 Output stream position
 ~~~~~~~~~~~~~~~~~~~~~~

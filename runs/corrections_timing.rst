@@ -18,8 +18,10 @@ pulse between symbol instants. They come from ``eco/corrections_timing_bench/tb.
 which adds the runs to a copy of the locked bench, applied after the
 release's patches. The patch's head describes the signal, how each output
 instant is placed against the source's symbol times, and the bounds. Every
-figure here is from the runs made with the targets below on top of commit
-a9c8d67, on the RTL.
+figure here is from the runs made with the targets below on the RTL: the
+first three on top of commit a9c8d67, and ``make corrections_timing_spread``
+at commit e099b60, where the first three were run again with the same
+results.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,14 @@ a9c8d67, on the RTL.
      - 46 runs of ``test=timing_figures``, 300 segments each, compared with
        the model
      - 46 pass the comparison, table printed at the end
+   * - ``make corrections_timing_spread``
+     - 5.1 (``build/corrections/timing/src``)
+     - 512 runs of ``test=timing_figures``, 420 segments each, every one
+       with its own data seed and its own symbol of a segment at which the
+       stream begins, compared with the model
+     - 512 pass the comparison, table in
+       ``build/corrections/timing/spread/spread.tsv`` and summary printed
+       at the end
 
 Before and after
 ----------------
@@ -127,8 +137,11 @@ segment 200. At 0x0082 both settle. The lines of the check:
 
 Note that the quarter-symbol run on 5.1 meets the 0.05 bound at segment 120
 by 0.001 symbol. Its pull-in, the first segment from which every segment
-mean stays within 0.05 symbol, is segment 119 with seed 1, and the other
-seeds below pull in earlier.
+mean stays within 0.05 symbol, is segment 119 with seed 1. The three other
+seeds below pull in earlier, but over 64 streams with other data and other
+start symbols the pull-in from a quarter-symbol start reaches segment 174
+(Data seeds and stream starts, below), so both judged runs hold their one
+stream to a tighter bound than the specification gives.
 
 Gains
 -----
@@ -180,6 +193,9 @@ slow to settle within 300 segments at 5 and 7.
 
 Start offsets and seeds at the reset gains
 ------------------------------------------
+
+These runs begin at a segment boundary, with seed 1, and with seeds 2 to 4
+as well for the start 0.25 symbol early.
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +276,140 @@ distance of the phase-0 samples from the centres on the way.
      - 24.4, 24.3
      - yes, without end
 
-The loop follows 25 ppm, after a transient of 0.43 symbol, and 30 ppm is the
-first offset tried at which it slips. At 50 ppm the symbol phase slips
-continuously, by 11.9 symbols in 300 segments (0.04 symbol per segment, the
-whole 50 ppm drift), in either direction. Segment lock is held throughout
-all the same: the segment sync follows the moving peak, and no run lost
-segment lock after it first rose. The 5.0 gains (0x0063, written) slip in the
-same way at 50 ppm, by 10.7 and 10.2 symbols. A step 50 ppm off therefore
-gives segment lock without timing lock, with the reset gains as with the
-old ones.
+In these runs, one per offset with seed 1 and a stream begun at a segment
+boundary, the loop follows 25 ppm, after a transient of 0.43 symbol, and 30
+ppm is the first offset tried at which it slips. Over other data and stream
+starts the 25 ppm transient reaches 0.480 symbol (below). At 50 ppm the
+symbol phase slips continuously, by 11.9 symbols in 300 segments (0.04
+symbol per segment, the whole 50 ppm drift), in either direction. Segment
+lock is held throughout all the same: the segment sync follows the moving
+peak, and no run lost segment lock after it first rose. The 5.0 gains
+(0x0063, written) slip in the same way at 50 ppm, by 10.7 and 10.2 symbols.
+A step 50 ppm off therefore gives segment lock without timing lock, with the
+reset gains as with the old ones.
+
+Data seeds and stream starts at the reset gains
+-----------------------------------------------
+
+The figures that :doc:`../doc/specification` (Timing loop) gives for the
+reset gains rest on the runs of ``make corrections_timing_spread``, which
+repeat each case with other data and another position of the stream start.
+Every run sends the same clean signal as the runs above, at 53 Msps and 48
+LSB per unit level, writes no register, lasts 420 segments, and has its own
+data seed and its own symbol of a segment at which the stream begins, both
+fixed by the run's index in ``scripts/timing_spread.py``. Segments are
+counted from the start of the stream, so a segment is 832 consecutive
+symbols from there and not the source's segment. A near start lies within
+0.02 symbol of the centres. Pull-in, peak and slip are as defined above, and
+the worst mean is the largest segment mean, against the nearest centre, from
+segment 120 to 419.
+
+.. list-table:: 512 runs at the reset gains, each with its own data and start symbol
+   :header-rows: 1
+
+   * - Case
+     - Runs
+     - Pull-in (segment)
+     - Worst mean from segment 120
+     - Runs beyond 0.05 from segment 120
+     - Peak (symbol)
+     - Slips
+     - Segment lock lost
+   * - start 0.25 early or late, nominal rate
+     - 32 + 32
+     - 87 to 174
+     - 0.059
+     - 2
+     - 0.250
+     - 0
+     - 0
+   * - start 0.45 early or late, nominal rate
+     - 128 + 128
+     - 102 to 176
+     - 0.062
+     - 13
+     - 0.450 to 1.231
+     - 1
+     - 4 runs, once each
+   * - +25 or -25 ppm, start on the centres
+     - 40 + 40
+     - 90 to 239
+     - 0.061
+     - 5
+     - 0.419 to 0.480
+     - 0
+     - 0
+   * - +25 or -25 ppm, near start
+     - 40 + 40
+     - 88 to 201
+     - 0.064
+     - 1
+     - 0.418 to 0.474
+     - 0
+     - 0
+   * - start on the centres, nominal rate
+     - 32
+     - 0 (every segment)
+     - 0.049
+     - 0
+     - 0.018 to 0.050
+     - 0
+     - 0
+
+From a quarter-symbol start the pull-in lies between segments 87 and 174
+with a median of 101, and 2 of the 64 runs pass 0.05 symbol after segment
+120: seed 1001 (0.25 early, stream begun at symbol 178) reaches 0.059 at
+segment 150 and pulls in at segment 161, and seed 1042 (0.25 late, symbol
+307) reaches 0.054 at segment 166 and pulls in at segment 174. From 0.45
+symbol 13 of the 256 runs pass 0.05 symbol after segment 120, the furthest
+0.062 at segment 120 (seed 2019), and the last pulls in at segment 176
+(seed 2004). The excess is the second swing of the pull-in, which follows
+the first approach to the centres. Seed 1001's segment means, every ten
+segments from segment 0, are -0.250, -0.232, -0.158, -0.062, 0.020, 0.072,
+0.097, 0.109, 0.103, 0.081, 0.050, 0.022, -0.007, -0.036, -0.056, -0.059,
+-0.051, -0.033, -0.016, 0.000 and 0.014 at segment 200. A loop started on
+the centres keeps its segment means within 0.049 symbol over 420 segments,
+which is how far the data alone moves a settled loop in these runs.
+
+One run from 0.45 symbol, seed 2110 (0.45 early, stream begun at symbol
+319), moved its phase-0 samples on past half a symbol, 1.231 symbol from the
+centres at the furthest near segment 70, and settled on the centres of the
+neighbouring symbol; its pull-in, counted against those centres, is segment
+122. Four runs from 0.45 symbol, seeds 2048, 2107, 2139 and 2192, lost
+segment lock once in their first 20 segments, while the phase lay near half
+a symbol (0.450 to 0.485), and regained it. No other run lost segment lock
+after it first rose.
+
+At 25 ppm no run slipped. The transient lies between 0.418 and 0.480 symbol
+and is above 0.43 symbol in 150 of the 160 runs. The last pull-in is at
+segment 239 (seed 3022, +25 ppm from the centres, 0.055 at segment 230), and
+the furthest segment mean from segment 120 on is 0.064 at segment 183 (seed
+4040, +25 ppm from 0.015 symbol late).
+
+The specification gives a bound above the worst run of each figure: 0.07
+symbol from segment 120 on (worst runs 0.059 from 0.25 symbol, 0.062 from
+0.45 symbol, 0.064 at 25 ppm), 0.05 symbol from segment 180 on at the
+nominal rate (last pull-in 176) and from segment 240 on at 25 ppm (last
+pull-in 239), and a transient of up to 0.49 symbol (worst 0.480). The runs
+end at segment 419, so "from segment 180 on" means to the end of the runs.
+
+How many runs each figure of the specification rests on:
+
+- the pull-in and the worst mean from a start 0.25 symbol off: 64 runs of
+  ``make corrections_timing_spread``;
+- those from a start 0.45 symbol off, the settling on the neighbouring
+  symbol and the drop of segment lock: 256 runs;
+- the 25 ppm transient, its pull-in and its worst mean: 160 runs, 80 from
+  the centres and 80 from a near start;
+- the wander of a settled loop: 32 runs from the centres;
+- the slips from 30 ppm on: one run per offset and direction (30, 35, 40,
+  45, 50 and 100 ppm), seed 1, of ``make corrections_timing_figures``;
+- the gain table: one run per gain, seed 1, of the same target.
+
+The table script was seen to fail: in the first try of the target, whose
+runs did not start, it reported every run as having no log, and the target
+failed. The bench ends a run with ``start_symbol=900``, which is not a
+symbol of a segment.
 
 What was not checked
 --------------------
@@ -284,6 +425,9 @@ loop were not tried. The signal has no
 noise, no carrier offset, no multipath and no field syncs, so the figures
 are the loop's own dynamics and not a receiver's. The gain table comes from
 one start offset and one seed per gain, and a run counts as settled only
-within its 300 segments. The measurement reads the timing NCO inside the
+within its 300 segments. The spread runs are at the reset gains only, from
+the start offsets 0, 0.25 and 0.45 symbol and at 0 and 25 ppm; 0.45 symbol
+is the only start offset near half a symbol that was run, and the figures
+from segment 120 on cover segments 120 to 419 only. The measurement reads the timing NCO inside the
 design and holds its first placed sample to the start offset of the stream,
 which every run met.

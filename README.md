@@ -89,8 +89,10 @@ closed. These items stay open:
   that the core performs as `rst_n` falls can be acknowledged with the word
   that the previous read left, which the interface allows and no test
   covers. The timing loop's figures come from RTL runs at 53 Msps with 48
-  LSB per unit level and hold at that level only, and the items of 5.0 on
-  the proof against 4.0 hold for 5.1.
+  LSB per unit level and hold at that level only; its bounds rest on 512
+  runs with their own data and stream starts, and the slips from 30 ppm on
+  rest on one run per offset. The items of 5.0 on the proof against 4.0 hold for
+  5.1.
 - 5.0: 3 of 328 spare tie nets carry a Metal3 jog (`tb/pending`), and the
   changed RTL is not proved equal to the 4.0 RTL at the ports, because the
   segment-sync macro holds other words on other cycles by design. The
