@@ -134,7 +134,8 @@ early: $(EARLY_DEF)
 # Each level gets the reset crossing check, the proof of its synthesized
 # netlist, the field-lock timeout run, the hand-off views and their checks,
 # the measurements, the scan shift and four-state runs of the final netlist,
-# and the sign-off command with its own configuration. Every check runs even
+# and the sign-off command with its own configuration. 1.0 and 5.1 also get
+# the field parity run and its case. Every check runs even
 # after one fails, and the target fails at the end. SIGNOFF_OPTIONS passes
 # options such as -j 5 --record to the command. The two derivatives, the
 # fast grade, the low-power build and release 5.1 share no layout with the
@@ -158,6 +159,8 @@ signoff: layout
 	$(MAKE) --no-print-directory reset_crossings || status=1; \
 	$(MAKE) --no-print-directory equiv_synth || status=1; \
 	$(MAKE) --no-print-directory bench-long || status=1; \
+	$(MAKE) --no-print-directory bench_field_parity || status=1; \
+	$(MAKE) --no-print-directory field_parity_case || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	scripts/scan_shift.sh $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.tsv || status=1; \
 	scripts/four_state.sh $(LAYOUT_DIR)/final.v || status=1; \
@@ -256,7 +259,7 @@ meco-signoff-ci: meco_source
 # not start the layout twice. The copies of the sources and the 1.3 netlist
 # that several lanes read are made first, so that no two lanes write them.
 CI_SHARED := eco_source meco_source meco_synth fast_source low_power_source two_sram_source corrections_source corrections_before_source
-CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci:
+CI_LANE_RELEASES := signoff-ci: eco-signoff-ci: spare-signoff-ci: meco-signoff-ci: bench_field_parity: field_parity_case:
 CI_LANE_RELEASE_LAYOUT := unit: synth: reset_crossings:synth layout_scan_chains:synth equiv:layout_scan_chains \
   early:layout_scan_chains layout_check:layout_scan_chains layout_check_test:layout_scan_chains
 CI_LANE_COMPACT := compact-signoff-ci: compact_ci_layout: compact_check_cases:compact_ci_layout \
@@ -268,7 +271,8 @@ CI_LANE_LOW_POWER := low_power-signoff-ci: low_power_gate_case: low_power_bench_
 CI_LANE_TWO_SRAM := two_sram-signoff-ci: two_sram_bench_pair: two_sram_delay_proof: two_sram_synth: two_sram_ci_layout:two_sram_synth \
   two_sram_check_cases:two_sram_ci_layout two_sram_early:two_sram_ci_layout two_sram_equiv:two_sram_ci_layout
 CI_LANE_CORRECTIONS := corrections-signoff-ci: corrections_bench_before: corrections_bench_timing: corrections_bench_timing_before: \
-  corrections_bench_read: corrections_bench_read_before: corrections_bench_pair: corrections_synth: \
+  corrections_bench_read: corrections_bench_read_before: corrections_bench_pair: corrections_bench_field_parity: \
+  corrections_field_parity_case: corrections_synth: \
   corrections_ci_layout:corrections_synth corrections_check_cases:corrections_ci_layout \
   corrections_early:corrections_ci_layout corrections_equiv:corrections_ci_layout
 CI_LANES := releases release_layout compact fast low_power two_sram corrections
@@ -595,4 +599,5 @@ include flow/two_sram.mk
 include flow/two_sram_bench.mk
 include flow/two_sram_proof.mk
 include flow/corrections.mk
+include flow/field_parity.mk
 endif

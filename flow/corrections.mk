@@ -60,7 +60,8 @@ include flow/corrections_read.mk
 
 # Full sign-off of the release
 # Every step of the 5.0 sign-off on the release's own build, then the tests
-# of the three mends on the release and on the 5.0 RTL
+# of the three mends on the release and on the 5.0 RTL, and the field parity
+# run with its case
 corrections_signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory two_sram_signoff $(CORRECTIONS_VARS) || status=1; \
@@ -71,4 +72,6 @@ corrections_signoff:
 	$(MAKE) --no-print-directory corrections_timing_spread || status=1; \
 	$(MAKE) --no-print-directory corrections_bench_read || status=1; \
 	$(MAKE) --no-print-directory corrections_bench_read_before || status=1; \
+	$(MAKE) --no-print-directory corrections_bench_field_parity || status=1; \
+	$(MAKE) --no-print-directory corrections_field_parity_case || status=1; \
 	exit $$status
