@@ -93,7 +93,8 @@ testbench on 1.0, 1.1 and 1.3, ``make fast_bench_rate`` the 60 Msps runs of
 3.0, ``make low_power_bench_carry`` the carry run of 4.0,
 ``make two_sram_bench`` and ``make corrections_bench`` the locked testbench
 on the 5.0 and 5.1 RTL, and ``make unit`` the unit benches, all in the simulator named in
-:doc:`../tools/README`.
+:doc:`../tools/README`. The field parity run below holds the correlator's
+PN63 of 1.0 and 5.1 at the parity threshold.
 
 Release 5.0 has its own RTL, netlist and layout, and the targets below build
 and check each of them. Each target makes what it needs before it, so
@@ -210,6 +211,30 @@ folders of ``build/corrections``, the configuration
      - the same run on the 5.0 RTL, which must fail on its read-data check
    * - ``corrections_signoff``
      - the 5.0 sign-off steps on the release's build, then the targets above
+       and those of the field parity run on 5.1
+
+The field parity run, ``test=field_parity``, sends 126 field syncs whose
+middle PN63 has a window of 31 or 32 elements inverted, so that the parity
+count is 32 or 31, and checks the parity of each field mark against its
+count (:doc:`../runs/field_parity`). It is added to a copy of the locked
+testbench by ``eco/field_parity_bench/tb.patch`` and runs on the 1.0 and the
+5.1 sources.
+
+.. list-table:: Targets of the field parity run
+   :header-rows: 1
+
+   * - Target
+     - What it makes or runs
+   * - ``field_parity_source``, ``corrections_field_parity_source``
+     - the copies in ``build/field_parity/src`` (the 1.0 sources) and
+       ``build/corrections/field_parity/src`` (the 5.1 sources), with
+       ``eco/field_parity_bench/tb.patch`` applied last
+   * - ``bench_field_parity``, ``corrections_bench_field_parity``
+     - the run on each copy, with a 30 ms watchdog
+   * - ``field_parity_case``, ``corrections_field_parity_case``
+     - the run on a copy whose PN63 is built with OR in place of XOR
+       (``tests/cases/field_sync_pn63_or.sh``), which must fail on the run's
+       own parity check
 
 Testing in CI
 -------------
@@ -241,7 +266,10 @@ the 4.0 and 5.0 lanes now run coverage and mutants too. On a clean clone of
 1.x releases (1,097 s), whose four sign-off steps run one after the other,
 and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s. On a clean clone of
 7f94d50, on an otherwise idle machine, the 52 steps passed in 722 s, with
-714 s in the lane of the 1.x releases.
+714 s in the lane of the 1.x releases. The field parity run and its case add
+two steps to the lane of the 1.x sign-off checks and two to the 5.1 lane,
+56 in all. On a clean clone of 41c9d27, on an otherwise idle machine, the 56
+steps passed in 819 s, with 812 s in the lane of the 1.x releases.
 
 .. list-table:: Steps of ``make ci``
    :header-rows: 1
@@ -268,6 +296,11 @@ and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s. On a clean clone of
      -
      - lock, design, bench, coverage and mutants for the metal-only change's
        configuration on its own copy
+   * - ``bench_field_parity``, ``field_parity_case``
+     - 1.0, in the lane of the 1.x sign-off checks
+     -
+     - the field parity run on the 1.0 sources, and its case, which must
+       fail
    * - ``compact-signoff-ci``
      - 2.0
      -
@@ -437,6 +470,11 @@ and the 4.0, 5.0 and 5.1 lanes took 759, 768 and 785 s. On a clean clone of
      - 5.1
      -
      - the pair run with two seeds on the 5.1 RTL
+   * - ``corrections_bench_field_parity``, ``corrections_field_parity_case``
+     - 5.1
+     -
+     - the field parity run on the 5.1 sources, and its case, which must
+       fail
    * - ``corrections_synth``
      - 5.1
      -
@@ -485,8 +523,8 @@ options such as ``-j 5 --record`` to the sign-off command.
      - Checks
    * - 1.0
      - the reset-domain crossing check, the proof of the synthesized netlist,
-       the long bench runs, the views, the scan shift and four-state runs,
-       the whole sign-off
+       the long bench runs, the field parity run and its case, the views,
+       the scan shift and four-state runs, the whole sign-off
    * - 1.1
      - the ECO, its crossing check, proof and long bench runs, its own cases,
        the paths into the changed registers before and after, the comparison
@@ -529,4 +567,5 @@ options such as ``-j 5 --record`` to the sign-off command.
    * - 5.1
      - every check of 5.0 on its own build, then the locked testbench on the
        5.0 RTL, the timing loop runs and the read run on 5.1 and on the 5.0
-       RTL, and the timing loop's figure and spread runs
+       RTL, the timing loop's figure and spread runs, and the field parity
+       run and its case

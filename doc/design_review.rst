@@ -1501,8 +1501,9 @@ and each check that was found weaker than it claimed, with the test or run
 that now holds it. The results are those of the release's development run,
 ``make corrections_signoff`` on the working tree, unless a row names
 another run. The release 5.1 run on a clean clone of commit c9a2038 rebuilt
-the same final DEF, and every test of these rows passed again in it
-(:doc:`../runs/release`, section Release 5.1 run).
+the same final DEF, and the tests of rows K1 to K3 and K6 passed again in
+it (:doc:`../runs/release`, section Release 5.1 run). Rows K9 and K10 name
+runs that were added after the release.
 
 .. list-table::
    :header-rows: 1
@@ -1632,6 +1633,26 @@ the same final DEF, and every test of these rows passed again in it
        239 at 25 ppm, transient 0.480 symbol
      - Closed in the documents. The slips from 30 ppm on and the gain table
        still rest on one run per offset and per gain.
+   * - K10
+     - The locked testbench sends every middle PN63 with no wrong element,
+       so the parity count is 63 or 0, and a correlator whose PN63 is wrong
+       in up to 31 of its 63 elements decides every field right. PN63 built
+       with OR in place of XOR in ``rtl/field_sync.sv`` is wrong in 28
+       elements and passed every CI step.
+     - minor
+     - The locked testbench stays as it is. ``test=field_parity``
+       (``eco/field_parity_bench/tb.patch``) sends 126 field syncs whose
+       middle PN63 has a window of 31 or 32 elements inverted, so that the
+       count is 32 or 31, and judges each mark by its count. Its windows
+       make any set of wrong elements cross the threshold in at least one
+       field sync of each round. The RTL is unchanged.
+     - ``make bench_field_parity``, ``corrections_bench_field_parity``,
+       ``field_parity_case`` and ``corrections_field_parity_case``, in CI
+       and in ``make signoff``
+     - Closed at 41c9d27. The run passes on 1.0 and 5.1 with 126 of 126
+       marks right, and fails with PN63 built with OR, 58 and 62 marks wrong,
+       where the locked testbench passes 12 of 12
+       (:doc:`../runs/field_parity`).
 
 Runs and checks
 ---------------

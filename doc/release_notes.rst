@@ -100,7 +100,10 @@ signs it off with the limits and feed points of 5.0.
      - A/53's sequences in the RTL, the model, the bench's source and
        :doc:`specification` (Field sync)
      - the locked testbench, whose source sends A/53's sequences: 12 of 12
-       runs pass on 5.1, and 10 of 12 fail on the 5.0 RTL
+       runs pass on 5.1, and 10 of 12 fail on the 5.0 RTL. The field
+       parity run (:doc:`../runs/field_parity`), added after the release,
+       holds every element of PN63 at the parity threshold and passes on
+       5.1.
    * - At the reset value 0x0063 of ``TIMING_GAIN`` the timing loop did not
        settle. From a quarter-symbol offset the phase-0 samples swung with a
        growing amplitude and slipped a symbol.

@@ -380,6 +380,7 @@ counts its two 1024 x 64 SRAMs. Its placement row gives the flow's own slack,
 and its development run sign-off's setup slack at the slow corner and hold
 slack at the fast corner. :doc:`corrections` records release 5.1, whose rows
 give sign-off's slacks, and :doc:`corrections_timing` its timing loop runs.
+:doc:`field_parity` records the field parity run at its threshold.
 The overflow column gives what the final congestion table of global routing
 reports. Only the compact derivative's runs end global routing with overflow,
 which detailed routing cleared. The rows of the grade and the low-power build

@@ -120,10 +120,10 @@ is missing and calls the test command
 
     make ci
 
-It runs 52 steps in seven lanes side by side, from the sign-off command's
+It runs 56 steps in seven lanes side by side, from the sign-off command's
 quick checks, coverage and mutants to each layout through global placement
-and scan stitching, and ends with a `N passed, N failed` line (722 s on a
-clean clone of 7f94d50). `make signoff` runs outside CI. It rebuilds every
+and scan stitching, and ends with a `N passed, N failed` line (819 s on a
+clean clone of 41c9d27). `make signoff` runs outside CI. It rebuilds every
 release from the checkout to GDS and runs the sign-off command and the
 project's own scripts on each. Building and testing lists every step.
 
